@@ -91,3 +91,10 @@ max = 6144
 [[goal]]
 figure = "bench_ndp_period_cycles"
 max = 22528
+
+# Die from four partitions at that outline, a 10.044 um channel and an 80.19 um spine
+# (368.60 x 372.87 um; 372.92 x 377.19 um with the partitions' core margin)
+[[goal]]
+figure = "die_area_um2"
+min = 136066
+max = 142070

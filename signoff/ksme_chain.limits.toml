@@ -27,3 +27,10 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 2.4
 macro_mw.fakeregfile_128x64 = 1.1
+
+# Partition outline at 63% utilization of the core, from the first full pass's area
+# (core 179.28 x 146.34 um; 181.44 x 148.50 um with a 1.08 um core margin)
+[[goal]]
+figure = "die_area_um2"
+min = 25974
+max = 27213
