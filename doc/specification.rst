@@ -148,9 +148,8 @@ Utilization counts standard cells, taps and macros over the core area. The parti
 macros are five ``fakeram_256x128`` (16.72 x 84.0 um, 1,404 um2 each) and eight
 ``fakeregfile_128x64`` (8.36 x 33.6 um, 281 um2 each), 9,270 um2 in all. For a cell
 area A the core area at 63% is (A + 9,270) / 0.63. At the planned 65,000 cells of about
-0.12 um2 (7,800 um2) that gives 27,100 um2, for example 184 x 148 um. The outline used
-by the flow is computed from the synthesized cell area by the floorplan script, and the
-first full pass fixes it.
+0.12 um2 (7,800 um2) that gives 27,100 um2, for example 184 x 148 um. The first full
+pass fixed the outline from its final layout (see the section on the RTL freeze).
 
 Clock insertion and hold budget across the H-tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -691,11 +690,22 @@ a report, a review or a failing test, named in its commit.
 
 The partition's final layout of that pass (chain-final-3) holds 16,537 um2 of standard
 cells, taps and macros (7,201 um2 of cells and taps, 9,270 um2 of macros, 47,179 cells
-before fill). At 63% utilization that asks for a core of 26,249 um2: with the present
-aspect ratio (1.224), 179.28 x 146.34 um (3,320 sites by 542 rows, 63.0%), against the
-174.474 x 142.56 um that the flow derives from the synthesized area (66.5% at the final
-layout). With the same 10.044 um channel and 80.19 um spine, the die would be
-368.60 x 372.87 um, against 358.992 x 365.31 um now.
+before fill). At 63% utilization that asks for a core of 26,249 um2, which at the
+aspect ratio of the first pass (1.224) is 179.28 x 146.34 um (3,320 sites by 542 rows).
+This outline is fixed from the freeze on, and the floorplan scripts take it as it
+stands rather than from each synthesis.
+
+============================  ====================  ===========
+Outline                       Size (um)             Area (um2)
+============================  ====================  ===========
+Partition core                179.28 x 146.34       26,236
+Partition die (1.08 margin)   181.44 x 148.50       26,944
+Top die                       372.924 x 377.19      140,662
+============================  ====================  ===========
+
+The top's die holds two partitions and the 10.044 um channel across, and two partitions
+and the 80.19 um spine from south to north. An earlier figure of 368.60 x 372.87 um for
+the die left out the partitions' core margin.
 
 Known risks
 -----------

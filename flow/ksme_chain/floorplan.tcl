@@ -8,16 +8,17 @@ link_design $design
 read_sdc constraints/$design.func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Size the core for 63% utilization of the synthesized cells and the macros.
-lassign [cell_and_macro_area] cell_area macro_area
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+# Lay out the frozen outline, a core of 179.28 x 146.34 um that holds the frozen RTL's
+# cells, taps and macros at 63%.
 set site_width 0.054
 set row_height 0.27
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+set core_width [expr {$site_width * $core_sites}]
+set core_height [expr {$row_height * $core_rows}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+lassign [cell_and_macro_area] cell_area macro_area
+puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, %.1f%% before taps" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

@@ -12,8 +12,8 @@ set_dont_use $::env(DONT_USE_LAYOUT)
 set design ksme_chain
 
 # floorplan
-set utilization 0.63
-set aspect [expr {184.0 / 150.0}]
+set core_sites 3320
+set core_rows 542
 set core_margin 1.08
 set macro_halo 2.0
 set macro_channel 10.0
