@@ -32,11 +32,11 @@ set core_height [expr {double($core_top - $core_bottom) / $dbu}]
 set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
 puts [format "%d instances, %.0f um2 of a %.1f x %.1f um core" $counted $used $core_width $core_height]
 
-# The partition is planned at 63% and may end between 58 and 70% once scan, repair and
-# the clock tree have added their cells. The top has no target of its own.
+# The partition's final layout holds 63% within a point. A placed layout has no clock
+# tree or hold buffers yet, so its figure is only printed.
 set value [format %.1f $utilization]
-if {$level eq "ksme_chain"} {
-  check_row [within $utilization 58 70] utilization $level $stage utilization_pct $value 58..70
+if {$level eq "ksme_chain" && $stage ne "placed"} {
+  check_row [within $utilization 62 64] utilization $level $stage utilization_pct $value 62..64
 } else {
   check_row INFO utilization $level $stage utilization_pct $value none
 }
