@@ -53,9 +53,10 @@ proc site_free {x y width height} {
   return 1
 }
 
-# Place a group of buffers, each centered near its point in microns, mirrored about the
-# die's center where the group asks for it. Every copy is moved by the same number of
-# sites until all of them lie on free sites, then fixed.
+# Place a group of buffers, each centered near its point in microns and in the first row
+# at or above it, mirrored about the die's center where the group asks for it. Every
+# copy is moved by the same number of sites until all of them lie on free sites, then
+# fixed.
 proc place_group {group} {
   global block dbu die_x2 die_y2 fixed
   set site [expr {round(0.054 * $dbu)}]
@@ -68,7 +69,7 @@ proc place_group {group} {
       set width [$master getWidth]
       set height [$master getHeight]
       set left [expr {$site * round(($x * $dbu - $width / 2.0) / $site) + $shift}]
-      set bottom [expr {$row_height * int($y * $dbu / $row_height)}]
+      set bottom [expr {$row_height * int(ceil($y * $dbu / $row_height - 1e-6))}]
       if {[string first x $mirror] >= 0} {
         set left [expr {$die_x2 - $left - $width}]
       }
