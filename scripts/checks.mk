@@ -120,7 +120,14 @@ check-flat-timing-bad: | $(CHECK_BAD)
 	  scripts/flat_check.sh > $(CHECK_BAD)/flat.log 2>&1; \
 	$(call expect_failure,flat timing,$(CHECK_BAD)/flat.log,  flat timing: missing $(CHECK_BAD)/flat/no_such.spef)
 
-.PHONY: check-flat-timing check-flat-timing-bad
+# The check must fail on its classes' cover when an extra path group takes the paths into
+# clk's registers that no class claims.
+check-flat-timing-bad-cover: | $(CHECK_BAD)
+	FLAT_STAGE=latest FLAT_MODES=func FLAT_SDC_EXTRA=tests/cases/flat_stray_group.sdc FLAT_WORK=$(CHECK_BAD)/flat_cover \
+	  CHECK_RECORD=0 scripts/flat_check.sh > $(CHECK_BAD)/flat_cover.log 2>&1; \
+	$(call expect_failure,flat timing,$(CHECK_BAD)/flat_cover.log,  CHECK FAIL flat_timing kithara_sme .* classes_worst_)
+
+.PHONY: check-flat-timing check-flat-timing-bad check-flat-timing-bad-cover
 
 # The kit's cell models for the netlist simulations, copied into the build for each
 # threshold flavour, because the kit has RVT models alone.
@@ -189,7 +196,7 @@ CHECK_TARGETS := check-utilization-ksme_chain check-utilization-kithara_sme chec
   check-hold-buffers-kithara_sme check-slvt-ksme_chain check-slvt-kithara_sme check-channels check-clock \
   check-scan-ksme_chain check-scan-kithara_sme check-reset check-flat-timing
 CHECK_BAD_TARGETS := check-utilization-bad check-hold-buffers-bad check-slvt-bad check-channels-bad \
-  check-clock-bad check-scan-bad check-reset-bad check-flat-timing-bad
+  check-clock-bad check-scan-bad check-reset-bad check-flat-timing-bad check-flat-timing-bad-cover
 
 checks checks-bad: checks%:
 	@mkdir -p $(CHECKS_DIR)/logs

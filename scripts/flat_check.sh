@@ -63,12 +63,14 @@ fi
 
 # Time each mode in a session of its own, in the layout tool whose command line comes
 # from make.
-for mode in func shift; do
+modes=${FLAT_MODES:-func shift}
+for mode in $modes; do
   log=$work/$mode.log
   logs+=("$log")
   echo "flat_timing: $mode, log in $log"
-  if ! FLAT_STAGE=$stage FLAT_MODE=$mode FLAT_PATHS=$work/$mode.paths.txt \
-      $CHECK_PNR_RUN scripts/flat_timing.tcl >"$log" 2>&1; then
+  rm -f "$work/$mode.classes.txt" "$work/$mode.worst_paths.txt"
+  if ! FLAT_STAGE=$stage FLAT_MODE=$mode FLAT_PATHS=$work/$mode.paths.txt FLAT_CLASSES=$work/$mode.classes.txt \
+      FLAT_WORST=$work/$mode.worst_paths.txt $CHECK_PNR_RUN scripts/flat_timing.tcl >"$log" 2>&1; then
     status=1
   fi
   if ! grep -q '^CHECK ' "$log"; then
@@ -78,6 +80,18 @@ for mode in func shift; do
   fi
   grep -E '^(CHECK|flat timing|clocks)' "$log" | sed 's/^/  /'
 done
+
+# Join the modes' class tables and worst paths. A mode that wrote no table fails here.
+{
+  printf 'class\tmode\tcorner\tsetup_ps\thold_ps\tsetup_start\tsetup_end\thold_start\thold_end\n'
+  for mode in $modes; do
+    cat "$work/$mode.classes.txt" || status=1
+  done
+} > "$work/classes.txt"
+for mode in $modes; do
+  cat "$work/$mode.worst_paths.txt" || status=1
+done > "$work/worst_paths.txt"
+echo "flat_timing: classes in $work/classes.txt, worst paths in $work/worst_paths.txt"
 
 if [ "${CHECK_RECORD:-1}" = 1 ]; then
   python3 scripts/record_checks.py "${logs[@]}" || status=1
