@@ -127,7 +127,11 @@ check-flat-timing-bad-cover: | $(CHECK_BAD)
 	  CHECK_RECORD=0 scripts/flat_check.sh > $(CHECK_BAD)/flat_cover.log 2>&1; \
 	$(call expect_failure,flat timing,$(CHECK_BAD)/flat_cover.log,  CHECK FAIL flat_timing kithara_sme .* classes_worst_)
 
-.PHONY: check-flat-timing check-flat-timing-bad check-flat-timing-bad-cover
+# flat timing with the class table, its worst paths and their excerpt for the run records
+flat-timing: check-flat-timing
+	python3 scripts/flat_excerpt.py --work $(CHECKS_DIR)/flat/$(FLAT_STAGE) --out runs/flat-timing.rst
+
+.PHONY: check-flat-timing check-flat-timing-bad check-flat-timing-bad-cover flat-timing
 
 # The kit's cell models for the netlist simulations, copied into the build for each
 # threshold flavour, because the kit has RVT models alone.

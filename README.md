@@ -119,6 +119,7 @@ Python 3, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make gds-kithara_sme` | the top level from synthesis through H-tree, clock trees, repair and routing to the merged GDS |
 | `make equiv-ksme_chain`, `make equiv-kithara_sme` | equivalence of each level's final netlist to its RTL |
 | `make checks`, `make checks-bad` | the project's own checks of the targets that sign-off does not measure, and each on a bad input |
+| `make flat-timing` | the flat timing check of both levels, with its worst setup and hold slack by path class in `build/checks/flat/STAGE/classes.txt`, the worst paths in `worst_paths.txt` there, and their excerpt in `runs/flat-timing.rst` |
 
 A stage is redone when the content of its sources changes. `build/` holds every result;
 it starts empty, and every result is rebuilt from the committed files.
