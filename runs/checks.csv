@@ -3,12 +3,12 @@ utilization,ksme_chain,placed,utilization_pct,67.0,58..70,PASS,baa49f2
 utilization,ksme_chain,final,utilization_pct,68.4,58..70,PASS,baa49f2
 utilization,kithara_sme,placed,utilization_pct,48.6,none,INFO,baa49f2
 utilization,kithara_sme,final,utilization_pct,52.5,none,INFO,baa49f2
-hold_buffers,ksme_chain,placed,share_pct,0.00,<7,PASS,baa49f2
-hold_buffers,ksme_chain,placed,count,0,none,INFO,baa49f2
-hold_buffers,ksme_chain,final,share_pct,3.63,<7,PASS,baa49f2
-hold_buffers,kithara_sme,placed,share_pct,0.00,<7,PASS,baa49f2
-hold_buffers,kithara_sme,placed,count,0,none,INFO,baa49f2
-hold_buffers,kithara_sme,final,share_pct,5.90,<7,PASS,baa49f2
+hold_buffers,ksme_chain,placed,share_pct,0.00,<7,PASS,98a259b
+hold_buffers,ksme_chain,placed,count,0,none,INFO,98a259b
+hold_buffers,ksme_chain,final,share_pct,3.63,<7,PASS,98a259b
+hold_buffers,kithara_sme,placed,share_pct,0.00,<7,PASS,98a259b
+hold_buffers,kithara_sme,placed,count,0,none,INFO,98a259b
+hold_buffers,kithara_sme,final,share_pct,5.90,<7,PASS,98a259b
 slvt,ksme_chain,placed,share_pct,13.33,<=28,PASS,baa49f2
 slvt,ksme_chain,final,share_pct,10.63,<=28,PASS,baa49f2
 slvt,kithara_sme,placed,share_pct,6.06,<=28,PASS,baa49f2
@@ -33,7 +33,7 @@ scan_shift,kithara_sme,global_routed+chain_routed,chains_shifted,64,=76,FAIL,522
 scan_shift,kithara_sme,global_routed+chain_routed,longest_chain,507,<=1000,PASS,522f6d6
 reset_unknown,kithara_sme,rtl,unknown_outputs,0,=0,PASS,baa49f2
 reset_unknown,kithara_sme,rtl,assertion_errors,0,=0,PASS,baa49f2
-flat_timing,kithara_sme,final,setup_wns_ss_func,9.9,>=0,PASS,baa49f2
+flat_timing,kithara_sme,final,setup_wns_ss_func,9.9,>=0,PASS,f8bd3d9
 utilization,ksme_chain,routed,utilization_pct,68.5,58..70,PASS,522f6d6
 utilization,kithara_sme,global_routed,utilization_pct,51.2,none,INFO,522f6d6
 hold_buffers,ksme_chain,routed,share_pct,4.21,<7,PASS,522f6d6
@@ -212,17 +212,17 @@ flat_timing,kithara_sme,global_routed+chain_routed,u_chain3_to_top_hold_ss_shift
 flat_timing,kithara_sme,global_routed+chain_routed,top_to_u_chain3_hold_ss_shift,217.8,>=0,PASS,522f6d6
 flat_timing,kithara_sme,global_routed+chain_routed,u_chain3_to_top_hold_ff_shift,60.2,>=0,PASS,522f6d6
 flat_timing,kithara_sme,global_routed+chain_routed,top_to_u_chain3_hold_ff_shift,137.0,>=0,PASS,522f6d6
-hold_buffers,ksme_chain,final,count,3166,none,INFO,baa49f2
-hold_buffers,kithara_sme,final,count,6589,none,INFO,baa49f2
+hold_buffers,ksme_chain,final,count,3166,none,INFO,98a259b
+hold_buffers,kithara_sme,final,count,6589,none,INFO,98a259b
 channels,kithara_sme,final,upper_width_um,10.044,<=12,PASS,baa49f2
-clock_tree,kithara_sme,final,insertion_ps_ss,412.4,<=650,PASS,baa49f2
-clock_tree,kithara_sme,final,skew_ps_ss,48.5,<=120,PASS,baa49f2
-clock_tree,kithara_sme,final,macro_latest_ps_ss,407.0,none,INFO,baa49f2
-clock_tree,kithara_sme,final,tap_spread_ps_ss,1.0,<=25,PASS,baa49f2
-clock_tree,kithara_sme,final,insertion_ps_ff,281.8,<=650,PASS,baa49f2
-clock_tree,kithara_sme,final,skew_ps_ff,50.4,<=120,PASS,baa49f2
-clock_tree,kithara_sme,final,macro_latest_ps_ff,262.0,none,INFO,baa49f2
-clock_tree,kithara_sme,final,tap_spread_ps_ff,1.1,<=25,PASS,baa49f2
+clock_tree,kithara_sme,final,insertion_ps_ss,412.4,<=650,PASS,98a259b
+clock_tree,kithara_sme,final,skew_ps_ss,48.5,<=120,PASS,98a259b
+clock_tree,kithara_sme,final,macro_latest_ps_ss,407.0,none,INFO,98a259b
+clock_tree,kithara_sme,final,tap_spread_ps_ss,1.0,<=25,PASS,98a259b
+clock_tree,kithara_sme,final,insertion_ps_ff,281.8,<=650,PASS,98a259b
+clock_tree,kithara_sme,final,skew_ps_ff,50.4,<=120,PASS,98a259b
+clock_tree,kithara_sme,final,macro_latest_ps_ff,262.0,none,INFO,98a259b
+clock_tree,kithara_sme,final,tap_spread_ps_ff,1.1,<=25,PASS,98a259b
 scan_shift,ksme_chain,final,chains_traced,16,=16,PASS,baa49f2
 scan_shift,ksme_chain,final,chains_shifted,16,=16,PASS,baa49f2
 scan_shift,ksme_chain,final,chains_as_listed,16,=16,PASS,baa49f2
@@ -230,87 +230,159 @@ scan_shift,ksme_chain,final,longest_chain,507,<=1000,PASS,baa49f2
 scan_shift,kithara_sme,final,chains_traced,78,=78,PASS,baa49f2
 scan_shift,kithara_sme,final,chains_shifted,78,=78,PASS,baa49f2
 scan_shift,kithara_sme,final,longest_chain,949,<=1000,PASS,baa49f2
-flat_timing,kithara_sme,final,setup_tns_ss_func,0.0,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,hold_wns_ss_func,19.9,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,hold_tns_ss_func,0.0,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,hold_wns_ff_func,2.2,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,hold_tns_ff_func,0.0,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_setup_ss_func,96.6,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_hold_ss_func,287.4,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_hold_ff_func,154.2,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_setup_ss_func,138.4,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_hold_ss_func,209.9,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_hold_ff_func,108.0,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_setup_ss_func,89.5,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_hold_ss_func,287.7,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_hold_ff_func,147.0,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_setup_ss_func,136.9,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_hold_ss_func,184.9,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_hold_ff_func,99.2,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,u_chain0_to_top_setup_ss_func,114.2,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,top_to_u_chain0_setup_ss_func,117.6,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,u_chain0_to_top_hold_ss_func,67.1,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,top_to_u_chain0_hold_ss_func,171.4,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,u_chain0_to_top_hold_ff_func,23.7,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,top_to_u_chain0_hold_ff_func,75.1,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,u_chain1_to_top_setup_ss_func,109.5,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,top_to_u_chain1_setup_ss_func,154.4,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,u_chain1_to_top_hold_ss_func,67.4,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,top_to_u_chain1_hold_ss_func,171.3,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,u_chain1_to_top_hold_ff_func,24.3,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,top_to_u_chain1_hold_ff_func,75.2,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,u_chain2_to_top_setup_ss_func,133.0,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,top_to_u_chain2_setup_ss_func,128.0,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,u_chain2_to_top_hold_ss_func,79.6,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,top_to_u_chain2_hold_ss_func,178.8,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,u_chain2_to_top_hold_ff_func,21.1,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,top_to_u_chain2_hold_ff_func,82.5,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,u_chain3_to_top_setup_ss_func,90.8,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,top_to_u_chain3_setup_ss_func,129.0,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,u_chain3_to_top_hold_ss_func,95.5,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,top_to_u_chain3_hold_ss_func,191.2,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,u_chain3_to_top_hold_ff_func,25.0,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,top_to_u_chain3_hold_ff_func,89.3,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,setup_wns_ss_shift,2432.6,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,setup_tns_ss_shift,0.0,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,hold_wns_ss_shift,19.9,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,hold_tns_ss_shift,0.0,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,hold_wns_ff_shift,2.2,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,hold_tns_ff_shift,0.0,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_setup_ss_shift,4355.9,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_hold_ss_shift,287.4,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_hold_ff_shift,154.2,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_setup_ss_shift,4397.7,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_hold_ss_shift,209.9,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_hold_ff_shift,108.0,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_setup_ss_shift,4348.8,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_hold_ss_shift,287.7,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_hold_ff_shift,147.0,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_setup_ss_shift,4396.2,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_hold_ss_shift,184.9,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_hold_ff_shift,99.2,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,u_chain0_to_top_setup_ss_shift,4373.5,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,top_to_u_chain0_setup_ss_shift,4376.9,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,u_chain0_to_top_hold_ss_shift,67.1,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,top_to_u_chain0_hold_ss_shift,171.4,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,u_chain0_to_top_hold_ff_shift,23.7,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,top_to_u_chain0_hold_ff_shift,75.1,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,u_chain1_to_top_setup_ss_shift,4368.8,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,top_to_u_chain1_setup_ss_shift,4413.7,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,u_chain1_to_top_hold_ss_shift,67.4,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,top_to_u_chain1_hold_ss_shift,171.3,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,u_chain1_to_top_hold_ff_shift,24.3,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,top_to_u_chain1_hold_ff_shift,75.2,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,u_chain2_to_top_setup_ss_shift,4392.3,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,top_to_u_chain2_setup_ss_shift,4387.3,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,u_chain2_to_top_hold_ss_shift,79.6,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,top_to_u_chain2_hold_ss_shift,178.8,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,u_chain2_to_top_hold_ff_shift,21.1,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,top_to_u_chain2_hold_ff_shift,82.5,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,u_chain3_to_top_setup_ss_shift,4350.1,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,top_to_u_chain3_setup_ss_shift,4388.3,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,u_chain3_to_top_hold_ss_shift,95.5,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,top_to_u_chain3_hold_ss_shift,191.2,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,u_chain3_to_top_hold_ff_shift,25.0,>=0,PASS,baa49f2
-flat_timing,kithara_sme,final,top_to_u_chain3_hold_ff_shift,89.3,>=0,PASS,baa49f2
+flat_timing,kithara_sme,final,setup_tns_ss_func,0.0,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,hold_wns_ss_func,19.9,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,hold_tns_ss_func,0.0,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,hold_wns_ff_func,2.2,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,hold_tns_ff_func,0.0,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_setup_ss_func,96.6,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_hold_ss_func,287.4,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_hold_ff_func,154.2,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_setup_ss_func,138.4,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_hold_ss_func,209.9,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_hold_ff_func,108.0,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_setup_ss_func,89.5,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_hold_ss_func,287.7,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_hold_ff_func,147.0,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_setup_ss_func,136.9,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_hold_ss_func,184.9,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_hold_ff_func,99.2,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,u_chain0_to_top_setup_ss_func,114.2,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,top_to_u_chain0_setup_ss_func,117.6,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,u_chain0_to_top_hold_ss_func,67.1,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,top_to_u_chain0_hold_ss_func,171.4,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,u_chain0_to_top_hold_ff_func,23.7,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,top_to_u_chain0_hold_ff_func,75.1,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,u_chain1_to_top_setup_ss_func,109.5,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,top_to_u_chain1_setup_ss_func,154.4,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,u_chain1_to_top_hold_ss_func,67.4,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,top_to_u_chain1_hold_ss_func,171.3,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,u_chain1_to_top_hold_ff_func,24.3,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,top_to_u_chain1_hold_ff_func,75.2,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,u_chain2_to_top_setup_ss_func,133.0,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,top_to_u_chain2_setup_ss_func,128.0,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,u_chain2_to_top_hold_ss_func,79.6,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,top_to_u_chain2_hold_ss_func,178.8,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,u_chain2_to_top_hold_ff_func,21.1,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,top_to_u_chain2_hold_ff_func,82.5,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,u_chain3_to_top_setup_ss_func,90.8,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,top_to_u_chain3_setup_ss_func,129.0,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,u_chain3_to_top_hold_ss_func,95.5,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,top_to_u_chain3_hold_ss_func,191.2,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,u_chain3_to_top_hold_ff_func,25.0,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,top_to_u_chain3_hold_ff_func,89.3,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,setup_wns_ss_shift,2432.6,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,setup_tns_ss_shift,0.0,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,hold_wns_ss_shift,19.9,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,hold_tns_ss_shift,0.0,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,hold_wns_ff_shift,2.2,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,hold_tns_ff_shift,0.0,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_setup_ss_shift,4355.9,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_hold_ss_shift,287.4,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_hold_ff_shift,154.2,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_setup_ss_shift,4397.7,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_hold_ss_shift,209.9,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_hold_ff_shift,108.0,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_setup_ss_shift,4348.8,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_hold_ss_shift,287.7,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_hold_ff_shift,147.0,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_setup_ss_shift,4396.2,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_hold_ss_shift,184.9,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_hold_ff_shift,99.2,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,u_chain0_to_top_setup_ss_shift,4373.5,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,top_to_u_chain0_setup_ss_shift,4376.9,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,u_chain0_to_top_hold_ss_shift,67.1,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,top_to_u_chain0_hold_ss_shift,171.4,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,u_chain0_to_top_hold_ff_shift,23.7,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,top_to_u_chain0_hold_ff_shift,75.1,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,u_chain1_to_top_setup_ss_shift,4368.8,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,top_to_u_chain1_setup_ss_shift,4413.7,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,u_chain1_to_top_hold_ss_shift,67.4,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,top_to_u_chain1_hold_ss_shift,171.3,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,u_chain1_to_top_hold_ff_shift,24.3,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,top_to_u_chain1_hold_ff_shift,75.2,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,u_chain2_to_top_setup_ss_shift,4392.3,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,top_to_u_chain2_setup_ss_shift,4387.3,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,u_chain2_to_top_hold_ss_shift,79.6,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,top_to_u_chain2_hold_ss_shift,178.8,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,u_chain2_to_top_hold_ff_shift,21.1,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,top_to_u_chain2_hold_ff_shift,82.5,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,u_chain3_to_top_setup_ss_shift,4350.1,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,top_to_u_chain3_setup_ss_shift,4388.3,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,u_chain3_to_top_hold_ss_shift,95.5,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,top_to_u_chain3_hold_ss_shift,191.2,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,u_chain3_to_top_hold_ff_shift,25.0,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,top_to_u_chain3_hold_ff_shift,89.3,>=0,PASS,f8bd3d9
 scan_shift,kithara_sme,final,chains_as_listed,14,=14,PASS,baa49f2
+flat_timing,kithara_sme,final,class_peak_hops_setup_ss_func,89.5,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_peak_hops_hold_ss_func,184.9,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_partition_to_top_setup_ss_func,90.8,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_partition_to_top_hold_ss_func,67.1,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_top_to_partition_setup_ss_func,99.2,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_top_to_partition_hold_ss_func,171.3,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rxbus_stage1_setup_ss_func,88.0,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rxbus_stage1_hold_ss_func,19.9,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rxbus_stage2_setup_ss_func,335.3,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rxbus_stage2_hold_ss_func,45.2,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rxbus_stage3_setup_ss_func,90.7,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rxbus_stage3_hold_ss_func,51.7,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rxbus_output_setup_ss_func,28.7,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rxbus_output_hold_ss_func,156.2,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rest_setup_ss_func,9.9,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rest_hold_ss_func,23.9,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,classes_worst_setup_ss_func,9.9,=9.9,PASS,f8bd3d9
+flat_timing,kithara_sme,final,classes_worst_hold_ss_func,19.9,=19.9,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_peak_hops_setup_ff_func,359.4,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_peak_hops_hold_ff_func,99.2,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_partition_to_top_setup_ff_func,350.6,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_partition_to_top_hold_ff_func,21.1,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_top_to_partition_setup_ff_func,336.4,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_top_to_partition_hold_ff_func,75.1,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rxbus_stage1_setup_ff_func,220.6,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rxbus_stage1_hold_ff_func,2.8,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rxbus_stage2_setup_ff_func,530.2,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rxbus_stage2_hold_ff_func,16.8,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rxbus_stage3_setup_ff_func,409.6,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rxbus_stage3_hold_ff_func,18.1,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rxbus_output_setup_ff_func,178.5,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rxbus_output_hold_ff_func,71.9,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rest_setup_ff_func,161.6,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rest_hold_ff_func,2.2,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,classes_worst_setup_ff_func,161.6,=161.6,PASS,f8bd3d9
+flat_timing,kithara_sme,final,classes_worst_hold_ff_func,2.2,=2.2,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_peak_hops_setup_ss_shift,4348.8,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_peak_hops_hold_ss_shift,184.9,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_partition_to_top_setup_ss_shift,2462.9,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_partition_to_top_hold_ss_shift,67.1,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_top_to_partition_setup_ss_shift,2432.6,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_top_to_partition_hold_ss_shift,171.3,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rxbus_stage1_setup_ss_shift,4347.3,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rxbus_stage1_hold_ss_shift,19.9,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rxbus_stage2_setup_ss_shift,4594.6,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rxbus_stage2_hold_ss_shift,45.2,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rxbus_stage3_setup_ss_shift,4350.0,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rxbus_stage3_hold_ss_shift,51.7,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rxbus_output_setup_ss_shift,4288.0,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rxbus_output_hold_ss_shift,156.2,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rest_setup_ss_shift,2459.3,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rest_hold_ss_shift,23.9,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,classes_worst_setup_ss_shift,2432.6,=2432.6,PASS,f8bd3d9
+flat_timing,kithara_sme,final,classes_worst_hold_ss_shift,19.9,=19.9,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_peak_hops_setup_ff_shift,4618.7,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_peak_hops_hold_ff_shift,99.2,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_partition_to_top_setup_ff_shift,2684.0,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_partition_to_top_hold_ff_shift,21.1,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_top_to_partition_setup_ff_shift,2669.8,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_top_to_partition_hold_ff_shift,75.1,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rxbus_stage1_setup_ff_shift,4479.9,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rxbus_stage1_hold_ff_shift,2.8,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rxbus_stage2_setup_ff_shift,4789.5,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rxbus_stage2_hold_ff_shift,16.8,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rxbus_stage3_setup_ff_shift,4668.9,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rxbus_stage3_hold_ff_shift,18.1,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rxbus_output_setup_ff_shift,4437.8,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rxbus_output_hold_ff_shift,71.9,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rest_setup_ff_shift,2718.4,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,class_rest_hold_ff_shift,2.2,>=0,PASS,f8bd3d9
+flat_timing,kithara_sme,final,classes_worst_setup_ff_shift,2669.8,=2669.8,PASS,f8bd3d9
+flat_timing,kithara_sme,final,classes_worst_hold_ff_shift,2.2,=2.2,PASS,f8bd3d9
