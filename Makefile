@@ -9,6 +9,7 @@ include tools/tools.mk
 -include tb/tb.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include flow/handoff.mk
 
 help:
 	@echo "make sim TEST=NAME    run one bench test in the simulator"
