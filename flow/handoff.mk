@@ -59,10 +59,48 @@ $(HANDOFF_TOP_WRITTEN) &: $(TOP)/final.odb $(TOP)/final.spef $(CHAIN_FINAL_VIEWS
 HANDOFF_CHAIN_FILES := $(HANDOFF_CHAIN_COPIES) $(HANDOFF_CHAIN_WRITTEN)
 HANDOFF_TOP_FILES := $(HANDOFF_TOP_COPIES) $(HANDOFF_TOP_WRITTEN)
 
+# Read each level's views back in a layout session, which fails on a view that does not
+# read, a GDS whose top cell differs from the abstract, a driven net without parasitics
+# or a constraint file that names a file outside the folder.
+handoff_readback = $(call handoff_session,readback,$(1),$(2),readback,HANDOFF_PARTITION_DIR=$(3))
+
+$(HANDOFF_CHAIN)/readback.txt: $(HANDOFF_CHAIN_FILES) flow/handoff/readback.tcl flow/handoff/gds_check.py
+	$(call handoff_readback,ksme_chain,$(HANDOFF_CHAIN),)
+	@tail -n 1 $@
+
+$(HANDOFF_TOP)/readback.txt: $(HANDOFF_TOP_FILES) $(HANDOFF_CHAIN_FILES) flow/handoff/readback.tcl flow/handoff/gds_check.py
+	$(call handoff_readback,kithara_sme,$(HANDOFF_TOP),$(HANDOFF_CHAIN))
+	@tail -n 1 $@
+
 # The manifest is written on every call, so that it names the commit of the call.
-$(HANDOFF)/MANIFEST: $(HANDOFF_CHAIN_FILES) $(HANDOFF_TOP_FILES) flow/handoff/manifest.py FORCE
+$(HANDOFF)/MANIFEST: $(HANDOFF_CHAIN)/readback.txt $(HANDOFF_TOP)/readback.txt flow/handoff/manifest.py FORCE
 	python3 flow/handoff/manifest.py --folder $(HANDOFF) --levels ksme_chain kithara_sme --out $@
 
 handoff: $(HANDOFF)/MANIFEST
+	@cat $(HANDOFF_CHAIN)/readback.txt $(HANDOFF_TOP)/readback.txt
 
-.PHONY: handoff
+# The read-back must fail on a partition whose func constraints source a file and on one
+# whose SS parasitics lack a driven net; each copy links the other views.
+HANDOFF_BAD := $(BUILD)/handoff-bad
+handoff-bad: $(HANDOFF_CHAIN_FILES)
+	@for case in sdc spef; do \
+	  rm -rf $(HANDOFF_BAD)/$$case; mkdir -p $(HANDOFF_BAD)/$$case; \
+	  for file in $(HANDOFF_CHAIN_FILES); do ln -s $(abspath $$file) $(HANDOFF_BAD)/$$case/; done; \
+	done
+	rm $(HANDOFF_BAD)/sdc/ksme_chain.func.sdc
+	{ cat $(HANDOFF_CHAIN)/ksme_chain.func.sdc; echo "source /nonexistent.tcl"; } > $(HANDOFF_BAD)/sdc/ksme_chain.func.sdc
+	rm $(HANDOFF_BAD)/spef/ksme_chain_ss.spef
+	awk '/^\*D_NET / { count++; skip = (count == 100) } skip && /^\*END/ { skip = 0; next } !skip { print }' \
+	  $(HANDOFF_CHAIN)/ksme_chain_ss.spef > $(HANDOFF_BAD)/spef/ksme_chain_ss.spef
+	@failed=0; for case in sdc_func spef_ss; do \
+	  folder=$(HANDOFF_BAD)/$${case%_*}; \
+	  if FLOW_BLOCK=ksme_chain HANDOFF_DIR=$$folder $(HANDOFF_RUN) flow/handoff/readback.tcl > $$folder.log 2>&1; then \
+	    echo "the read-back passed the bad $$case"; failed=1; \
+	  elif grep -q "^FAIL  $$case " $$folder/readback.txt && grep -q "^[1-9][0-9]* failed$$" $$folder/readback.txt; then \
+	    grep "^FAIL" $$folder/readback.txt; echo "the read-back failed on the bad $$case, as it must"; \
+	  else \
+	    tail -5 $$folder.log; echo "the read-back stopped on the bad $$case without failing its item"; failed=1; \
+	  fi; \
+	done; test $$failed -eq 0
+
+.PHONY: handoff handoff-bad
