@@ -118,6 +118,7 @@ Python 3, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make layout-ksme_chain` | the partition from synthesis through clock tree, routing and ECO to GDS, with its hand-off views |
 | `make gds-kithara_sme` | the top level from synthesis through H-tree, clock trees, repair and routing to the merged GDS |
 | `make equiv-ksme_chain`, `make equiv-kithara_sme` | equivalence of each level's final netlist to its RTL |
+| `make handoff`, `make handoff-bad` | the views that chip integration takes of both levels in `build/handoff` (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists with and without supply pins, the SDC of each mode and a MANIFEST), read back in a layout session, and the read-back on a bad input |
 | `make checks`, `make checks-bad` | the project's own checks of the targets that sign-off does not measure, and each on a bad input |
 
 A stage is redone when the content of its sources changes. `build/` holds every result;
