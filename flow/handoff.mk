@@ -1,0 +1,106 @@
+# Hand-off views of both levels
+
+include tools/handoff.mk
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CHAIN := $(HANDOFF)/ksme_chain
+HANDOFF_TOP := $(HANDOFF)/kithara_sme
+HANDOFF_LOGS := $(HANDOFF)/logs
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+
+# one session on a level's final database: $(call handoff_session,script,block,handoff folder,label,variables)
+define handoff_session
+	@mkdir -p $(HANDOFF_LOGS)
+	@echo "handoff $(4) of $(2)"
+	@FLOW_BLOCK=$(2) FLOW_DIR=$(BUILD)/$(2) HANDOFF_DIR=$(3) $(5) \
+	$(HANDOFF_RUN) flow/handoff/$(1).tcl > $(HANDOFF_LOGS)/$(2)_$(4).log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/$(2)_$(4).log; exit 1; }
+endef
+
+# partition: the flow's GDS, LEF, Liberty and parasitics as they are, the netlists and
+# the constraints of each mode written from the final database
+HANDOFF_CHAIN_COPIES := $(HANDOFF_CHAIN)/ksme_chain.gds $(HANDOFF_CHAIN)/ksme_chain.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHAIN)/ksme_chain_$(corner).lib $(HANDOFF_CHAIN)/ksme_chain_$(corner).spef)
+HANDOFF_CHAIN_WRITTEN := $(HANDOFF_CHAIN)/ksme_chain.v $(HANDOFF_CHAIN)/ksme_chain.pg.v \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHAIN)/ksme_chain.$(mode).sdc)
+
+$(HANDOFF_CHAIN_COPIES) &: $(CHAIN)/final.gds $(CHAIN_FINAL_VIEWS)
+	@mkdir -p $(HANDOFF_CHAIN)
+	cp $(CHAIN)/final.gds $(HANDOFF_CHAIN)/ksme_chain.gds
+	cp $(CHAIN)/abstract/ksme_chain.lef $(HANDOFF_CHAIN)/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(CHAIN)/abstract/ksme_chain_$(corner).lib $(CHAIN)/abstract/ksme_chain_$(corner).spef) $(HANDOFF_CHAIN)/
+
+$(HANDOFF_CHAIN_WRITTEN) &: $(CHAIN)/final.odb $(CHAIN)/final_ss.spef flow/handoff/views.tcl flow/handoff/sdc.tcl $(wildcard constraints/ksme_chain.*.sdc)
+	$(call handoff_session,views,ksme_chain,$(HANDOFF_CHAIN),netlists,FLOW_CORNER=ss)
+	$(call handoff_session,sdc,ksme_chain,$(HANDOFF_CHAIN),func,FLOW_MODE=func FLOW_CORNER=ss FLOW_CORNERS="$(HANDOFF_CORNERS)")
+	$(call handoff_session,sdc,ksme_chain,$(HANDOFF_CHAIN),shift,FLOW_MODE=shift FLOW_CORNER=ss FLOW_CORNERS="$(HANDOFF_CORNERS)")
+
+# top: the merged GDS and the parasitics copied, one file a corner from the kit's one
+# set of extraction rules, and the rest written from the final database
+HANDOFF_TOP_COPIES := $(HANDOFF_TOP)/kithara_sme.gds $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/kithara_sme_$(corner).spef)
+HANDOFF_TOP_WRITTEN := $(HANDOFF_TOP)/kithara_sme.v $(HANDOFF_TOP)/kithara_sme.pg.v $(HANDOFF_TOP)/kithara_sme.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/kithara_sme_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/kithara_sme.$(mode).sdc)
+
+$(HANDOFF_TOP_COPIES) &: $(TOP)/final.gds $(TOP)/final.spef
+	@mkdir -p $(HANDOFF_TOP)
+	cp $(TOP)/final.gds $(HANDOFF_TOP)/kithara_sme.gds
+	for corner in $(HANDOFF_CORNERS); do cp $(TOP)/final.spef $(HANDOFF_TOP)/kithara_sme_$$corner.spef; done
+
+$(HANDOFF_TOP_WRITTEN) &: $(TOP)/final.odb $(TOP)/final.spef $(CHAIN_FINAL_VIEWS) flow/handoff/views.tcl flow/handoff/sdc.tcl \
+    $(wildcard constraints/kithara_sme.*.sdc) tools/hooks/abstract_lef.tcl
+	$(call handoff_session,views,kithara_sme,$(HANDOFF_TOP),views_ss,FLOW_CORNER=ss)
+	$(call handoff_session,views,kithara_sme,$(HANDOFF_TOP),views_tt,FLOW_CORNER=tt)
+	$(call handoff_session,views,kithara_sme,$(HANDOFF_TOP),views_ff,FLOW_CORNER=ff)
+	$(call handoff_session,sdc,kithara_sme,$(HANDOFF_TOP),func,FLOW_MODE=func FLOW_CORNER=ss FLOW_CORNERS="$(HANDOFF_CORNERS)")
+	$(call handoff_session,sdc,kithara_sme,$(HANDOFF_TOP),shift,FLOW_MODE=shift FLOW_CORNER=ss FLOW_CORNERS="$(HANDOFF_CORNERS)")
+
+HANDOFF_CHAIN_FILES := $(HANDOFF_CHAIN_COPIES) $(HANDOFF_CHAIN_WRITTEN)
+HANDOFF_TOP_FILES := $(HANDOFF_TOP_COPIES) $(HANDOFF_TOP_WRITTEN)
+
+# Read each level's views back in a layout session, which fails on a view that does not
+# read, a GDS whose top cell differs from the abstract, a driven net without parasitics
+# or a constraint file that names a file outside the folder.
+handoff_readback = $(call handoff_session,readback,$(1),$(2),readback,HANDOFF_PARTITION_DIR=$(3))
+
+$(HANDOFF_CHAIN)/readback.txt: $(HANDOFF_CHAIN_FILES) flow/handoff/readback.tcl flow/handoff/gds_check.py
+	$(call handoff_readback,ksme_chain,$(HANDOFF_CHAIN),)
+	@tail -n 1 $@
+
+$(HANDOFF_TOP)/readback.txt: $(HANDOFF_TOP_FILES) $(HANDOFF_CHAIN_FILES) flow/handoff/readback.tcl flow/handoff/gds_check.py
+	$(call handoff_readback,kithara_sme,$(HANDOFF_TOP),$(HANDOFF_CHAIN))
+	@tail -n 1 $@
+
+# The manifest is written on every call, so that it names the commit of the call.
+$(HANDOFF)/MANIFEST: $(HANDOFF_CHAIN)/readback.txt $(HANDOFF_TOP)/readback.txt flow/handoff/manifest.py FORCE
+	python3 flow/handoff/manifest.py --folder $(HANDOFF) --levels ksme_chain kithara_sme --out $@
+
+handoff: $(HANDOFF)/MANIFEST
+	@cat $(HANDOFF_CHAIN)/readback.txt $(HANDOFF_TOP)/readback.txt
+
+# The read-back must fail on a partition whose func constraints source a file and on one
+# whose SS parasitics lack a driven net; each copy links the other views.
+HANDOFF_BAD := $(BUILD)/handoff-bad
+handoff-bad: $(HANDOFF_CHAIN_FILES)
+	@for case in sdc spef; do \
+	  rm -rf $(HANDOFF_BAD)/$$case; mkdir -p $(HANDOFF_BAD)/$$case; \
+	  for file in $(HANDOFF_CHAIN_FILES); do ln -s $(abspath $$file) $(HANDOFF_BAD)/$$case/; done; \
+	done
+	rm $(HANDOFF_BAD)/sdc/ksme_chain.func.sdc
+	{ cat $(HANDOFF_CHAIN)/ksme_chain.func.sdc; echo "source /nonexistent.tcl"; } > $(HANDOFF_BAD)/sdc/ksme_chain.func.sdc
+	rm $(HANDOFF_BAD)/spef/ksme_chain_ss.spef
+	awk '/^\*D_NET / { count++; skip = (count == 100) } skip && /^\*END/ { skip = 0; next } !skip { print }' \
+	  $(HANDOFF_CHAIN)/ksme_chain_ss.spef > $(HANDOFF_BAD)/spef/ksme_chain_ss.spef
+	@failed=0; for case in sdc_func spef_ss; do \
+	  folder=$(HANDOFF_BAD)/$${case%_*}; \
+	  if FLOW_BLOCK=ksme_chain HANDOFF_DIR=$$folder $(HANDOFF_RUN) flow/handoff/readback.tcl > $$folder.log 2>&1; then \
+	    echo "the read-back passed the bad $$case"; failed=1; \
+	  elif grep -q "^FAIL  $$case " $$folder/readback.txt && grep -q "^[1-9][0-9]* failed$$" $$folder/readback.txt; then \
+	    grep "^FAIL" $$folder/readback.txt; echo "the read-back failed on the bad $$case, as it must"; \
+	  else \
+	    tail -5 $$folder.log; echo "the read-back stopped on the bad $$case without failing its item"; failed=1; \
+	  fi; \
+	done; test $$failed -eq 0
+
+.PHONY: handoff handoff-bad
