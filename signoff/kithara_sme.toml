@@ -135,5 +135,5 @@ load_ff = 5
 # build/kithara_sme/power_sources.toml, and make power-sources-kithara_sme
 # (scripts/power_sources.py) copies them here. They follow the die's size and the grid.
 [power]
-sources.VDD = [["M9", 10.938, 6.500], ["M9", 10.938, 12.500], ["M9", 10.938, 18.500], ["M9", 17.188, 6.500], ["M9", 17.188, 12.500], ["M9", 17.188, 18.500], ["M9", 23.438, 6.500], ["M9", 23.438, 12.500], ["M9", 23.438, 18.500], ["M9", 10.938, 56.500], ["M9", 10.938, 62.500], ["M9", 10.938, 68.500], ["M9", 17.188, 56.500], ["M9", 17.188, 62.500], ["M9", 17.188, 68.500], ["M9", 23.438, 56.500], ["M9", 23.438, 62.500], ["M9", 23.438, 68.500], ["M9", 10.938, 106.500], ["M9", 10.938, 112.500], ["M9", 10.938, 118.500], ["M9", 17.188, 106.500], ["M9", 17.188, 112.500], ["M9", 17.188, 118.500], ["M9", 23.438, 106.500], ["M9", 23.438, 112.500], ["M9", 23.438, 118.500], ["M9", 10.938, 156.500], ["M9", 10.938, 162.500], ["M9", 10.938, 168.500], ["M9", 17.188, 156.500], ["M9", 17.188, 162.500], ["M9", 17.188, 168.500], ["M9", 23.438, 156.500], ["M9", 23.438, 162.500], ["M9", 23.438, 168.500], ["M9", 10.938, 206.500], ["M9", 10.938, 212.500], ["M9", 10.938, 218.500], ["M9", 17.188, 206.500], ["M9", 17.188, 212.500], ["M9", 17.188, 218.500], ["M9", 23.438, 206.500], ["M9", 23.438, 212.500], ["M9", 23.438, 218.500], ["M9", 10.938, 256.500], ["M9", 10.938, 262.500], ["M9", 10.938, 268.500], ["M9", 17.188, 256.500], ["M9", 17.188, 262.500], ["M9", 17.188, 268.500], ["M9", 23.438, 256.500], ["M9", 23.438, 262.500], ["M9", 23.438, 268.500], ["M9", 10.938, 306.500], ["M9", 10.938, 312.500], ["M9", 10.938, 318.500], ["M9", 17.188, 306.500], ["M9", 17.188, 312.500], ["M9", 17.188, 318.500], ["M9", 23.438, 306.500], ["M9", 23.438, 312.500], ["M9", 23.438, 318.500], ["M9", 10.938, 356.500], ["M9", 17.188, 356.500], ["M9", 23.438, 356.500], ["M9", 60.938, 6.500], ["M9", 60.938, 12.500], ["M9", 60.938, 18.500], ["M9", 67.188, 6.500], ["M9", 67.188, 12.500], ["M9", 67.188, 18.500], ["M9", 73.438, 6.500], ["M9", 73.438, 12.500], ["M9", 73.438, 18.500], ["M9", 60.938, 56.500], ["M9", 60.938, 62.500], ["M9", 60.938, 68.500], ["M9", 67.188, 56.500], ["M9", 67.188, 62.500], ["M9", 67.188, 68.500], ["M9", 73.438, 56.500], ["M9", 73.438, 62.500], ["M9", 73.438, 68.500], ["M9", 60.938, 106.500], ["M9", 60.938, 112.500], ["M9", 60.938, 118.500], ["M9", 67.188, 106.500], ["M9", 67.188, 112.500], ["M9", 67.188, 118.500], ["M9", 73.438, 106.500], ["M9", 73.438, 112.500], ["M9", 73.438, 118.500], ["M9", 60.938, 156.500], ["M9", 60.938, 162.500], ["M9", 60.938, 168.500], ["M9", 67.188, 156.500], ["M9", 67.188, 162.500], ["M9", 67.188, 168.500], ["M9", 73.438, 156.500], ["M9", 73.438, 162.500], ["M9", 73.438, 168.500], ["M9", 60.938, 206.500], ["M9", 60.938, 212.500], ["M9", 60.938, 218.500], ["M9", 67.188, 206.500], ["M9", 67.188, 212.500], ["M9", 67.188, 218.500], ["M9", 73.438, 206.500], ["M9", 73.438, 212.500], ["M9", 73.438, 218.500], ["M9", 60.938, 256.500], ["M9", 60.938, 262.500], ["M9", 60.938, 268.500], ["M9", 67.188, 256.500], ["M9", 67.188, 262.500], ["M9", 67.188, 268.500], ["M9", 73.438, 256.500], ["M9", 73.438, 262.500], ["M9", 73.438, 268.500], ["M9", 60.938, 306.500], ["M9", 60.938, 312.500], ["M9", 60.938, 318.500], ["M9", 67.188, 306.500], ["M9", 67.188, 312.500], ["M9", 67.188, 318.500], ["M9", 73.438, 306.500], ["M9", 73.438, 312.500], ["M9", 73.438, 318.500], ["M9", 60.938, 356.500], ["M9", 67.188, 356.500], ["M9", 73.438, 356.500], ["M9", 110.938, 6.500], ["M9", 110.938, 12.500], ["M9", 110.938, 18.500], ["M9", 117.188, 6.500], ["M9", 117.188, 12.500], ["M9", 117.188, 18.500], ["M9", 123.438, 6.500], ["M9", 123.438, 12.500], ["M9", 123.438, 18.500], ["M9", 110.938, 56.500], ["M9", 110.938, 62.500], ["M9", 110.938, 68.500], ["M9", 117.188, 56.500], ["M9", 117.188, 62.500], ["M9", 117.188, 68.500], ["M9", 123.438, 56.500], ["M9", 123.438, 62.500], ["M9", 123.438, 68.500], ["M9", 110.938, 106.500], ["M9", 110.938, 112.500], ["M9", 110.938, 118.500], ["M9", 117.188, 106.500], ["M9", 117.188, 112.500], ["M9", 117.188, 118.500], ["M9", 123.438, 106.500], ["M9", 123.438, 112.500], ["M9", 123.438, 118.500], ["M9", 110.938, 156.500], ["M9", 110.938, 162.500], ["M9", 110.938, 168.500], ["M9", 117.188, 156.500], ["M9", 117.188, 162.500], ["M9", 117.188, 168.500], ["M9", 123.438, 156.500], ["M9", 123.438, 162.500], ["M9", 123.438, 168.500], ["M9", 110.938, 206.500], ["M9", 110.938, 212.500], ["M9", 110.938, 218.500], ["M9", 117.188, 206.500], ["M9", 117.188, 212.500], ["M9", 117.188, 218.500], ["M9", 123.438, 206.500], ["M9", 123.438, 212.500], ["M9", 123.438, 218.500], ["M9", 110.938, 256.500], ["M9", 110.938, 262.500], ["M9", 110.938, 268.500], ["M9", 117.188, 256.500], ["M9", 117.188, 262.500], ["M9", 117.188, 268.500], ["M9", 123.438, 256.500], ["M9", 123.438, 262.500], ["M9", 123.438, 268.500], ["M9", 110.938, 306.500], ["M9", 110.938, 312.500], ["M9", 110.938, 318.500], ["M9", 117.188, 306.500], ["M9", 117.188, 312.500], ["M9", 117.188, 318.500], ["M9", 123.438, 306.500], ["M9", 123.438, 312.500], ["M9", 123.438, 318.500], ["M9", 110.938, 356.500], ["M9", 117.188, 356.500], ["M9", 123.438, 356.500], ["M9", 160.938, 6.500], ["M9", 160.938, 12.500], ["M9", 160.938, 18.500], ["M9", 167.188, 6.500], ["M9", 167.188, 12.500], ["M9", 167.188, 18.500], ["M9", 173.438, 6.500], ["M9", 173.438, 12.500], ["M9", 173.438, 18.500], ["M9", 160.938, 56.500], ["M9", 160.938, 62.500], ["M9", 160.938, 68.500], ["M9", 167.188, 56.500], ["M9", 167.188, 62.500], ["M9", 167.188, 68.500], ["M9", 173.438, 56.500], ["M9", 173.438, 62.500], ["M9", 173.438, 68.500], ["M9", 160.938, 106.500], ["M9", 160.938, 112.500], ["M9", 160.938, 118.500], ["M9", 167.188, 106.500], ["M9", 167.188, 112.500], ["M9", 167.188, 118.500], ["M9", 173.438, 106.500], ["M9", 173.438, 112.500], ["M9", 173.438, 118.500], ["M9", 160.938, 156.500], ["M9", 160.938, 162.500], ["M9", 160.938, 168.500], ["M9", 167.188, 156.500], ["M9", 167.188, 162.500], ["M9", 167.188, 168.500], ["M9", 173.438, 156.500], ["M9", 173.438, 162.500], ["M9", 173.438, 168.500], ["M9", 160.938, 206.500], ["M9", 160.938, 212.500], ["M9", 160.938, 218.500], ["M9", 167.188, 206.500], ["M9", 167.188, 212.500], ["M9", 167.188, 218.500], ["M9", 173.438, 206.500], ["M9", 173.438, 212.500], ["M9", 173.438, 218.500], ["M9", 160.938, 256.500], ["M9", 160.938, 262.500], ["M9", 160.938, 268.500], ["M9", 167.188, 256.500], ["M9", 167.188, 262.500], ["M9", 167.188, 268.500], ["M9", 173.438, 256.500], ["M9", 173.438, 262.500], ["M9", 173.438, 268.500], ["M9", 160.938, 306.500], ["M9", 160.938, 312.500], ["M9", 160.938, 318.500], ["M9", 167.188, 306.500], ["M9", 167.188, 312.500], ["M9", 167.188, 318.500], ["M9", 173.438, 306.500], ["M9", 173.438, 312.500], ["M9", 173.438, 318.500], ["M9", 160.938, 356.500], ["M9", 167.188, 356.500], ["M9", 173.438, 356.500], ["M9", 210.938, 6.500], ["M9", 210.938, 12.500], ["M9", 210.938, 18.500], ["M9", 217.188, 6.500], ["M9", 217.188, 12.500], ["M9", 217.188, 18.500], ["M9", 223.438, 6.500], ["M9", 223.438, 12.500], ["M9", 223.438, 18.500], ["M9", 210.938, 56.500], ["M9", 210.938, 62.500], ["M9", 210.938, 68.500], ["M9", 217.188, 56.500], ["M9", 217.188, 62.500], ["M9", 217.188, 68.500], ["M9", 223.438, 56.500], ["M9", 223.438, 62.500], ["M9", 223.438, 68.500], ["M9", 210.938, 106.500], ["M9", 210.938, 112.500], ["M9", 210.938, 118.500], ["M9", 217.188, 106.500], ["M9", 217.188, 112.500], ["M9", 217.188, 118.500], ["M9", 223.438, 106.500], ["M9", 223.438, 112.500], ["M9", 223.438, 118.500], ["M9", 210.938, 156.500], ["M9", 210.938, 162.500], ["M9", 210.938, 168.500], ["M9", 217.188, 156.500], ["M9", 217.188, 162.500], ["M9", 217.188, 168.500], ["M9", 223.438, 156.500], ["M9", 223.438, 162.500], ["M9", 223.438, 168.500], ["M9", 210.938, 206.500], ["M9", 210.938, 212.500], ["M9", 210.938, 218.500], ["M9", 217.188, 206.500], ["M9", 217.188, 212.500], ["M9", 217.188, 218.500], ["M9", 223.438, 206.500], ["M9", 223.438, 212.500], ["M9", 223.438, 218.500], ["M9", 210.938, 256.500], ["M9", 210.938, 262.500], ["M9", 210.938, 268.500], ["M9", 217.188, 256.500], ["M9", 217.188, 262.500], ["M9", 217.188, 268.500], ["M9", 223.438, 256.500], ["M9", 223.438, 262.500], ["M9", 223.438, 268.500], ["M9", 210.938, 306.500], ["M9", 210.938, 312.500], ["M9", 210.938, 318.500], ["M9", 217.188, 306.500], ["M9", 217.188, 312.500], ["M9", 217.188, 318.500], ["M9", 223.438, 306.500], ["M9", 223.438, 312.500], ["M9", 223.438, 318.500], ["M9", 210.938, 356.500], ["M9", 217.188, 356.500], ["M9", 223.438, 356.500], ["M9", 260.938, 6.500], ["M9", 260.938, 12.500], ["M9", 260.938, 18.500], ["M9", 267.188, 6.500], ["M9", 267.188, 12.500], ["M9", 267.188, 18.500], ["M9", 273.438, 6.500], ["M9", 273.438, 12.500], ["M9", 273.438, 18.500], ["M9", 260.938, 56.500], ["M9", 260.938, 62.500], ["M9", 260.938, 68.500], ["M9", 267.188, 56.500], ["M9", 267.188, 62.500], ["M9", 267.188, 68.500], ["M9", 273.438, 56.500], ["M9", 273.438, 62.500], ["M9", 273.438, 68.500], ["M9", 260.938, 106.500], ["M9", 260.938, 112.500], ["M9", 260.938, 118.500], ["M9", 267.188, 106.500], ["M9", 267.188, 112.500], ["M9", 267.188, 118.500], ["M9", 273.438, 106.500], ["M9", 273.438, 112.500], ["M9", 273.438, 118.500], ["M9", 260.938, 156.500], ["M9", 260.938, 162.500], ["M9", 260.938, 168.500], ["M9", 267.188, 156.500], ["M9", 267.188, 162.500], ["M9", 267.188, 168.500], ["M9", 273.438, 156.500], ["M9", 273.438, 162.500], ["M9", 273.438, 168.500], ["M9", 260.938, 206.500], ["M9", 260.938, 212.500], ["M9", 260.938, 218.500], ["M9", 267.188, 206.500], ["M9", 267.188, 212.500], ["M9", 267.188, 218.500], ["M9", 273.438, 206.500], ["M9", 273.438, 212.500], ["M9", 273.438, 218.500], ["M9", 260.938, 256.500], ["M9", 260.938, 262.500], ["M9", 260.938, 268.500], ["M9", 267.188, 256.500], ["M9", 267.188, 262.500], ["M9", 267.188, 268.500], ["M9", 273.438, 256.500], ["M9", 273.438, 262.500], ["M9", 273.438, 268.500], ["M9", 260.938, 306.500], ["M9", 260.938, 312.500], ["M9", 260.938, 318.500], ["M9", 267.188, 306.500], ["M9", 267.188, 312.500], ["M9", 267.188, 318.500], ["M9", 273.438, 306.500], ["M9", 273.438, 312.500], ["M9", 273.438, 318.500], ["M9", 260.938, 356.500], ["M9", 267.188, 356.500], ["M9", 273.438, 356.500], ["M9", 310.938, 6.500], ["M9", 310.938, 12.500], ["M9", 310.938, 18.500], ["M9", 317.188, 6.500], ["M9", 317.188, 12.500], ["M9", 317.188, 18.500], ["M9", 323.438, 6.500], ["M9", 323.438, 12.500], ["M9", 323.438, 18.500], ["M9", 310.938, 56.500], ["M9", 310.938, 62.500], ["M9", 310.938, 68.500], ["M9", 317.188, 56.500], ["M9", 317.188, 62.500], ["M9", 317.188, 68.500], ["M9", 323.438, 56.500], ["M9", 323.438, 62.500], ["M9", 323.438, 68.500], ["M9", 310.938, 106.500], ["M9", 310.938, 112.500], ["M9", 310.938, 118.500], ["M9", 317.188, 106.500], ["M9", 317.188, 112.500], ["M9", 317.188, 118.500], ["M9", 323.438, 106.500], ["M9", 323.438, 112.500], ["M9", 323.438, 118.500], ["M9", 310.938, 156.500], ["M9", 310.938, 162.500], ["M9", 310.938, 168.500], ["M9", 317.188, 156.500], ["M9", 317.188, 162.500], ["M9", 317.188, 168.500], ["M9", 323.438, 156.500], ["M9", 323.438, 162.500], ["M9", 323.438, 168.500], ["M9", 310.938, 206.500], ["M9", 310.938, 212.500], ["M9", 310.938, 218.500], ["M9", 317.188, 206.500], ["M9", 317.188, 212.500], ["M9", 317.188, 218.500], ["M9", 323.438, 206.500], ["M9", 323.438, 212.500], ["M9", 323.438, 218.500], ["M9", 310.938, 256.500], ["M9", 310.938, 262.500], ["M9", 310.938, 268.500], ["M9", 317.188, 256.500], ["M9", 317.188, 262.500], ["M9", 317.188, 268.500], ["M9", 323.438, 256.500], ["M9", 323.438, 262.500], ["M9", 323.438, 268.500], ["M9", 310.938, 306.500], ["M9", 310.938, 312.500], ["M9", 310.938, 318.500], ["M9", 317.188, 306.500], ["M9", 317.188, 312.500], ["M9", 317.188, 318.500], ["M9", 323.438, 306.500], ["M9", 323.438, 312.500], ["M9", 323.438, 318.500], ["M9", 310.938, 356.500], ["M9", 317.188, 356.500], ["M9", 323.438, 356.500]]
-sources.VSS = [["M9", 1.563, 31.500], ["M9", 1.563, 37.500], ["M9", 1.563, 43.500], ["M9", 7.813, 31.500], ["M9", 7.813, 37.500], ["M9", 7.813, 43.500], ["M9", 14.063, 31.500], ["M9", 14.063, 37.500], ["M9", 14.063, 43.500], ["M9", 1.563, 81.500], ["M9", 1.563, 87.500], ["M9", 1.563, 93.500], ["M9", 7.813, 81.500], ["M9", 7.813, 87.500], ["M9", 7.813, 93.500], ["M9", 14.063, 81.500], ["M9", 14.063, 87.500], ["M9", 14.063, 93.500], ["M9", 1.563, 131.500], ["M9", 1.563, 137.500], ["M9", 1.563, 143.500], ["M9", 7.813, 131.500], ["M9", 7.813, 137.500], ["M9", 7.813, 143.500], ["M9", 14.063, 131.500], ["M9", 14.063, 137.500], ["M9", 14.063, 143.500], ["M9", 1.563, 181.500], ["M9", 1.563, 187.500], ["M9", 1.563, 193.500], ["M9", 7.813, 181.500], ["M9", 7.813, 187.500], ["M9", 7.813, 193.500], ["M9", 14.063, 181.500], ["M9", 14.063, 187.500], ["M9", 14.063, 193.500], ["M9", 1.563, 231.500], ["M9", 1.563, 237.500], ["M9", 1.563, 243.500], ["M9", 7.813, 231.500], ["M9", 7.813, 237.500], ["M9", 7.813, 243.500], ["M9", 14.063, 231.500], ["M9", 14.063, 237.500], ["M9", 14.063, 243.500], ["M9", 1.563, 281.500], ["M9", 1.563, 287.500], ["M9", 1.563, 293.500], ["M9", 7.813, 281.500], ["M9", 7.813, 287.500], ["M9", 7.813, 293.500], ["M9", 14.063, 281.500], ["M9", 14.063, 287.500], ["M9", 14.063, 293.500], ["M9", 1.563, 331.500], ["M9", 1.563, 337.500], ["M9", 1.563, 343.500], ["M9", 7.813, 331.500], ["M9", 7.813, 337.500], ["M9", 7.813, 343.500], ["M9", 14.063, 331.500], ["M9", 14.063, 337.500], ["M9", 14.063, 343.500], ["M9", 51.563, 31.500], ["M9", 51.563, 37.500], ["M9", 51.563, 43.500], ["M9", 57.813, 31.500], ["M9", 57.813, 37.500], ["M9", 57.813, 43.500], ["M9", 64.063, 31.500], ["M9", 64.063, 37.500], ["M9", 64.063, 43.500], ["M9", 51.563, 81.500], ["M9", 51.563, 87.500], ["M9", 51.563, 93.500], ["M9", 57.813, 81.500], ["M9", 57.813, 87.500], ["M9", 57.813, 93.500], ["M9", 64.063, 81.500], ["M9", 64.063, 87.500], ["M9", 64.063, 93.500], ["M9", 51.563, 131.500], ["M9", 51.563, 137.500], ["M9", 51.563, 143.500], ["M9", 57.813, 131.500], ["M9", 57.813, 137.500], ["M9", 57.813, 143.500], ["M9", 64.063, 131.500], ["M9", 64.063, 137.500], ["M9", 64.063, 143.500], ["M9", 51.563, 181.500], ["M9", 51.563, 187.500], ["M9", 51.563, 193.500], ["M9", 57.813, 181.500], ["M9", 57.813, 187.500], ["M9", 57.813, 193.500], ["M9", 64.063, 181.500], ["M9", 64.063, 187.500], ["M9", 64.063, 193.500], ["M9", 51.563, 231.500], ["M9", 51.563, 237.500], ["M9", 51.563, 243.500], ["M9", 57.813, 231.500], ["M9", 57.813, 237.500], ["M9", 57.813, 243.500], ["M9", 64.063, 231.500], ["M9", 64.063, 237.500], ["M9", 64.063, 243.500], ["M9", 51.563, 281.500], ["M9", 51.563, 287.500], ["M9", 51.563, 293.500], ["M9", 57.813, 281.500], ["M9", 57.813, 287.500], ["M9", 57.813, 293.500], ["M9", 64.063, 281.500], ["M9", 64.063, 287.500], ["M9", 64.063, 293.500], ["M9", 51.563, 331.500], ["M9", 51.563, 337.500], ["M9", 51.563, 343.500], ["M9", 57.813, 331.500], ["M9", 57.813, 337.500], ["M9", 57.813, 343.500], ["M9", 64.063, 331.500], ["M9", 64.063, 337.500], ["M9", 64.063, 343.500], ["M9", 101.563, 31.500], ["M9", 101.563, 37.500], ["M9", 101.563, 43.500], ["M9", 107.813, 31.500], ["M9", 107.813, 37.500], ["M9", 107.813, 43.500], ["M9", 114.063, 31.500], ["M9", 114.063, 37.500], ["M9", 114.063, 43.500], ["M9", 101.563, 81.500], ["M9", 101.563, 87.500], ["M9", 101.563, 93.500], ["M9", 107.813, 81.500], ["M9", 107.813, 87.500], ["M9", 107.813, 93.500], ["M9", 114.063, 81.500], ["M9", 114.063, 87.500], ["M9", 114.063, 93.500], ["M9", 101.563, 131.500], ["M9", 101.563, 137.500], ["M9", 101.563, 143.500], ["M9", 107.813, 131.500], ["M9", 107.813, 137.500], ["M9", 107.813, 143.500], ["M9", 114.063, 131.500], ["M9", 114.063, 137.500], ["M9", 114.063, 143.500], ["M9", 101.563, 181.500], ["M9", 101.563, 187.500], ["M9", 101.563, 193.500], ["M9", 107.813, 181.500], ["M9", 107.813, 187.500], ["M9", 107.813, 193.500], ["M9", 114.063, 181.500], ["M9", 114.063, 187.500], ["M9", 114.063, 193.500], ["M9", 101.563, 231.500], ["M9", 101.563, 237.500], ["M9", 101.563, 243.500], ["M9", 107.813, 231.500], ["M9", 107.813, 237.500], ["M9", 107.813, 243.500], ["M9", 114.063, 231.500], ["M9", 114.063, 237.500], ["M9", 114.063, 243.500], ["M9", 101.563, 281.500], ["M9", 101.563, 287.500], ["M9", 101.563, 293.500], ["M9", 107.813, 281.500], ["M9", 107.813, 287.500], ["M9", 107.813, 293.500], ["M9", 114.063, 281.500], ["M9", 114.063, 287.500], ["M9", 114.063, 293.500], ["M9", 101.563, 331.500], ["M9", 101.563, 337.500], ["M9", 101.563, 343.500], ["M9", 107.813, 331.500], ["M9", 107.813, 337.500], ["M9", 107.813, 343.500], ["M9", 114.063, 331.500], ["M9", 114.063, 337.500], ["M9", 114.063, 343.500], ["M9", 151.563, 31.500], ["M9", 151.563, 37.500], ["M9", 151.563, 43.500], ["M9", 157.813, 31.500], ["M9", 157.813, 37.500], ["M9", 157.813, 43.500], ["M9", 164.063, 31.500], ["M9", 164.063, 37.500], ["M9", 164.063, 43.500], ["M9", 151.563, 81.500], ["M9", 151.563, 87.500], ["M9", 151.563, 93.500], ["M9", 157.813, 81.500], ["M9", 157.813, 87.500], ["M9", 157.813, 93.500], ["M9", 164.063, 81.500], ["M9", 164.063, 87.500], ["M9", 164.063, 93.500], ["M9", 151.563, 131.500], ["M9", 151.563, 137.500], ["M9", 151.563, 143.500], ["M9", 157.813, 131.500], ["M9", 157.813, 137.500], ["M9", 157.813, 143.500], ["M9", 164.063, 131.500], ["M9", 164.063, 137.500], ["M9", 164.063, 143.500], ["M9", 151.563, 181.500], ["M9", 151.563, 187.500], ["M9", 151.563, 193.500], ["M9", 157.813, 181.500], ["M9", 157.813, 187.500], ["M9", 157.813, 193.500], ["M9", 164.063, 181.500], ["M9", 164.063, 187.500], ["M9", 164.063, 193.500], ["M9", 151.563, 231.500], ["M9", 151.563, 237.500], ["M9", 151.563, 243.500], ["M9", 157.813, 231.500], ["M9", 157.813, 237.500], ["M9", 157.813, 243.500], ["M9", 164.063, 231.500], ["M9", 164.063, 237.500], ["M9", 164.063, 243.500], ["M9", 151.563, 281.500], ["M9", 151.563, 287.500], ["M9", 151.563, 293.500], ["M9", 157.813, 281.500], ["M9", 157.813, 287.500], ["M9", 157.813, 293.500], ["M9", 164.063, 281.500], ["M9", 164.063, 287.500], ["M9", 164.063, 293.500], ["M9", 151.563, 331.500], ["M9", 151.563, 337.500], ["M9", 151.563, 343.500], ["M9", 157.813, 331.500], ["M9", 157.813, 337.500], ["M9", 157.813, 343.500], ["M9", 164.063, 331.500], ["M9", 164.063, 337.500], ["M9", 164.063, 343.500], ["M9", 201.563, 31.500], ["M9", 201.563, 37.500], ["M9", 201.563, 43.500], ["M9", 207.813, 31.500], ["M9", 207.813, 37.500], ["M9", 207.813, 43.500], ["M9", 214.063, 31.500], ["M9", 214.063, 37.500], ["M9", 214.063, 43.500], ["M9", 201.563, 81.500], ["M9", 201.563, 87.500], ["M9", 201.563, 93.500], ["M9", 207.813, 81.500], ["M9", 207.813, 87.500], ["M9", 207.813, 93.500], ["M9", 214.063, 81.500], ["M9", 214.063, 87.500], ["M9", 214.063, 93.500], ["M9", 201.563, 131.500], ["M9", 201.563, 137.500], ["M9", 201.563, 143.500], ["M9", 207.813, 131.500], ["M9", 207.813, 137.500], ["M9", 207.813, 143.500], ["M9", 214.063, 131.500], ["M9", 214.063, 137.500], ["M9", 214.063, 143.500], ["M9", 201.563, 181.500], ["M9", 201.563, 187.500], ["M9", 201.563, 193.500], ["M9", 207.813, 181.500], ["M9", 207.813, 187.500], ["M9", 207.813, 193.500], ["M9", 214.063, 181.500], ["M9", 214.063, 187.500], ["M9", 214.063, 193.500], ["M9", 201.563, 231.500], ["M9", 201.563, 237.500], ["M9", 201.563, 243.500], ["M9", 207.813, 231.500], ["M9", 207.813, 237.500], ["M9", 207.813, 243.500], ["M9", 214.063, 231.500], ["M9", 214.063, 237.500], ["M9", 214.063, 243.500], ["M9", 201.563, 281.500], ["M9", 201.563, 287.500], ["M9", 201.563, 293.500], ["M9", 207.813, 281.500], ["M9", 207.813, 287.500], ["M9", 207.813, 293.500], ["M9", 214.063, 281.500], ["M9", 214.063, 287.500], ["M9", 214.063, 293.500], ["M9", 201.563, 331.500], ["M9", 201.563, 337.500], ["M9", 201.563, 343.500], ["M9", 207.813, 331.500], ["M9", 207.813, 337.500], ["M9", 207.813, 343.500], ["M9", 214.063, 331.500], ["M9", 214.063, 337.500], ["M9", 214.063, 343.500], ["M9", 251.563, 31.500], ["M9", 251.563, 37.500], ["M9", 251.563, 43.500], ["M9", 257.813, 31.500], ["M9", 257.813, 37.500], ["M9", 257.813, 43.500], ["M9", 264.063, 31.500], ["M9", 264.063, 37.500], ["M9", 264.063, 43.500], ["M9", 251.563, 81.500], ["M9", 251.563, 87.500], ["M9", 251.563, 93.500], ["M9", 257.813, 81.500], ["M9", 257.813, 87.500], ["M9", 257.813, 93.500], ["M9", 264.063, 81.500], ["M9", 264.063, 87.500], ["M9", 264.063, 93.500], ["M9", 251.563, 131.500], ["M9", 251.563, 137.500], ["M9", 251.563, 143.500], ["M9", 257.813, 131.500], ["M9", 257.813, 137.500], ["M9", 257.813, 143.500], ["M9", 264.063, 131.500], ["M9", 264.063, 137.500], ["M9", 264.063, 143.500], ["M9", 251.563, 181.500], ["M9", 251.563, 187.500], ["M9", 251.563, 193.500], ["M9", 257.813, 181.500], ["M9", 257.813, 187.500], ["M9", 257.813, 193.500], ["M9", 264.063, 181.500], ["M9", 264.063, 187.500], ["M9", 264.063, 193.500], ["M9", 251.563, 231.500], ["M9", 251.563, 237.500], ["M9", 251.563, 243.500], ["M9", 257.813, 231.500], ["M9", 257.813, 237.500], ["M9", 257.813, 243.500], ["M9", 264.063, 231.500], ["M9", 264.063, 237.500], ["M9", 264.063, 243.500], ["M9", 251.563, 281.500], ["M9", 251.563, 287.500], ["M9", 251.563, 293.500], ["M9", 257.813, 281.500], ["M9", 257.813, 287.500], ["M9", 257.813, 293.500], ["M9", 264.063, 281.500], ["M9", 264.063, 287.500], ["M9", 264.063, 293.500], ["M9", 251.563, 331.500], ["M9", 251.563, 337.500], ["M9", 251.563, 343.500], ["M9", 257.813, 331.500], ["M9", 257.813, 337.500], ["M9", 257.813, 343.500], ["M9", 264.063, 331.500], ["M9", 264.063, 337.500], ["M9", 264.063, 343.500], ["M9", 301.563, 31.500], ["M9", 301.563, 37.500], ["M9", 301.563, 43.500], ["M9", 307.813, 31.500], ["M9", 307.813, 37.500], ["M9", 307.813, 43.500], ["M9", 314.063, 31.500], ["M9", 314.063, 37.500], ["M9", 314.063, 43.500], ["M9", 301.563, 81.500], ["M9", 301.563, 87.500], ["M9", 301.563, 93.500], ["M9", 307.813, 81.500], ["M9", 307.813, 87.500], ["M9", 307.813, 93.500], ["M9", 314.063, 81.500], ["M9", 314.063, 87.500], ["M9", 314.063, 93.500], ["M9", 301.563, 131.500], ["M9", 301.563, 137.500], ["M9", 301.563, 143.500], ["M9", 307.813, 131.500], ["M9", 307.813, 137.500], ["M9", 307.813, 143.500], ["M9", 314.063, 131.500], ["M9", 314.063, 137.500], ["M9", 314.063, 143.500], ["M9", 301.563, 181.500], ["M9", 301.563, 187.500], ["M9", 301.563, 193.500], ["M9", 307.813, 181.500], ["M9", 307.813, 187.500], ["M9", 307.813, 193.500], ["M9", 314.063, 181.500], ["M9", 314.063, 187.500], ["M9", 314.063, 193.500], ["M9", 301.563, 231.500], ["M9", 301.563, 237.500], ["M9", 301.563, 243.500], ["M9", 307.813, 231.500], ["M9", 307.813, 237.500], ["M9", 307.813, 243.500], ["M9", 314.063, 231.500], ["M9", 314.063, 237.500], ["M9", 314.063, 243.500], ["M9", 301.563, 281.500], ["M9", 301.563, 287.500], ["M9", 301.563, 293.500], ["M9", 307.813, 281.500], ["M9", 307.813, 287.500], ["M9", 307.813, 293.500], ["M9", 314.063, 281.500], ["M9", 314.063, 287.500], ["M9", 314.063, 293.500], ["M9", 301.563, 331.500], ["M9", 301.563, 337.500], ["M9", 301.563, 343.500], ["M9", 307.813, 331.500], ["M9", 307.813, 337.500], ["M9", 307.813, 343.500], ["M9", 314.063, 331.500], ["M9", 314.063, 337.500], ["M9", 314.063, 343.500], ["M9", 351.563, 31.500], ["M9", 351.563, 37.500], ["M9", 351.563, 43.500], ["M9", 357.813, 31.500], ["M9", 357.813, 37.500], ["M9", 357.813, 43.500], ["M9", 351.563, 81.500], ["M9", 351.563, 87.500], ["M9", 351.563, 93.500], ["M9", 357.813, 81.500], ["M9", 357.813, 87.500], ["M9", 357.813, 93.500], ["M9", 351.563, 131.500], ["M9", 351.563, 137.500], ["M9", 351.563, 143.500], ["M9", 357.813, 131.500], ["M9", 357.813, 137.500], ["M9", 357.813, 143.500], ["M9", 351.563, 181.500], ["M9", 351.563, 187.500], ["M9", 351.563, 193.500], ["M9", 357.813, 181.500], ["M9", 357.813, 187.500], ["M9", 357.813, 193.500], ["M9", 351.563, 231.500], ["M9", 351.563, 237.500], ["M9", 351.563, 243.500], ["M9", 357.813, 231.500], ["M9", 357.813, 237.500], ["M9", 357.813, 243.500], ["M9", 351.563, 281.500], ["M9", 351.563, 287.500], ["M9", 351.563, 293.500], ["M9", 357.813, 281.500], ["M9", 357.813, 287.500], ["M9", 357.813, 293.500], ["M9", 351.563, 331.500], ["M9", 351.563, 337.500], ["M9", 351.563, 343.500], ["M9", 357.813, 331.500], ["M9", 357.813, 337.500], ["M9", 357.813, 343.500]]
+sources.VDD = [["M9", 29.688, 6.500], ["M9", 29.688, 12.500], ["M9", 29.688, 18.500], ["M9", 35.938, 6.500], ["M9", 35.938, 12.500], ["M9", 35.938, 18.500], ["M9", 42.188, 6.500], ["M9", 42.188, 12.500], ["M9", 42.188, 18.500], ["M9", 29.688, 56.500], ["M9", 29.688, 62.500], ["M9", 29.688, 68.500], ["M9", 35.938, 56.500], ["M9", 35.938, 62.500], ["M9", 35.938, 68.500], ["M9", 42.188, 56.500], ["M9", 42.188, 62.500], ["M9", 42.188, 68.500], ["M9", 29.688, 106.500], ["M9", 29.688, 112.500], ["M9", 29.688, 118.500], ["M9", 35.938, 106.500], ["M9", 35.938, 112.500], ["M9", 35.938, 118.500], ["M9", 42.188, 106.500], ["M9", 42.188, 112.500], ["M9", 42.188, 118.500], ["M9", 29.688, 156.500], ["M9", 29.688, 162.500], ["M9", 29.688, 168.500], ["M9", 35.938, 156.500], ["M9", 35.938, 162.500], ["M9", 35.938, 168.500], ["M9", 42.188, 156.500], ["M9", 42.188, 162.500], ["M9", 42.188, 168.500], ["M9", 29.688, 206.500], ["M9", 29.688, 212.500], ["M9", 29.688, 218.500], ["M9", 35.938, 206.500], ["M9", 35.938, 212.500], ["M9", 35.938, 218.500], ["M9", 42.188, 206.500], ["M9", 42.188, 212.500], ["M9", 42.188, 218.500], ["M9", 29.688, 256.500], ["M9", 29.688, 262.500], ["M9", 29.688, 268.500], ["M9", 35.938, 256.500], ["M9", 35.938, 262.500], ["M9", 35.938, 268.500], ["M9", 42.188, 256.500], ["M9", 42.188, 262.500], ["M9", 42.188, 268.500], ["M9", 29.688, 306.500], ["M9", 29.688, 312.500], ["M9", 29.688, 318.500], ["M9", 35.938, 306.500], ["M9", 35.938, 312.500], ["M9", 35.938, 318.500], ["M9", 42.188, 306.500], ["M9", 42.188, 312.500], ["M9", 42.188, 318.500], ["M9", 29.688, 356.500], ["M9", 29.688, 362.500], ["M9", 29.688, 368.500], ["M9", 35.938, 356.500], ["M9", 35.938, 362.500], ["M9", 35.938, 368.500], ["M9", 42.188, 356.500], ["M9", 42.188, 362.500], ["M9", 42.188, 368.500], ["M9", 79.688, 6.500], ["M9", 79.688, 12.500], ["M9", 79.688, 18.500], ["M9", 85.938, 6.500], ["M9", 85.938, 12.500], ["M9", 85.938, 18.500], ["M9", 92.188, 6.500], ["M9", 92.188, 12.500], ["M9", 92.188, 18.500], ["M9", 79.688, 56.500], ["M9", 79.688, 62.500], ["M9", 79.688, 68.500], ["M9", 85.938, 56.500], ["M9", 85.938, 62.500], ["M9", 85.938, 68.500], ["M9", 92.188, 56.500], ["M9", 92.188, 62.500], ["M9", 92.188, 68.500], ["M9", 79.688, 106.500], ["M9", 79.688, 112.500], ["M9", 79.688, 118.500], ["M9", 85.938, 106.500], ["M9", 85.938, 112.500], ["M9", 85.938, 118.500], ["M9", 92.188, 106.500], ["M9", 92.188, 112.500], ["M9", 92.188, 118.500], ["M9", 79.688, 156.500], ["M9", 79.688, 162.500], ["M9", 79.688, 168.500], ["M9", 85.938, 156.500], ["M9", 85.938, 162.500], ["M9", 85.938, 168.500], ["M9", 92.188, 156.500], ["M9", 92.188, 162.500], ["M9", 92.188, 168.500], ["M9", 79.688, 206.500], ["M9", 79.688, 212.500], ["M9", 79.688, 218.500], ["M9", 85.938, 206.500], ["M9", 85.938, 212.500], ["M9", 85.938, 218.500], ["M9", 92.188, 206.500], ["M9", 92.188, 212.500], ["M9", 92.188, 218.500], ["M9", 79.688, 256.500], ["M9", 79.688, 262.500], ["M9", 79.688, 268.500], ["M9", 85.938, 256.500], ["M9", 85.938, 262.500], ["M9", 85.938, 268.500], ["M9", 92.188, 256.500], ["M9", 92.188, 262.500], ["M9", 92.188, 268.500], ["M9", 79.688, 306.500], ["M9", 79.688, 312.500], ["M9", 79.688, 318.500], ["M9", 85.938, 306.500], ["M9", 85.938, 312.500], ["M9", 85.938, 318.500], ["M9", 92.188, 306.500], ["M9", 92.188, 312.500], ["M9", 92.188, 318.500], ["M9", 79.688, 356.500], ["M9", 79.688, 362.500], ["M9", 79.688, 368.500], ["M9", 85.938, 356.500], ["M9", 85.938, 362.500], ["M9", 85.938, 368.500], ["M9", 92.188, 356.500], ["M9", 92.188, 362.500], ["M9", 92.188, 368.500], ["M9", 129.688, 6.500], ["M9", 129.688, 12.500], ["M9", 129.688, 18.500], ["M9", 135.938, 6.500], ["M9", 135.938, 12.500], ["M9", 135.938, 18.500], ["M9", 142.188, 6.500], ["M9", 142.188, 12.500], ["M9", 142.188, 18.500], ["M9", 129.688, 56.500], ["M9", 129.688, 62.500], ["M9", 129.688, 68.500], ["M9", 135.938, 56.500], ["M9", 135.938, 62.500], ["M9", 135.938, 68.500], ["M9", 142.188, 56.500], ["M9", 142.188, 62.500], ["M9", 142.188, 68.500], ["M9", 129.688, 106.500], ["M9", 129.688, 112.500], ["M9", 129.688, 118.500], ["M9", 135.938, 106.500], ["M9", 135.938, 112.500], ["M9", 135.938, 118.500], ["M9", 142.188, 106.500], ["M9", 142.188, 112.500], ["M9", 142.188, 118.500], ["M9", 129.688, 156.500], ["M9", 129.688, 162.500], ["M9", 129.688, 168.500], ["M9", 135.938, 156.500], ["M9", 135.938, 162.500], ["M9", 135.938, 168.500], ["M9", 142.188, 156.500], ["M9", 142.188, 162.500], ["M9", 142.188, 168.500], ["M9", 129.688, 206.500], ["M9", 129.688, 212.500], ["M9", 129.688, 218.500], ["M9", 135.938, 206.500], ["M9", 135.938, 212.500], ["M9", 135.938, 218.500], ["M9", 142.188, 206.500], ["M9", 142.188, 212.500], ["M9", 142.188, 218.500], ["M9", 129.688, 256.500], ["M9", 129.688, 262.500], ["M9", 129.688, 268.500], ["M9", 135.938, 256.500], ["M9", 135.938, 262.500], ["M9", 135.938, 268.500], ["M9", 142.188, 256.500], ["M9", 142.188, 262.500], ["M9", 142.188, 268.500], ["M9", 129.688, 306.500], ["M9", 129.688, 312.500], ["M9", 129.688, 318.500], ["M9", 135.938, 306.500], ["M9", 135.938, 312.500], ["M9", 135.938, 318.500], ["M9", 142.188, 306.500], ["M9", 142.188, 312.500], ["M9", 142.188, 318.500], ["M9", 129.688, 356.500], ["M9", 129.688, 362.500], ["M9", 129.688, 368.500], ["M9", 135.938, 356.500], ["M9", 135.938, 362.500], ["M9", 135.938, 368.500], ["M9", 142.188, 356.500], ["M9", 142.188, 362.500], ["M9", 142.188, 368.500], ["M9", 179.688, 6.500], ["M9", 179.688, 12.500], ["M9", 179.688, 18.500], ["M9", 185.938, 6.500], ["M9", 185.938, 12.500], ["M9", 185.938, 18.500], ["M9", 192.188, 6.500], ["M9", 192.188, 12.500], ["M9", 192.188, 18.500], ["M9", 179.688, 56.500], ["M9", 179.688, 62.500], ["M9", 179.688, 68.500], ["M9", 185.938, 56.500], ["M9", 185.938, 62.500], ["M9", 185.938, 68.500], ["M9", 192.188, 56.500], ["M9", 192.188, 62.500], ["M9", 192.188, 68.500], ["M9", 179.688, 106.500], ["M9", 179.688, 112.500], ["M9", 179.688, 118.500], ["M9", 185.938, 106.500], ["M9", 185.938, 112.500], ["M9", 185.938, 118.500], ["M9", 192.188, 106.500], ["M9", 192.188, 112.500], ["M9", 192.188, 118.500], ["M9", 179.688, 156.500], ["M9", 179.688, 162.500], ["M9", 179.688, 168.500], ["M9", 185.938, 156.500], ["M9", 185.938, 162.500], ["M9", 185.938, 168.500], ["M9", 192.188, 156.500], ["M9", 192.188, 162.500], ["M9", 192.188, 168.500], ["M9", 179.688, 206.500], ["M9", 179.688, 212.500], ["M9", 179.688, 218.500], ["M9", 185.938, 206.500], ["M9", 185.938, 212.500], ["M9", 185.938, 218.500], ["M9", 192.188, 206.500], ["M9", 192.188, 212.500], ["M9", 192.188, 218.500], ["M9", 179.688, 256.500], ["M9", 179.688, 262.500], ["M9", 179.688, 268.500], ["M9", 185.938, 256.500], ["M9", 185.938, 262.500], ["M9", 185.938, 268.500], ["M9", 192.188, 256.500], ["M9", 192.188, 262.500], ["M9", 192.188, 268.500], ["M9", 179.688, 306.500], ["M9", 179.688, 312.500], ["M9", 179.688, 318.500], ["M9", 185.938, 306.500], ["M9", 185.938, 312.500], ["M9", 185.938, 318.500], ["M9", 192.188, 306.500], ["M9", 192.188, 312.500], ["M9", 192.188, 318.500], ["M9", 179.688, 356.500], ["M9", 179.688, 362.500], ["M9", 179.688, 368.500], ["M9", 185.938, 356.500], ["M9", 185.938, 362.500], ["M9", 185.938, 368.500], ["M9", 192.188, 356.500], ["M9", 192.188, 362.500], ["M9", 192.188, 368.500], ["M9", 229.688, 6.500], ["M9", 229.688, 12.500], ["M9", 229.688, 18.500], ["M9", 235.938, 6.500], ["M9", 235.938, 12.500], ["M9", 235.938, 18.500], ["M9", 242.188, 6.500], ["M9", 242.188, 12.500], ["M9", 242.188, 18.500], ["M9", 229.688, 56.500], ["M9", 229.688, 62.500], ["M9", 229.688, 68.500], ["M9", 235.938, 56.500], ["M9", 235.938, 62.500], ["M9", 235.938, 68.500], ["M9", 242.188, 56.500], ["M9", 242.188, 62.500], ["M9", 242.188, 68.500], ["M9", 229.688, 106.500], ["M9", 229.688, 112.500], ["M9", 229.688, 118.500], ["M9", 235.938, 106.500], ["M9", 235.938, 112.500], ["M9", 235.938, 118.500], ["M9", 242.188, 106.500], ["M9", 242.188, 112.500], ["M9", 242.188, 118.500], ["M9", 229.688, 156.500], ["M9", 229.688, 162.500], ["M9", 229.688, 168.500], ["M9", 235.938, 156.500], ["M9", 235.938, 162.500], ["M9", 235.938, 168.500], ["M9", 242.188, 156.500], ["M9", 242.188, 162.500], ["M9", 242.188, 168.500], ["M9", 229.688, 206.500], ["M9", 229.688, 212.500], ["M9", 229.688, 218.500], ["M9", 235.938, 206.500], ["M9", 235.938, 212.500], ["M9", 235.938, 218.500], ["M9", 242.188, 206.500], ["M9", 242.188, 212.500], ["M9", 242.188, 218.500], ["M9", 229.688, 256.500], ["M9", 229.688, 262.500], ["M9", 229.688, 268.500], ["M9", 235.938, 256.500], ["M9", 235.938, 262.500], ["M9", 235.938, 268.500], ["M9", 242.188, 256.500], ["M9", 242.188, 262.500], ["M9", 242.188, 268.500], ["M9", 229.688, 306.500], ["M9", 229.688, 312.500], ["M9", 229.688, 318.500], ["M9", 235.938, 306.500], ["M9", 235.938, 312.500], ["M9", 235.938, 318.500], ["M9", 242.188, 306.500], ["M9", 242.188, 312.500], ["M9", 242.188, 318.500], ["M9", 229.688, 356.500], ["M9", 229.688, 362.500], ["M9", 229.688, 368.500], ["M9", 235.938, 356.500], ["M9", 235.938, 362.500], ["M9", 235.938, 368.500], ["M9", 242.188, 356.500], ["M9", 242.188, 362.500], ["M9", 242.188, 368.500], ["M9", 279.688, 6.500], ["M9", 279.688, 12.500], ["M9", 279.688, 18.500], ["M9", 285.938, 6.500], ["M9", 285.938, 12.500], ["M9", 285.938, 18.500], ["M9", 292.188, 6.500], ["M9", 292.188, 12.500], ["M9", 292.188, 18.500], ["M9", 279.688, 56.500], ["M9", 279.688, 62.500], ["M9", 279.688, 68.500], ["M9", 285.938, 56.500], ["M9", 285.938, 62.500], ["M9", 285.938, 68.500], ["M9", 292.188, 56.500], ["M9", 292.188, 62.500], ["M9", 292.188, 68.500], ["M9", 279.688, 106.500], ["M9", 279.688, 112.500], ["M9", 279.688, 118.500], ["M9", 285.938, 106.500], ["M9", 285.938, 112.500], ["M9", 285.938, 118.500], ["M9", 292.188, 106.500], ["M9", 292.188, 112.500], ["M9", 292.188, 118.500], ["M9", 279.688, 156.500], ["M9", 279.688, 162.500], ["M9", 279.688, 168.500], ["M9", 285.938, 156.500], ["M9", 285.938, 162.500], ["M9", 285.938, 168.500], ["M9", 292.188, 156.500], ["M9", 292.188, 162.500], ["M9", 292.188, 168.500], ["M9", 279.688, 206.500], ["M9", 279.688, 212.500], ["M9", 279.688, 218.500], ["M9", 285.938, 206.500], ["M9", 285.938, 212.500], ["M9", 285.938, 218.500], ["M9", 292.188, 206.500], ["M9", 292.188, 212.500], ["M9", 292.188, 218.500], ["M9", 279.688, 256.500], ["M9", 279.688, 262.500], ["M9", 279.688, 268.500], ["M9", 285.938, 256.500], ["M9", 285.938, 262.500], ["M9", 285.938, 268.500], ["M9", 292.188, 256.500], ["M9", 292.188, 262.500], ["M9", 292.188, 268.500], ["M9", 279.688, 306.500], ["M9", 279.688, 312.500], ["M9", 279.688, 318.500], ["M9", 285.938, 306.500], ["M9", 285.938, 312.500], ["M9", 285.938, 318.500], ["M9", 292.188, 306.500], ["M9", 292.188, 312.500], ["M9", 292.188, 318.500], ["M9", 279.688, 356.500], ["M9", 279.688, 362.500], ["M9", 279.688, 368.500], ["M9", 285.938, 356.500], ["M9", 285.938, 362.500], ["M9", 285.938, 368.500], ["M9", 292.188, 356.500], ["M9", 292.188, 362.500], ["M9", 292.188, 368.500], ["M9", 329.688, 6.500], ["M9", 329.688, 12.500], ["M9", 329.688, 18.500], ["M9", 335.938, 6.500], ["M9", 335.938, 12.500], ["M9", 335.938, 18.500], ["M9", 342.188, 6.500], ["M9", 342.188, 12.500], ["M9", 342.188, 18.500], ["M9", 329.688, 56.500], ["M9", 329.688, 62.500], ["M9", 329.688, 68.500], ["M9", 335.938, 56.500], ["M9", 335.938, 62.500], ["M9", 335.938, 68.500], ["M9", 342.188, 56.500], ["M9", 342.188, 62.500], ["M9", 342.188, 68.500], ["M9", 329.688, 106.500], ["M9", 329.688, 112.500], ["M9", 329.688, 118.500], ["M9", 335.938, 106.500], ["M9", 335.938, 112.500], ["M9", 335.938, 118.500], ["M9", 342.188, 106.500], ["M9", 342.188, 112.500], ["M9", 342.188, 118.500], ["M9", 329.688, 156.500], ["M9", 329.688, 162.500], ["M9", 329.688, 168.500], ["M9", 335.938, 156.500], ["M9", 335.938, 162.500], ["M9", 335.938, 168.500], ["M9", 342.188, 156.500], ["M9", 342.188, 162.500], ["M9", 342.188, 168.500], ["M9", 329.688, 206.500], ["M9", 329.688, 212.500], ["M9", 329.688, 218.500], ["M9", 335.938, 206.500], ["M9", 335.938, 212.500], ["M9", 335.938, 218.500], ["M9", 342.188, 206.500], ["M9", 342.188, 212.500], ["M9", 342.188, 218.500], ["M9", 329.688, 256.500], ["M9", 329.688, 262.500], ["M9", 329.688, 268.500], ["M9", 335.938, 256.500], ["M9", 335.938, 262.500], ["M9", 335.938, 268.500], ["M9", 342.188, 256.500], ["M9", 342.188, 262.500], ["M9", 342.188, 268.500], ["M9", 329.688, 306.500], ["M9", 329.688, 312.500], ["M9", 329.688, 318.500], ["M9", 335.938, 306.500], ["M9", 335.938, 312.500], ["M9", 335.938, 318.500], ["M9", 342.188, 306.500], ["M9", 342.188, 312.500], ["M9", 342.188, 318.500], ["M9", 329.688, 356.500], ["M9", 329.688, 362.500], ["M9", 329.688, 368.500], ["M9", 335.938, 356.500], ["M9", 335.938, 362.500], ["M9", 335.938, 368.500], ["M9", 342.188, 356.500], ["M9", 342.188, 362.500], ["M9", 342.188, 368.500]]
+sources.VSS = [["M9", 32.813, 31.500], ["M9", 32.813, 37.500], ["M9", 32.813, 43.500], ["M9", 39.063, 31.500], ["M9", 39.063, 37.500], ["M9", 39.063, 43.500], ["M9", 45.313, 31.500], ["M9", 45.313, 37.500], ["M9", 45.313, 43.500], ["M9", 32.813, 81.500], ["M9", 32.813, 87.500], ["M9", 32.813, 93.500], ["M9", 39.063, 81.500], ["M9", 39.063, 87.500], ["M9", 39.063, 93.500], ["M9", 45.313, 81.500], ["M9", 45.313, 87.500], ["M9", 45.313, 93.500], ["M9", 32.813, 131.500], ["M9", 32.813, 137.500], ["M9", 32.813, 143.500], ["M9", 39.063, 131.500], ["M9", 39.063, 137.500], ["M9", 39.063, 143.500], ["M9", 45.313, 131.500], ["M9", 45.313, 137.500], ["M9", 45.313, 143.500], ["M9", 32.813, 181.500], ["M9", 32.813, 187.500], ["M9", 32.813, 193.500], ["M9", 39.063, 181.500], ["M9", 39.063, 187.500], ["M9", 39.063, 193.500], ["M9", 45.313, 181.500], ["M9", 45.313, 187.500], ["M9", 45.313, 193.500], ["M9", 32.813, 231.500], ["M9", 32.813, 237.500], ["M9", 32.813, 243.500], ["M9", 39.063, 231.500], ["M9", 39.063, 237.500], ["M9", 39.063, 243.500], ["M9", 45.313, 231.500], ["M9", 45.313, 237.500], ["M9", 45.313, 243.500], ["M9", 32.813, 281.500], ["M9", 32.813, 287.500], ["M9", 32.813, 293.500], ["M9", 39.063, 281.500], ["M9", 39.063, 287.500], ["M9", 39.063, 293.500], ["M9", 45.313, 281.500], ["M9", 45.313, 287.500], ["M9", 45.313, 293.500], ["M9", 32.813, 331.500], ["M9", 32.813, 337.500], ["M9", 32.813, 343.500], ["M9", 39.063, 331.500], ["M9", 39.063, 337.500], ["M9", 39.063, 343.500], ["M9", 45.313, 331.500], ["M9", 45.313, 337.500], ["M9", 45.313, 343.500], ["M9", 82.813, 31.500], ["M9", 82.813, 37.500], ["M9", 82.813, 43.500], ["M9", 89.063, 31.500], ["M9", 89.063, 37.500], ["M9", 89.063, 43.500], ["M9", 95.313, 31.500], ["M9", 95.313, 37.500], ["M9", 95.313, 43.500], ["M9", 82.813, 81.500], ["M9", 82.813, 87.500], ["M9", 82.813, 93.500], ["M9", 89.063, 81.500], ["M9", 89.063, 87.500], ["M9", 89.063, 93.500], ["M9", 95.313, 81.500], ["M9", 95.313, 87.500], ["M9", 95.313, 93.500], ["M9", 82.813, 131.500], ["M9", 82.813, 137.500], ["M9", 82.813, 143.500], ["M9", 89.063, 131.500], ["M9", 89.063, 137.500], ["M9", 89.063, 143.500], ["M9", 95.313, 131.500], ["M9", 95.313, 137.500], ["M9", 95.313, 143.500], ["M9", 82.813, 181.500], ["M9", 82.813, 187.500], ["M9", 82.813, 193.500], ["M9", 89.063, 181.500], ["M9", 89.063, 187.500], ["M9", 89.063, 193.500], ["M9", 95.313, 181.500], ["M9", 95.313, 187.500], ["M9", 95.313, 193.500], ["M9", 82.813, 231.500], ["M9", 82.813, 237.500], ["M9", 82.813, 243.500], ["M9", 89.063, 231.500], ["M9", 89.063, 237.500], ["M9", 89.063, 243.500], ["M9", 95.313, 231.500], ["M9", 95.313, 237.500], ["M9", 95.313, 243.500], ["M9", 82.813, 281.500], ["M9", 82.813, 287.500], ["M9", 82.813, 293.500], ["M9", 89.063, 281.500], ["M9", 89.063, 287.500], ["M9", 89.063, 293.500], ["M9", 95.313, 281.500], ["M9", 95.313, 287.500], ["M9", 95.313, 293.500], ["M9", 82.813, 331.500], ["M9", 82.813, 337.500], ["M9", 82.813, 343.500], ["M9", 89.063, 331.500], ["M9", 89.063, 337.500], ["M9", 89.063, 343.500], ["M9", 95.313, 331.500], ["M9", 95.313, 337.500], ["M9", 95.313, 343.500], ["M9", 132.813, 31.500], ["M9", 132.813, 37.500], ["M9", 132.813, 43.500], ["M9", 139.063, 31.500], ["M9", 139.063, 37.500], ["M9", 139.063, 43.500], ["M9", 145.313, 31.500], ["M9", 145.313, 37.500], ["M9", 145.313, 43.500], ["M9", 132.813, 81.500], ["M9", 132.813, 87.500], ["M9", 132.813, 93.500], ["M9", 139.063, 81.500], ["M9", 139.063, 87.500], ["M9", 139.063, 93.500], ["M9", 145.313, 81.500], ["M9", 145.313, 87.500], ["M9", 145.313, 93.500], ["M9", 132.813, 131.500], ["M9", 132.813, 137.500], ["M9", 132.813, 143.500], ["M9", 139.063, 131.500], ["M9", 139.063, 137.500], ["M9", 139.063, 143.500], ["M9", 145.313, 131.500], ["M9", 145.313, 137.500], ["M9", 145.313, 143.500], ["M9", 132.813, 181.500], ["M9", 132.813, 187.500], ["M9", 132.813, 193.500], ["M9", 139.063, 181.500], ["M9", 139.063, 187.500], ["M9", 139.063, 193.500], ["M9", 145.313, 181.500], ["M9", 145.313, 187.500], ["M9", 145.313, 193.500], ["M9", 132.813, 231.500], ["M9", 132.813, 237.500], ["M9", 132.813, 243.500], ["M9", 139.063, 231.500], ["M9", 139.063, 237.500], ["M9", 139.063, 243.500], ["M9", 145.313, 231.500], ["M9", 145.313, 237.500], ["M9", 145.313, 243.500], ["M9", 132.813, 281.500], ["M9", 132.813, 287.500], ["M9", 132.813, 293.500], ["M9", 139.063, 281.500], ["M9", 139.063, 287.500], ["M9", 139.063, 293.500], ["M9", 145.313, 281.500], ["M9", 145.313, 287.500], ["M9", 145.313, 293.500], ["M9", 132.813, 331.500], ["M9", 132.813, 337.500], ["M9", 132.813, 343.500], ["M9", 139.063, 331.500], ["M9", 139.063, 337.500], ["M9", 139.063, 343.500], ["M9", 145.313, 331.500], ["M9", 145.313, 337.500], ["M9", 145.313, 343.500], ["M9", 182.813, 31.500], ["M9", 182.813, 37.500], ["M9", 182.813, 43.500], ["M9", 189.063, 31.500], ["M9", 189.063, 37.500], ["M9", 189.063, 43.500], ["M9", 195.313, 31.500], ["M9", 195.313, 37.500], ["M9", 195.313, 43.500], ["M9", 182.813, 81.500], ["M9", 182.813, 87.500], ["M9", 182.813, 93.500], ["M9", 189.063, 81.500], ["M9", 189.063, 87.500], ["M9", 189.063, 93.500], ["M9", 195.313, 81.500], ["M9", 195.313, 87.500], ["M9", 195.313, 93.500], ["M9", 182.813, 131.500], ["M9", 182.813, 137.500], ["M9", 182.813, 143.500], ["M9", 189.063, 131.500], ["M9", 189.063, 137.500], ["M9", 189.063, 143.500], ["M9", 195.313, 131.500], ["M9", 195.313, 137.500], ["M9", 195.313, 143.500], ["M9", 182.813, 181.500], ["M9", 182.813, 187.500], ["M9", 182.813, 193.500], ["M9", 189.063, 181.500], ["M9", 189.063, 187.500], ["M9", 189.063, 193.500], ["M9", 195.313, 181.500], ["M9", 195.313, 187.500], ["M9", 195.313, 193.500], ["M9", 182.813, 231.500], ["M9", 182.813, 237.500], ["M9", 182.813, 243.500], ["M9", 189.063, 231.500], ["M9", 189.063, 237.500], ["M9", 189.063, 243.500], ["M9", 195.313, 231.500], ["M9", 195.313, 237.500], ["M9", 195.313, 243.500], ["M9", 182.813, 281.500], ["M9", 182.813, 287.500], ["M9", 182.813, 293.500], ["M9", 189.063, 281.500], ["M9", 189.063, 287.500], ["M9", 189.063, 293.500], ["M9", 195.313, 281.500], ["M9", 195.313, 287.500], ["M9", 195.313, 293.500], ["M9", 182.813, 331.500], ["M9", 182.813, 337.500], ["M9", 182.813, 343.500], ["M9", 189.063, 331.500], ["M9", 189.063, 337.500], ["M9", 189.063, 343.500], ["M9", 195.313, 331.500], ["M9", 195.313, 337.500], ["M9", 195.313, 343.500], ["M9", 232.813, 31.500], ["M9", 232.813, 37.500], ["M9", 232.813, 43.500], ["M9", 239.063, 31.500], ["M9", 239.063, 37.500], ["M9", 239.063, 43.500], ["M9", 245.313, 31.500], ["M9", 245.313, 37.500], ["M9", 245.313, 43.500], ["M9", 232.813, 81.500], ["M9", 232.813, 87.500], ["M9", 232.813, 93.500], ["M9", 239.063, 81.500], ["M9", 239.063, 87.500], ["M9", 239.063, 93.500], ["M9", 245.313, 81.500], ["M9", 245.313, 87.500], ["M9", 245.313, 93.500], ["M9", 232.813, 131.500], ["M9", 232.813, 137.500], ["M9", 232.813, 143.500], ["M9", 239.063, 131.500], ["M9", 239.063, 137.500], ["M9", 239.063, 143.500], ["M9", 245.313, 131.500], ["M9", 245.313, 137.500], ["M9", 245.313, 143.500], ["M9", 232.813, 181.500], ["M9", 232.813, 187.500], ["M9", 232.813, 193.500], ["M9", 239.063, 181.500], ["M9", 239.063, 187.500], ["M9", 239.063, 193.500], ["M9", 245.313, 181.500], ["M9", 245.313, 187.500], ["M9", 245.313, 193.500], ["M9", 232.813, 231.500], ["M9", 232.813, 237.500], ["M9", 232.813, 243.500], ["M9", 239.063, 231.500], ["M9", 239.063, 237.500], ["M9", 239.063, 243.500], ["M9", 245.313, 231.500], ["M9", 245.313, 237.500], ["M9", 245.313, 243.500], ["M9", 232.813, 281.500], ["M9", 232.813, 287.500], ["M9", 232.813, 293.500], ["M9", 239.063, 281.500], ["M9", 239.063, 287.500], ["M9", 239.063, 293.500], ["M9", 245.313, 281.500], ["M9", 245.313, 287.500], ["M9", 245.313, 293.500], ["M9", 232.813, 331.500], ["M9", 232.813, 337.500], ["M9", 232.813, 343.500], ["M9", 239.063, 331.500], ["M9", 239.063, 337.500], ["M9", 239.063, 343.500], ["M9", 245.313, 331.500], ["M9", 245.313, 337.500], ["M9", 245.313, 343.500], ["M9", 282.813, 31.500], ["M9", 282.813, 37.500], ["M9", 282.813, 43.500], ["M9", 289.063, 31.500], ["M9", 289.063, 37.500], ["M9", 289.063, 43.500], ["M9", 295.313, 31.500], ["M9", 295.313, 37.500], ["M9", 295.313, 43.500], ["M9", 282.813, 81.500], ["M9", 282.813, 87.500], ["M9", 282.813, 93.500], ["M9", 289.063, 81.500], ["M9", 289.063, 87.500], ["M9", 289.063, 93.500], ["M9", 295.313, 81.500], ["M9", 295.313, 87.500], ["M9", 295.313, 93.500], ["M9", 282.813, 131.500], ["M9", 282.813, 137.500], ["M9", 282.813, 143.500], ["M9", 289.063, 131.500], ["M9", 289.063, 137.500], ["M9", 289.063, 143.500], ["M9", 295.313, 131.500], ["M9", 295.313, 137.500], ["M9", 295.313, 143.500], ["M9", 282.813, 181.500], ["M9", 282.813, 187.500], ["M9", 282.813, 193.500], ["M9", 289.063, 181.500], ["M9", 289.063, 187.500], ["M9", 289.063, 193.500], ["M9", 295.313, 181.500], ["M9", 295.313, 187.500], ["M9", 295.313, 193.500], ["M9", 282.813, 231.500], ["M9", 282.813, 237.500], ["M9", 282.813, 243.500], ["M9", 289.063, 231.500], ["M9", 289.063, 237.500], ["M9", 289.063, 243.500], ["M9", 295.313, 231.500], ["M9", 295.313, 237.500], ["M9", 295.313, 243.500], ["M9", 282.813, 281.500], ["M9", 282.813, 287.500], ["M9", 282.813, 293.500], ["M9", 289.063, 281.500], ["M9", 289.063, 287.500], ["M9", 289.063, 293.500], ["M9", 295.313, 281.500], ["M9", 295.313, 287.500], ["M9", 295.313, 293.500], ["M9", 282.813, 331.500], ["M9", 282.813, 337.500], ["M9", 282.813, 343.500], ["M9", 289.063, 331.500], ["M9", 289.063, 337.500], ["M9", 289.063, 343.500], ["M9", 295.313, 331.500], ["M9", 295.313, 337.500], ["M9", 295.313, 343.500], ["M9", 332.813, 31.500], ["M9", 332.813, 37.500], ["M9", 332.813, 43.500], ["M9", 339.063, 31.500], ["M9", 339.063, 37.500], ["M9", 339.063, 43.500], ["M9", 345.313, 31.500], ["M9", 345.313, 37.500], ["M9", 345.313, 43.500], ["M9", 332.813, 81.500], ["M9", 332.813, 87.500], ["M9", 332.813, 93.500], ["M9", 339.063, 81.500], ["M9", 339.063, 87.500], ["M9", 339.063, 93.500], ["M9", 345.313, 81.500], ["M9", 345.313, 87.500], ["M9", 345.313, 93.500], ["M9", 332.813, 131.500], ["M9", 332.813, 137.500], ["M9", 332.813, 143.500], ["M9", 339.063, 131.500], ["M9", 339.063, 137.500], ["M9", 339.063, 143.500], ["M9", 345.313, 131.500], ["M9", 345.313, 137.500], ["M9", 345.313, 143.500], ["M9", 332.813, 181.500], ["M9", 332.813, 187.500], ["M9", 332.813, 193.500], ["M9", 339.063, 181.500], ["M9", 339.063, 187.500], ["M9", 339.063, 193.500], ["M9", 345.313, 181.500], ["M9", 345.313, 187.500], ["M9", 345.313, 193.500], ["M9", 332.813, 231.500], ["M9", 332.813, 237.500], ["M9", 332.813, 243.500], ["M9", 339.063, 231.500], ["M9", 339.063, 237.500], ["M9", 339.063, 243.500], ["M9", 345.313, 231.500], ["M9", 345.313, 237.500], ["M9", 345.313, 243.500], ["M9", 332.813, 281.500], ["M9", 332.813, 287.500], ["M9", 332.813, 293.500], ["M9", 339.063, 281.500], ["M9", 339.063, 287.500], ["M9", 339.063, 293.500], ["M9", 345.313, 281.500], ["M9", 345.313, 287.500], ["M9", 345.313, 293.500], ["M9", 332.813, 331.500], ["M9", 332.813, 337.500], ["M9", 332.813, 343.500], ["M9", 339.063, 331.500], ["M9", 339.063, 337.500], ["M9", 339.063, 343.500], ["M9", 345.313, 331.500], ["M9", 345.313, 337.500], ["M9", 345.313, 343.500]]

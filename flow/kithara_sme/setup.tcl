@@ -41,11 +41,13 @@ set edge_pin_layers {M4 M6}
 set channel_pin_layers {M5 M7}
 
 # power grid
-# M7 straps 5.4 um apart, so that no row's rails run more than 2.7 um to a strap of their
-# net: at 10.8 um the spine dropped 2.5% on VSS and 2.1% on VDD (top-route-8), against
-# the top's 2.0%.
+# M7 straps of each net about 5.4 um apart, so that no row's rails run more than 2.7 um
+# to a strap of their net: at 10.8 um the spine dropped 2.5% on VSS and 2.1% on VDD
+# (top-route-8), against the top's 2.0%. The VDD and VSS straps stand in pairs 0.156 um
+# apart, and the pitch is fitted to the partition columns (power.tcl).
 set m7_pitch 5.4
 set m7_width 0.544
+set m7_pair_spacing 0.156
 # M8 and M9 at the rule deck's largest width (2 um) and 6.25 um apart: with the
 # partitions' own power counted, straps of 1.6 and 2 um at 12.5 and 25 um dropped 7.0%
 # over the partitions (top-route-9), against the top's 2.0%.
@@ -54,10 +56,10 @@ set m8_width 2.0
 set m9_pitch 6.25
 set m9_width 2.0
 # Bumps of each net 50 um apart, the VSS rows half a pitch above the VDD rows; each is
-# a 16 um pad that joins the straps of its net under it.
+# a 16 um pad that joins the straps of its net under it. The columns are fitted to the
+# partitions' middles (power.tcl).
 set bump_pitch 50.0
 set bump_pad 16.0
-set bump_columns {VDD 18.75 VSS 6.25}
 
 # the top's own scan chains: scan_in[64] to scan_in[76] on clk, scan_in[77] on ring_clk
 set scan_first_chain 64
