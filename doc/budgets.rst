@@ -83,8 +83,8 @@ which is the time within which the top must carry ``peak_out_data`` to the next
 partition's ``peak_in_data``. Paths from the top's registers to a partition's inputs,
 and from a partition's outputs to the top's registers, get the same share.
 
-The shares follow the period, so the shift mode (5,000 ps) gives 2,250 ps to inputs
-and 3,750 ps to outputs.
+The shares follow the period, and the budgets of both modes are given port by port in
+Per-partition budgets.
 
 Hold across the H-tree
 ----------------------
@@ -109,6 +109,94 @@ the wire between the levels is taken as zero. The path from each input pin to it
 register must be padded until hold is met against this delay, which takes about 37 ps
 on a pin that drives a flop directly. The outputs carry a minimum delay of 0, since the
 receiving side carries the margin.
+
+Per-partition budgets
+---------------------
+
+Every port of every partition carries the budget below. The maximum delays are the
+shares of the period above, of 740.7 ps in ``func`` and 5,000 ps in ``shift``. The
+minimum input delay covers the pessimism past the H-tree's common point and the tap
+spread (Hold across the H-tree), and it is the same in both modes, because the clock
+tree and the derates do not change with the period. ``clk`` has no budget, since it is
+the H-tree's tap.
+
+In ``shift`` the two shares leave the top's wiring between partitions
+
+   3,750 + 2,250 - 5,000 - 22 = 978 ps,
+
+against 126 ps in ``func``.
+
+Beside each budget stands the worst slack of its class in the flat timing of both
+levels with extracted parasitics (make flat-timing at f8bd3d9, on the final layouts of
+chain-final-3 and top-route-10). The flat timing is measured against the clocks, not
+against the budgets, and confirms that the two levels' shares add up. Setup was worst at
+SS and hold at FF in every class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 9 15 12 12
+
+   * - Ports
+     - ``func`` max
+     - ``shift`` max
+     - Min
+     - Flat class
+     - ``func`` setup / hold
+     - ``shift`` setup / hold
+   * - inputs ``rst_n``, ``tone_*``, ``cfg_*``, ``ndp_*``, ``tap_ready``, ``scan_en``,
+       ``scan_in``
+     - 333.3 ps
+     - 2,250 ps
+     - -30 ps
+     - top to partition
+     - +99.2 / +75.1 ps
+     - +2,432.6 / +75.1 ps
+   * - outputs ``tap_valid``, ``tap_addr``, ``tap_data``, ``stat_*``, ``scan_out``
+     - 555.5 ps
+     - 3,750 ps
+     - 0
+     - partition to top
+     - +90.8 / +21.1 ps
+     - +2,462.9 / +21.1 ps
+   * - ``peak_out_data`` to the next node's ``peak_in_data``
+     - 555.5 ps out, 333.3 ps in
+     - 3,750 ps out, 2,250 ps in
+     - 0 out, -30 ps in
+     - peak hops
+     - +89.5 / +99.2 ps
+     - +4,348.8 / +99.2 ps
+
+The receive bus's classes lie in the top alone, and the rest holds every other path of
+both levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Flat class
+     - ``func`` setup / hold
+     - ``shift`` setup / hold
+   * - receive bus stage 1, ``rxbus_in`` to the entry registers
+     - +88.0 / +2.8 ps
+     - +4,347.3 / +2.8 ps
+   * - receive bus stage 2, entry to center registers
+     - +335.3 / +16.8 ps
+     - +4,594.6 / +16.8 ps
+   * - receive bus stage 3, center to exit registers
+     - +90.7 / +18.1 ps
+     - +4,350.0 / +18.1 ps
+   * - receive bus output, exit registers to ``rxbus_out``
+     - +28.7 / +71.9 ps
+     - +4,288.0 / +71.9 ps
+   * - rest, the macros' paths among them (estimate)
+     - +9.9 / +2.2 ps
+     - +2,459.3 / +2.2 ps
+
+The hold margin that the minimum input delay builds into the receiving side is seen in
+the flat timing: the hops and the paths into the partitions keep at least 75 ps of hold
+slack at FF. The least hold slack lies on the top's own input paths (``tone_index`` in
+the rest, ``rxbus_in`` in stage 1), whose minimum delay is 0. These figures are those of
+the previous outline, and the flat timing at the frozen outline is not measured yet.
 
 Partition clock tree
 --------------------
