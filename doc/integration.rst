@@ -55,7 +55,7 @@ partitions (x = 181.44 to 191.484 um).
      - 40 um, the spine's middle
      - M6
      -
-   * - ``rst_n``, ``tone_*`` of chains 0 and 2
+   * - ``rst_n``, ``tone_*`` of receive chains 0 and 2
      - west
      - 1 to 11 um
      - M4, M6
@@ -65,7 +65,7 @@ partitions (x = 181.44 to 191.484 um).
      - 12 to 68 um
      - M4, M6
      - ``clk``
-   * - ``tone_*`` of chains 1 and 3
+   * - ``tone_*`` of receive chains 1 and 3
      - west
      - 69 to 79 um
      - M4, M6
@@ -128,9 +128,9 @@ that line to a buffer west of the CSI bank row. That buffer's net is the H-tree'
 center and the common point of every two partitions' clocks. From it two buffers on
 the die's vertical center line serve the lower and the upper pair, a buffer in the spine
 row beside each partition's ``clk`` pin drives that pin, and a third branch serves the
-top's own registers from just above the bank row. The top's branch is delayed until the top's
-registers are clocked with the partitions' registers on average. ``ring_clk`` has a
-plain tree from its port.
+top's own registers from just above the bank row. The top's branch is delayed until
+its registers are clocked with the partitions' registers on average. ``ring_clk`` has
+a plain tree from its port.
 
 .. list-table::
    :header-rows: 1
@@ -161,8 +161,7 @@ plain tree from its port.
      - 243.6 to 262.0 ps
      - top-route-10
 
-The insertion delay at the frozen outline is not measured yet. The targets are 650 ps of
-insertion, 120 ps of skew and 25 ps of tap spread at SS and FF.
+The insertion delay at the frozen outline is not measured yet.
 
 Resets
 ------
@@ -174,14 +173,14 @@ low. Hold each reset low for at least two cycles of its clock, because a shorter
 can be missed by the synchronizer.
 
 The two resets are independent, and you may assert and release them in any order. The
-core reset reaches the partitions one register later than the top's logic and is
-stretched to at least 16 cycles. The partitions are ready (``STATUS[0]``) 791 ``clk``
-cycles after the first edge that samples ``rst_n`` high. The ring station leaves reset 18
-``ring_clk`` cycles after ``ring_rst_n`` rises and takes a frame only after five idle
-bytes. A ring access to a core register while the core is in reset completes with the
-error bit set. A typical bring-up releases both resets, waits for ``STATUS[0]`` over the
-ring, loads the sign table between setting and clearing ``SIGN_UPDATE``, loads the
-schedule, and then sets ``CTRL.run``.
+core reset reaches the partitions one register later than the top's logic, and each
+synchronizer stretches its reset. After ``rst_n`` rises the partitions fill their
+twiddle tables before ``STATUS[0]`` reads 1, and after ``ring_rst_n`` rises the ring
+station waits for idle bytes before it takes a frame. The specification gives both
+counts exactly, in its sections Resets and Register ring. A ring access to a core register while the core is
+in reset completes with the error bit set. A typical bring-up releases both resets,
+waits for ``STATUS[0]`` over the ring, loads the sign table between setting and
+clearing ``SIGN_UPDATE``, loads the schedule, and then sets ``CTRL.run``.
 
 Register ring
 -------------
@@ -199,23 +198,15 @@ The 520-bit receive bus crosses the spine from west to east in exactly three ``c
 cycles, through its entry registers at the west end, center registers in the spine's
 middle and exit registers at the east end, with no logic, reset or valid bit. You drive
 ``rxbus_in`` and take ``rxbus_out`` within the budgets of Timing budgets, section
-Top-level ports. The flat timing of the three stages and the output:
-
-=====================================  ==========  =========  ==============================
-Stage, flat timing by class, ``func``  Setup, SS   Hold, FF   Run
-=====================================  ==========  =========  ==============================
-``rxbus_in`` to the entry registers    +88.0 ps    +2.8 ps    make flat-timing at f8bd3d9
-entry to center registers              +335.3 ps   +16.8 ps   make flat-timing at f8bd3d9
-center to exit registers               +90.7 ps    +18.1 ps   make flat-timing at f8bd3d9
-exit registers to ``rxbus_out``        +28.7 ps    +71.9 ps   make flat-timing at f8bd3d9
-=====================================  ==========  =========  ==============================
+Top-level ports. The flat timing of each stage is in Timing budgets, section
+Per-partition budgets.
 
 Scan
 ----
 
 Every flip-flop is a scan flip-flop, and every clock gate is enabled while ``scan_en``
-is 1. In ``shift`` you hold ``scan_en`` at 1 and run both clocks at 5 ns. No
-chain mixes ``clk`` and ``ring_clk``. A scan flip-flop has only an inverting output, so a
+is 1. In ``shift`` you hold ``scan_en`` at 1 and run both clocks at 5 ns. No chain
+mixes ``clk`` and ``ring_clk``. A scan flip-flop has only an inverting output, so a
 chain of odd length inverts and one of even length does not.
 
 ==================  =============================  ==========  ============  =======
@@ -240,10 +231,10 @@ y = 12.5 + 50k um and VSS rows 25 um above them, and the VSS columns stand half 
 pitch (3.125 um) east of the VDD columns. The columns are fitted to the partitions'
 supply-pin middles (the middles of their M6 straps), which lie 191.484 um apart in the
 west and the east partition column. Four bump pitches span 200 um, so the west middle
-line lies 4.258 um east of a VDD column and the east one 4.258 um west of one. Each bump is a 16 um pad that joins
-the three M9 straps of its net under it. The power stage of the top's flow prints the
-columns and writes the bumps as feed points, which the top's sign-off configuration
-carries.
+line lies 4.258 um east of a VDD column and the east one 4.258 um west of one. Each
+bump is a 16 um pad that joins the three M9 straps of its net under it. The power stage
+of the top's flow prints the columns and writes the bumps as feed points, which the
+top's sign-off configuration carries.
 
 =====  ==========  =====  =========  ============  ========================================
 Layer  Direction   Width  Pitch      Nets          Joins
@@ -269,7 +260,7 @@ Whatever your package and your own grid drop before the bumps lies outside both 
 
    * - Level
      - Share
-     - Measured (estimate)
+     - Drop and power (estimates)
      - Run
    * - ``ksme_chain``, from its M6 pins
      - 1.0%
@@ -295,9 +286,7 @@ power comes from those views. These figures are estimates for that reason:
   chain-final-3, top setup +41.1 ps at SS and hold +6.4 ps at FF in top-route-10), since
   both cover the macros' paths;
 * the class ``rest`` of the flat timing (Timing budgets, section Per-partition
-  budgets), which holds the macros' paths;
-* the partition's Liberty views at SS, TT and FF, whose arcs include paths through its
-  macros.
+  budgets), which holds the macros' paths.
 
 Open items
 ----------
