@@ -124,13 +124,14 @@ ports run at 5 ns with ``scan_en`` at 1. No other clock enters the block.
 
 ``clk`` drives a scripted H-tree on M6 and M7 at double spacing. Its root buffer stands
 2 um inside the west edge on the spine's center line, and the trunk runs east along
-that line to a buffer west of the CSI bank row. That buffer's net is the H-tree's
-center and the common point of every two partitions' clocks. From it two buffers on
-the die's vertical center line serve the lower and the upper pair, a buffer in the spine
-row beside each partition's ``clk`` pin drives that pin, and a third branch serves the
-top's own registers from just above the bank row. The top's branch is delayed until
-its registers are clocked with the partitions' registers on average. ``ring_clk`` has
-a plain tree from its port.
+that line to a buffer west of the CSI bank row, whose output net is the H-tree's
+center. From there two buffers on the die's vertical center line serve the lower and
+the upper pair, and a buffer in the spine row beside each partition's ``clk`` pin
+drives that pin. The center is thus the common point of a lower and an upper
+partition's clocks, and a pair's buffer that of the two partitions in the pair. A third
+branch serves the top's own registers from just above the bank row, and it is delayed
+until those registers are clocked with the partitions' registers on average.
+``ring_clk`` has a plain tree from its port.
 
 .. list-table::
    :header-rows: 1
