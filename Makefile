@@ -26,18 +26,27 @@ ci:
 .PHONY: ci
 
 # Every level from synthesis to GDS, then the whole sign-off of each level, the
-# equivalence of each final netlist and the project's own checks. Each sign-off run
-# keeps its report in build/signoff/LEVEL; the target fails on SIGNOFF FAIL or on a
-# failed check, and prints every verdict first.
+# equivalence of each final netlist and the project's own checks. The sign-off runs go
+# one after the other, because the top's drop analysis takes the partition's power from
+# the partition's own run; the own checks run beside them. Each sign-off run keeps its
+# report in build/signoff/LEVEL; the target fails on SIGNOFF FAIL or on a failed check,
+# and prints every verdict first. SIGNOFF_ARGS passes options to each run (for a
+# release: --release --record).
 SIGNOFF_LEVELS := ksme_chain kithara_sme
+SIGNOFF_ARGS ?=
+OWN_CHECKS := equiv-ksme_chain equiv-kithara_sme checks
 signoff: layout-ksme_chain gds-kithara_sme
 	@failed=0; \
+	for target in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target > $(BUILD)/$$target.log 2>&1; echo "$$target $$?"; \
+	done > $(BUILD)/own_checks.status & own=$$!; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level > $(BUILD)/signoff-$$level.log 2>&1 || failed=1; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$level > $(BUILD)/signoff-$$level.log 2>&1 || failed=1; \
 	  echo "$$level: $$(tail -n 1 $(BUILD)/signoff-$$level.log)"; \
 	done; \
-	for target in equiv-ksme_chain equiv-kithara_sme checks; do \
-	  $(MAKE) --no-print-directory $$target > $(BUILD)/$$target.log 2>&1 || failed=1; \
+	wait $$own; \
+	for target in $(OWN_CHECKS); do \
+	  grep -q "^$$target 0$$" $(BUILD)/own_checks.status || failed=1; \
 	  echo "$$target: $$(tail -n 1 $(BUILD)/$$target.log)"; \
 	done; \
 	test $$failed -eq 0
