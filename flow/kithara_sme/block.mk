@@ -116,13 +116,19 @@ layout_image = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_LEFS="$(2)" IMAGE_
   openroad -gui -no_init -no_splash -threads $(FLOW_THREADS) flow/kithara_sme/layout_image.tcl \
   > $(TOP)/logs/$(notdir $(3)).log 2>&1 || { tail -20 $(TOP)/logs/$(notdir $(3)).log; exit 1; }
 
-images-kithara_sme: doc/images/kithara_sme.png doc/images/ksme_chain.png
+images-kithara_sme: doc/images/kithara_sme.png doc/images/ksme_chain.png doc/images/kithara_sme_gds.png
 doc/images/kithara_sme.png: $(TOP)/final.odb flow/kithara_sme/layout_image.tcl
 	@mkdir -p doc/images
 	$(call layout_image,$(TOP)/final.def,$(CHAIN_LEF),$@,0.6)
 doc/images/ksme_chain.png: $(CHAIN_LAYOUT)/final.def flow/kithara_sme/layout_image.tcl
 	@mkdir -p doc/images
 	$(call layout_image,$(CHAIN_LAYOUT)/final.def,,$@,0.45)
+
+# the merged GDS with the SRAMs and CSI banks drawn from their LEF sizes
+PYTHON_EXE ?= python3
+doc/images/kithara_sme_gds.png: $(TOP)/final.gds scripts/gds_image.py
+	@mkdir -p doc/images
+	$(PYTHON_EXE) scripts/gds_image.py --gds $(TOP)/final.gds --lef $(CHAIN_LEF) $(MACRO_LEFS) --out $@ --width 600
 
 .PHONY: gds-kithara_sme images-kithara_sme
 
