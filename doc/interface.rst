@@ -2,8 +2,8 @@ Kithara-SME interface specification
 ===================================
 
 This document gives every port of ``kithara_sme`` and ``ksme_chain`` and every register
-that the ring reaches. The behaviour behind them is in the specification
-(doc/specification.rst). All ports of the ``clk`` domain are sampled and driven on the
+that the ring reaches. The behaviour behind them is in the Kithara-SME
+specification. All ports of the ``clk`` domain are sampled and driven on the
 rising edge of ``clk``; the ring ports on the rising edge of ``ring_clk``.
 
 Top-level ports
@@ -93,8 +93,8 @@ Scan ports
 
 ``scan_in[16c+15:16c]`` and ``scan_out[16c+15:16c]`` are the 16 chains of partition c.
 ``scan_in[77:64]`` and ``scan_out[77:64]`` are the top's own chains; chain 77 is clocked
-by ``ring_clk`` and the others by ``clk``. Each chain inverts, since the scan flip-flops
-have only a QN output. In functional mode the chains are not used and ``scan_out`` is
+by ``ring_clk`` and the others by ``clk``. The scan flip-flops have only a QN output, so a
+chain of odd length inverts and one of even length does not. In functional mode the chains are not used and ``scan_out`` is
 don't-care.
 
 Partition ports (``ksme_chain``)

@@ -639,7 +639,8 @@ cycle earlier is skipped.
 Test
 ~~~~
 
-Every flip-flop is a scan flip-flop (``SDFHx*``, QN only, so chains invert). Clock gates
+Every flip-flop is a scan flip-flop (``SDFHx*``). It has only a QN output, so a chain of
+odd length inverts and one of even length does not. Clock gates
 are ``ICGx*`` cells behind ``ksme_clock_gate`` with the test enable tied to ``scan_en``.
 In ``func`` ``scan_en`` is 0; in ``shift`` it is 1 and both clocks run at 5 ns. Chains
 never mix ``clk`` and ``ring_clk``, never end on a synchronizer's first stage and hold
@@ -652,7 +653,8 @@ with 11 chains, before the report port's skid register, 1,110.
 Floorplan
 ---------
 
-The die is near square, about 378 x 386 um. The four partitions sit in a 2x2 grid, the
+The die is near square, 372.924 x 377.19 um (see the section on the RTL freeze). The four
+partitions sit in a 2x2 grid, the
 upper pair mirrored about the x axis (MX), so that every partition's pins and clock tap
 lie on the edge that faces the spine. Chains 0 and 1 are the left pair (SW and NW),
 chains 2 and 3 the right pair (SE and NE).
