@@ -654,9 +654,8 @@ Floorplan
 ---------
 
 The die is near square, 372.924 x 377.19 um (see the section on the RTL freeze). The four
-partitions sit in a 2x2 grid, the
-upper pair mirrored about the x axis (MX), so that every partition's pins and clock tap
-lie on the edge that faces the spine. Chains 0 and 1 are the left pair (SW and NW),
+partitions sit in a 2x2 grid, the upper pair mirrored about the x axis (MX), so that
+every partition's pins and clock tap lie on the edge that faces the spine. Chains 0 and 1 are the left pair (SW and NW),
 chains 2 and 3 the right pair (SE and NE).
 
 =============  ======================================================================
