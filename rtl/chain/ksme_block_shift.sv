@@ -1,22 +1,21 @@
 // Block shift from a magnitude
 
 module ksme_block_shift (
-  input  logic [15:0] magnitude,
-  output logic [3:0]  shift
+  input  logic [14:12] magnitude,
+  output logic [1:0]   shift
 );
 
-  // keep the largest value below 2^12
+  // Keep the largest value below 2^12. Only bits 14 to 12 decide, since no stage
+  // output reaches 2^15 (at most 23,170) and an LTF-3 sum is at most 16,384.
   always_comb begin
-    if (magnitude[15]) begin
-      shift = 4'd4;
-    end else if (magnitude[14]) begin
-      shift = 4'd3;
+    if (magnitude[14]) begin
+      shift = 2'd3;
     end else if (magnitude[13]) begin
-      shift = 4'd2;
+      shift = 2'd2;
     end else if (magnitude[12]) begin
-      shift = 4'd1;
+      shift = 2'd1;
     end else begin
-      shift = 4'd0;
+      shift = 2'd0;
     end
   end
 

@@ -48,7 +48,7 @@ module ksme_chain #(
   logic                              receiving;
   logic                              table_ready;
   logic [511:0]                      ltf_data;
-  logic [15:0]                       first_shift;
+  logic [7:0]                        first_shift;
   logic [95:0]                       twiddle;
 
   logic                              seq_valid;

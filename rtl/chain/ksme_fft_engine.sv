@@ -8,7 +8,7 @@ module ksme_fft_engine (
 
   input  logic                pass_start,
   input  logic [1:0]          stream,
-  input  logic [15:0]         first_shift,
+  input  logic [7:0]          first_shift,
 
   input  logic                seq_valid,
   input  logic [2:0]          seq_stage,
@@ -71,21 +71,21 @@ module ksme_fft_engine (
 
   logic signed [18:0]        direct_re [10:7];
   logic signed [18:0]        direct_im [10:7];
-  logic signed [3:0][19:0]   product_re;
-  logic signed [3:0][19:0]   product_im;
+  logic signed [3:0][18:0]   product_re;
+  logic signed [3:0][18:0]   product_im;
 
-  logic [3:0]                shift_stage [5];
+  logic [1:0]                shift_stage [5];
   logic [4:0]                shift_ready;
-  logic [3:0]                shift_select;
+  logic [1:0]                shift_select;
   logic signed [3:0][15:0]   rounded_re;
   logic signed [3:0][15:0]   rounded_im;
 
-  logic [15:0]               magnitude_acc;
-  logic [15:0]               magnitude_all;
-  logic [15:0]               stage_magnitude;
+  logic [14:12]              magnitude_acc;
+  logic [14:12]              magnitude_all;
+  logic [14:12]              stage_magnitude;
   logic                      stage_done;
   logic [2:0]                stage_done_id;
-  logic [3:0]                next_shift;
+  logic [1:0]                next_shift;
 
   logic [3:0]                write_en;
   logic [3:0][6:0]           write_addr;
@@ -230,8 +230,8 @@ module ksme_fft_engine (
     end
   end
 
-  assign product_re[0] = 20'(direct_re[10]);
-  assign product_im[0] = 20'(direct_im[10]);
+  assign product_re[0] = direct_re[10];
+  assign product_im[0] = direct_im[10];
 
   for (genvar m = 1; m < 4; m++) begin : g_twiddle
     ksme_cmult u_cmult (
@@ -262,14 +262,14 @@ module ksme_fft_engine (
 
   for (genvar m = 0; m < 4; m++) begin : g_round
     ksme_round_shift u_round_re (
-      .value  (product_re[m]),
-      .shift  (shift_select),
+      .value  (20'($signed(product_re[m]))),
+      .shift  ({2'b00, shift_select}),
       .result (rounded_re[m])
     );
 
     ksme_round_shift u_round_im (
-      .value  (product_im[m]),
-      .shift  (shift_select),
+      .value  (20'($signed(product_im[m]))),
+      .shift  ({2'b00, shift_select}),
       .result (rounded_im[m])
     );
   end
@@ -308,15 +308,19 @@ module ksme_fft_engine (
     end
   end
 
-  // gather the largest magnitude of each stage
+  // gather bits 14 to 12 of each stage's largest magnitude
   always_comb begin
     magnitude_all = magnitude_acc;
     for (int m = 0; m < 4; m++) begin
       logic [15:0] value_re;
       logic [15:0] value_im;
+      logic [15:0] size_re;
+      logic [15:0] size_im;
       value_re      = out_point[m][15:0];
       value_im      = out_point[m][31:16];
-      magnitude_all = magnitude_all | (value_re[15] ? -value_re : value_re) | (value_im[15] ? -value_im : value_im);
+      size_re       = value_re[15] ? -value_re : value_re;
+      size_im       = value_im[15] ? -value_im : value_im;
+      magnitude_all = magnitude_all | size_re[14:12] | size_im[14:12];
     end
   end
 
@@ -362,7 +366,7 @@ module ksme_fft_engine (
 
   always_ff @(posedge gclk) begin
     if (pipe_valid[3] && pipe_stage[3] == 3'd0 && pipe_index[3] == 8'd0) begin
-      shift_stage[0] <= first_shift[4*stream +: 4];
+      shift_stage[0] <= first_shift[2*stream +: 2];
     end
     if (stage_done && stage_done_id != 3'd4) begin
       shift_stage[stage_done_id + 3'd1] <= next_shift;

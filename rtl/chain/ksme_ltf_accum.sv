@@ -16,7 +16,7 @@ module ksme_ltf_accum (
   input  logic [7:0]   rd_addr,
   output logic [511:0] rd_data,
 
-  output logic [15:0]  first_shift
+  output logic [7:0]   first_shift
 );
 
   // stream sign of each LTF, row s of the P-matrix, bit 1 for -1
@@ -51,13 +51,13 @@ module ksme_ltf_accum (
 
   logic               tone5_valid;
   logic               tone5_first;
-  logic [3:0][15:0]   tone5_magnitude;
+  logic [3:0][14:12]  tone5_magnitude;
 
-  logic [3:0][15:0]   magnitude_or;
+  logic [3:0][14:12]  magnitude_or;
 
   logic [127:0]       old_word;
   logic [127:0]       new_word;
-  logic [3:0][15:0]   word_magnitude;
+  logic [3:0][14:12]  word_magnitude;
 
   logic [3:0]         bank_ce;
   logic [3:0]         bank_we;
@@ -147,13 +147,17 @@ module ksme_ltf_accum (
     tone4_word  <= new_word;
   end
 
-  // track the largest magnitude of each stream in LTF 3
+  // track bits 14 to 12 of the largest magnitude of each stream in LTF 3
   for (genvar s = 0; s < 4; s++) begin : g_magnitude
     logic [15:0] value_i;
     logic [15:0] value_q;
+    logic [15:0] size_i;
+    logic [15:0] size_q;
     assign value_i = tone4_word[32*s +: 16];
     assign value_q = tone4_word[32*s + 16 +: 16];
-    assign word_magnitude[s] = (value_i[15] ? -value_i : value_i) | (value_q[15] ? -value_q : value_q);
+    assign size_i  = value_i[15] ? -value_i : value_i;
+    assign size_q  = value_q[15] ? -value_q : value_q;
+    assign word_magnitude[s] = size_i[14:12] | size_q[14:12];
   end
 
   always_ff @(posedge clk) begin
@@ -179,7 +183,7 @@ module ksme_ltf_accum (
 
   // stage 0 block shift of each stream
   for (genvar s = 0; s < 4; s++) begin : g_shift
-    logic [3:0] shift;
+    logic [1:0] shift;
 
     ksme_block_shift u_shift (
       .magnitude (magnitude_or[s]),
@@ -187,7 +191,7 @@ module ksme_ltf_accum (
     );
 
     always_ff @(posedge clk) begin
-      first_shift[4*s +: 4] <= shift;
+      first_shift[2*s +: 2] <= shift;
     end
   end
 

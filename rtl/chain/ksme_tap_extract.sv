@@ -55,7 +55,7 @@ module ksme_tap_extract #(
     logic [15:0] largest;
     logic [3:0]  final_delay;
     logic [3:0]  lead;
-    logic [15:0] normalized;
+    logic [13:3] normalized;
     logic [15:0] peak_value;
     logic        ready_flag;
 
@@ -132,7 +132,9 @@ module ksme_tap_extract #(
     end
 
     always_ff @(posedge clk) begin
-      normalized <= largest << (4'd14 - lead);
+      logic [15:0] aligned;
+      aligned    = largest << (4'd14 - lead);
+      normalized <= aligned[13:3];
     end
 
     always_ff @(posedge clk) begin
