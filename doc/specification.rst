@@ -430,11 +430,13 @@ for 1, 2 for 2 and 3, and so on). Then::
     sh(stage s+1) = max(0, b(M of stage s's 16-bit outputs) - 12)
 
 A stage's outputs are at most 4 sqrt(2) M before the shift, so after it they are below
-23,171 and always fit in 16 bits, and no saturation is needed. The block exponent B of a
-stream is the sum of its five shifts (at most 15). The shift of stage s+1 is applied on
-stage s+1's output side, so stage s+1 starts reading before stage s has written its last
-point. It starts exactly four cycles after stage s has started its last butterfly, which
-gives the decision time to reach the shifter before stage s+1's first output.
+23,171 and always fit in 16 bits, and no saturation is needed. The LTF-3 values are at
+most 16,384, so M never reaches 2^15, a shift is at most 3, and only bits 14 to 12 of M
+decide it. The block exponent B of a stream is the sum of its five shifts (at most 15).
+The shift of stage s+1 is applied on stage s+1's output side, so stage s+1 starts
+reading before stage s has written its last point. It starts exactly four cycles after
+stage s has started its last butterfly, which gives the decision time to reach the
+shifter before stage s+1's first output.
 
 After stage 4, time sample n of the stream equals the stored value times ``2^B``, up to
 the rounding above. The model's error against a double-precision DFT is bounded in the
@@ -650,6 +652,18 @@ on ``clk`` and one on ``ring_clk``, so the top's scan ports are 78 bits wide: bi
 its chain on ``ring_clk``. The top's 12,337 scan flip-flops on ``clk`` (the final layout
 of top-route-9) make chains of 948 or 949; with 12 they were 1,028 or 1,029 long, and
 with 11 chains, before the report port's skid register, 1,110.
+
+Assertions
+~~~~~~~~~~
+
+The RTL's assertions judge only once their block has seen its reset. Each module that
+holds assertions (``kithara_sme``, ``ksme_chain_ctrl``, ``ksme_fft_engine`` and
+``ksme_tap_extract``) has a flag ``checks_armed`` that starts at 0 and is set while
+``rst_n`` is low. Only the assertions read it, so synthesis drops it together with them,
+and it has no flip-flop in either netlist. It stays in the RTL without a guard such as
+``ifndef SYNTHESIS``, because the sign-off's design check allows no macro that names a
+tool in the RTL, and neither the synthesis script nor the bench defines one.
+
 Floorplan
 ---------
 
@@ -682,12 +696,21 @@ and M9 hold the top's power mesh, fed from a bump array modeled as power sources
 RTL freeze
 ----------
 
-The RTL is frozen from commit ``2905bc1`` on: the first full pass took both levels to
+The RTL is frozen from commit ``824382e`` on: the first full pass took both levels to
 GDS and through a whole sign-off run each, and its reports called for the last changes
 (the skid register at the report port, the checks that wait for their block's reset, and
 the top's own scan chains, whose ports took 78 bits when the project's scan check found
 chains of 1,029 flip-flops with 77). A later change to the RTL needs a reason from
 a report, a review or a failing test, named in its commit.
+
+The freeze moved from ``2905bc1`` because the partition held dead logic. Synthesis of
+``ksme_chain`` at ``2905bc1`` removed 298 register bits that nothing reads: the top bits
+of the complex products' slices and sums, the low 12 bits of the magnitudes behind the
+block shift, which reads bits 15 to 12 alone, and five bits of each lane's normalized
+peak. The block shift's branch for a magnitude of 2^15 or more could never be taken, so
+it was removed too, and the shift became two bits wide, which took 92 more bits that
+were then constant or unread. The ports and their cycle behaviour are unchanged, and the
+top had no such bits.
 
 The partition's final layout of that pass (chain-final-3) holds 16,537 um2 of standard
 cells, taps and macros (7,201 um2 of cells and taps, 9,270 um2 of macros, 47,179 cells
