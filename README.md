@@ -56,10 +56,10 @@ Closed:
 
 * the specification, interface specification, timing budgets and design review (R1 to
   R11 of the first review and five cases of a second one);
-* the full RTL of both levels with `ENGINES` = 2, frozen from commit `2905bc1`, and the
+* the full RTL of both levels with `ENGINES` = 2, frozen from commit `824382e`, and the
   bit-exact reference model, checked against a double-precision inverse DFT;
-* the twelve-run top-level bench, which passes in Verilator and the simulator and covers
-  every review finding;
+* the twelve-run top-level bench, which passes in Verilator, as the sign-off runs it, and
+  covers every review finding;
 * the partition from synthesis to GDS and its hand-off views (LEF, Liberty at SS, TT
   and FF, each written in a session of its own, netlist, SPEF, SDC), with SIGNOFF PASS
   and the final netlist proved equivalent to the RTL;
@@ -77,6 +77,13 @@ Open:
   straps and V6 cuts over the partitions' M6 pins has not been worked on yet;
 * the rule deck ran, as the sign-off command draws them, on 267 of the top's 1,332
   windows and 54 of the partition's 270; the other windows were not checked;
+* the layouts and sign-off runs above are of the RTL of `2905bc1`. The partition's dead
+  register bits were removed at `824382e` (39,298 cells synthesized, against 40,534 at
+  `2905bc1`), and neither level has been laid out since;
+* the bench's `fill` run fails in the simulator (`make sim TEST=fill`, seeds 1 to 3) at
+  `2905bc1` and at `824382e` alike: the NDP whose first tone comes as the partitions
+  become ready after a core reset is skipped (`SKIP_COUNT` 1, expected 0), and its report
+  is not expected. It passes in Verilator, and its cause has not been looked into;
 * the outline that 63% partition utilization gives from this pass's area (179.28 x
   146.34 um for the partition, 368.60 x 372.87 um for the die, in the specification's
   section on the RTL freeze) has not been laid out; the flow still derives 174.474 x
