@@ -153,3 +153,44 @@ Second review
      - A ``SIGN_UPDATE`` bit that can be set only while no NDP receives tones; NDPs
        are refused while it is set; table writes without it fail with an error.
      - ``flat`` (the update protocol and both error cases)
+
+Reading of the landed work
+--------------------------
+
+A reading of the first full pass's results found three faults in the implementation
+rather than in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17
+
+   * - ID
+     - Severity
+     - Finding
+     - Fix
+     - Covered by
+   * - L1
+     - medium
+     - The floorplan sized the partition from each synthesis's cell area, so the outline
+       moved with every netlist and the final layout stood at 68.4% against the 63% of
+       the specification, while the utilization check accepted 58% to 70%.
+     - The outline is fixed in the specification's section on the RTL freeze and taken
+       as it stands by the floorplan scripts (core 179.28 x 146.34 um, die 181.44 x
+       148.50 um; top die 372.924 x 377.19 um). The check holds the final layout to
+       62% to 64%.
+     - ``make check-utilization-ksme_chain`` and its bad input
+       (``make check-utilization-bad``)
+   * - L2
+     - medium
+     - Synthesis removed 298 register bits of the partition that nothing reads, and the
+       block shift's branch for bit 15 could never be taken, so the RTL carried dead
+       logic.
+     - Each register is as wide as what reads it, and the branch is gone with 92 bits
+       that only it used (RTL freeze moved to ``824382e``).
+     - the bench, coverage, mutants and equivalence of both levels, rerun on the new RTL
+   * - L3
+     - low
+     - The clean-clone CI took 106 minutes with a sign-off beside it, against the aim
+       of 30 minutes, with both levels' simulation checks in one lane.
+     - The steps were timed alone and the lanes rearranged (doc/ci.rst).
+     - the clean-clone CI run of the release commit
