@@ -192,5 +192,6 @@ rather than in the plan.
      - low
      - The clean-clone CI took 106 minutes with a sign-off beside it, against the aim
        of 30 minutes, with both levels' simulation checks in one lane.
-     - The steps were timed alone and the lanes rearranged (doc/ci.rst).
+     - The steps were timed alone and the lanes rearranged, as the continuous
+       integration guide gives them.
      - the clean-clone CI run of the release commit

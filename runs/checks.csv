@@ -1,6 +1,6 @@
 check,level,stage,figure,value,target,verdict,commit
-utilization,ksme_chain,placed,utilization_pct,61.8,none,INFO,9b59a96
-utilization,ksme_chain,final,utilization_pct,63.1,62..64,PASS,9b59a96
+utilization,ksme_chain,placed,utilization_pct,61.1,none,INFO,4deb6ec
+utilization,ksme_chain,final,utilization_pct,62.5,62..64,PASS,4deb6ec
 utilization,kithara_sme,placed,utilization_pct,48.6,none,INFO,baa49f2
 utilization,kithara_sme,final,utilization_pct,52.5,none,INFO,baa49f2
 hold_buffers,ksme_chain,placed,share_pct,0.00,<7,PASS,98a259b
