@@ -288,25 +288,33 @@
     fail("the partitions never became ready");
   endtask
 
-  // Reset the core
+  // Reset the core 100 ps after an edge. Take the cycle at the edge and drive rst_n with
+  // a delay and a blocking write: Verilator holds an initial process for the delay of a
+  // nonblocking write (rst_n <= #0.1), so a cycle read after one is a cycle late there.
   task automatic core_reset_begin();
+    longint at;
     @(posedge clk);
-    rst_n <= #0.1 1'b0;
+    at = cycle;
+    #0.1;
+    rst_n = 1'b0;
     core_in_reset = 1'b1;
-    core_reset_at = cycle;
-    cut_until = cycle + 8;
+    core_reset_at = at;
+    cut_until = at + 8;
     cut_beats = 0;
     reset_register_copies();
     kill_ndps();
-    $display("bench: core reset asserted at cycle %0d", cycle);
+    $display("bench: core reset asserted at cycle %0d", at);
   endtask
 
   task automatic core_reset_end();
+    longint at;
     @(posedge clk);
-    rst_n <= #0.1 1'b1;
+    at = cycle;
+    #0.1;
+    rst_n = 1'b1;
     core_in_reset = 1'b0;
-    core_release_at = cycle;
-    $display("bench: core reset released at cycle %0d", cycle);
+    core_release_at = at;
+    $display("bench: core reset released at cycle %0d", at);
   endtask
 
   task automatic ring_reset_pulse(int ring_cycles);
