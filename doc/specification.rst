@@ -633,10 +633,11 @@ affected.
 
 No port accepts a transfer while the logic behind it is in reset: tones are ignored,
 ``desc_valid`` and ``rpt_tvalid`` are low, and the ring station forwards nothing. An NDP
-that starts while a partition is filling its twiddle table is skipped. The partitions are
-ready 791 ``clk`` cycles after the first edge that samples ``rst_n`` high, so an NDP whose
-first tone is sampled that many cycles after the edge can be accepted, and one sampled a
-cycle earlier is skipped.
+that starts while a partition is filling its twiddle table is skipped. The partitions raise
+``stat_ready`` 791 ``clk`` cycles after the first edge that samples ``rst_n`` high, and
+the top registers it before its acceptance reads it, so an NDP whose first tone is
+sampled 792 cycles after that edge can be accepted, and one sampled a cycle earlier is
+skipped.
 
 Test
 ~~~~

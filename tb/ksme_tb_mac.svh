@@ -2,7 +2,7 @@
 
   localparam int EDGE_MARGIN = 16;
   localparam int ORDER_MARGIN = 64;
-  localparam int CORE_READY_CYCLES = 791;
+  localparam int CORE_READY_CYCLES = 792;
 
   // Copies of clk-domain registers
   ksme_schedule_model schedule;
