@@ -14,16 +14,18 @@ proc check {name ok detail} {
 # settings of the flow
 set settings_file flow/ksme_chain/setup.tcl
 set settings [read [open $settings_file]]
-foreach name {utilization core_margin macro_halo signal_layers clock_layers pin_layers} {
+foreach name {core_sites core_rows core_margin macro_halo signal_layers clock_layers pin_layers} {
   if {![regexp -line "^set $name (.+)$" $settings -> value]} {
     puts "FAIL  settings: $name is not set in $settings_file"
     exit 1
   }
   set $name [string trim $value "{}"]
 }
-# Allow 8 points over the target, because the outline is sized from the synthesized cells
-# and the scan swap, repair buffers and taps come on top (about 4 points).
-set utilization_tolerance 0.08
+# The final layout holds 63% of the frozen core. A placement may lie up to 3 points
+# below, since the clock tree and hold repair add about 1.5 points after it.
+set utilization 0.63
+set utilization_tolerance 0.03
+set frozen_core {179.28 146.34}
 set top_layer M6
 
 # placed design
@@ -43,6 +45,20 @@ set core_left [expr {[$die xMin] + $margin}]
 set core_right [expr {[$die xMax] - $margin}]
 set core_width [expr {double($core_right - $core_left)}]
 set core_height [expr {double([$die dy] - 2 * $margin)}]
+
+# outline: the frozen core, in whole sites and rows
+set site_width 0.054
+set row_height 0.27
+set set_core [list [expr {$core_sites * $site_width}] [expr {$core_rows * $row_height}]]
+set laid_core [list [expr {$core_width / $dbu}] [expr {$core_height / $dbu}]]
+set outline_ok 1
+foreach laid $laid_core planned $set_core frozen $frozen_core {
+  if {abs($laid - $planned) > 0.001 || abs($laid - $frozen) > 0.001} {
+    set outline_ok 0
+  }
+}
+check outline $outline_ok [format "core %.3f x %.3f um, set %.3f x %.3f um, frozen %.2f x %.2f um" \
+  {*}$laid_core {*}$set_core {*}$frozen_core]
 
 # utilization of cells, taps and macros over the core
 set used 0.0
@@ -139,7 +155,10 @@ foreach macro $macros {
 }
 check bank-columns [expr {$banks == 8 && [llength $wrong] == 0}] "$banks banks, misplaced: [expr {[llength $wrong] ? $wrong : "none"}]"
 
-# pins: every signal pin on the north edge on M4 or M6, clk at the middle
+# pins: every signal pin on the north edge on M4 or M6, clk at the middle. A pin stands
+# one track below the highest, so its top lies up to two M6 pitches (0.256 um) below the
+# edge, as the tracks fall against the outline.
+set edge_reach 0.256
 set off_edge {}
 set signal_pins 0
 foreach bterm [$block getBTerms] {
@@ -155,7 +174,7 @@ foreach bterm [$block getBTerms] {
   foreach pin $pins {
     foreach box [$pin getBoxes] {
       set layer [[$box getTechLayer] getName]
-      if {$layer ni $pin_layers || [$die yMax] - [$box yMax] > 0.1 * $dbu} {
+      if {$layer ni $pin_layers || [$die yMax] - [$box yMax] > $edge_reach * $dbu} {
         lappend off_edge "[$bterm getName] ($layer at y [expr {double([$box yMax]) / $dbu}])"
       }
     }
