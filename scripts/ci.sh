@@ -1,10 +1,20 @@
 #!/usr/bin/env bash
-# Checks run on every landing, in two lanes side by side: simulation and layout
+# Checks run on every landing
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
 out=build/ci
 mkdir -p "$out"
+chain=build/ksme_chain
+top=build/kithara_sme
+
+# Keep the layouts at 8 threads, at which alone their stages repeat exactly, and give each
+# check lane beside them 4, so that the lanes together keep to 15 cores.
+layout_threads=8
+check_threads=4
+
+# Keep a copy of the console for the progress lines, since each lane writes to a file.
+exec 3>&1
 
 # run one step of a lane, keep its log, and record its verdict
 step() {
@@ -14,63 +24,141 @@ step() {
   local log="$out/$name.log"
   local start=$SECONDS
   echo "ci: $name: $*"
+  echo "ci: $lane: $name started" >&3
   if "$@" >"$log" 2>&1; then
     echo "PASS $name $((SECONDS - start))" >>"$out/$lane.verdicts"
     echo "ci: $name passed in $((SECONDS - start)) s"
+    echo "ci: $lane: $name passed in $((SECONDS - start)) s" >&3
   else
     echo "FAIL $name $((SECONDS - start))" >>"$out/$lane.verdicts"
     echo "ci: $name FAILED in $((SECONDS - start)) s; last lines of $log:"
+    echo "ci: $lane: $name FAILED in $((SECONDS - start)) s" >&3
     tail -n 30 "$log" | sed 's/^/    /'
   fi
-  grep -E "^(PASS|FAIL|ERROR|OPEN|MISS) |^SIGNOFF|^FIGURE|^figures:" "$log" | tail -n 40 | sed 's/^/    /' || true
+  grep -E "^(PASS|FAIL|ERROR|OPEN|MISS) |^SIGNOFF|^FIGURE|^figures:|^ *CHECK FAIL" "$log" | tail -n 40 | sed 's/^/    /' || true
+}
+
+# run a lane in the background, its output in a file of its own
+lanes=()
+start_lane() {
+  local lane="$1"
+  shift
+  "$@" >"$out/$lane.out" 2>&1 &
+  lanes+=("$lane")
+  pids+=($!)
+}
+pids=()
+
+# Make the check targets with the stages held as they are: -o keeps make from rewriting
+# the content stamps, which the layout lane's make is reading at the same time.
+check_make() {
+  make --no-print-directory CHECK_THREADS=$check_threads FLOW_THREADS=$check_threads \
+    -o $chain/final.odb -o $top/final.odb "$@"
 }
 
 # checks that the layout names: no unconstrained endpoint or unmatched constraint,
 # legal macros, connected supplies, routed nets without router violations, slack
 layout_checks="lock,placement,macros,grid,routing,parasitics,slack,sdc,constrained,exceptions,electrical"
 
-simulation_lane() {
-  step sim lock signoff lock
-  for level in ksme_chain kithara_sme; do
-    step sim "function-$level" signoff run "signoff/$level.toml" --only lock,design,bench --out "$out/$level.function"
-  done
-  step sim model-check make model-check
-  step sim reset-check make check-reset
-  for level in ksme_chain kithara_sme; do
-    step sim "coverage-$level" signoff run "signoff/$level.toml" --only coverage --out "$out/$level.coverage"
-    step sim "mutants-$level" signoff run "signoff/$level.toml" --only mutants --out "$out/$level.mutants"
+# bench, coverage and mutants of one level, which need the sources alone
+function_lane() {
+  local level="$1"
+  step "function-$level" "function-$level" signoff run "signoff/$level.toml" --only lock,design,bench --out "$out/$level.function"
+  step "function-$level" "coverage-$level" signoff run "signoff/$level.toml" --only coverage --out "$out/$level.coverage"
+  step "function-$level" "mutants-$level" signoff run "signoff/$level.toml" --only mutants --out "$out/$level.mutants"
+}
+
+# the lock, the reference model and the reset of the RTL
+sources_lane() {
+  step sources lock signoff lock
+  step sources model-check make model-check
+  step sources reset-check check_make check-reset
+  step sources reset-check-bad check_make check-reset-bad
+}
+
+# sign-off checks of one level's placed and routed layout
+layout_signoff_lane() {
+  local level="$1"
+  local build=build/$level
+  step "signoff-$level" "early-$level" signoff run "signoff/$level.toml" --early $build/placed.def --out "$out/$level.early"
+  step "signoff-$level" "floorplan-$level" check_make "check-floorplan-$level"
+  step "signoff-$level" "signoff-layout-$level" signoff run "signoff/$level.toml" --only "$layout_checks" --out "$out/$level.layout"
+}
+
+# the partition's equivalence, then its own checks and their bad inputs, one at a time,
+# since the checks share exported netlists and the table of check rows
+chain_checks_lane() {
+  local target
+  step checks-ksme_chain equiv-ksme_chain check_make equiv-ksme_chain
+  for target in check-utilization-ksme_chain check-hold-buffers-ksme_chain check-slvt-ksme_chain check-scan-ksme_chain \
+      check-utilization-bad check-hold-buffers-bad check-slvt-bad check-scan-bad; do
+    step checks-ksme_chain "$target" check_make "$target"
   done
 }
 
+equiv_lane() {
+  local level="$1"
+  step "equiv-$level" "equiv-$level" check_make "equiv-$level"
+}
+
+# the top's own checks and their bad inputs, one at a time
+top_checks_lane() {
+  local target
+  for target in check-utilization-kithara_sme check-hold-buffers-kithara_sme check-slvt-kithara_sme check-channels \
+      check-clock check-scan-kithara_sme check-flat-timing check-channels-bad check-clock-bad check-flat-timing-bad \
+      check-flat-timing-bad-cover; do
+    step checks-kithara_sme "$target" check_make "$target"
+  done
+}
+
+# Lay out the partition, check it while the top is laid out, then check the top in
+# three lanes side by side. The top's own checks wait for the partition's, because they
+# export the same netlists and build the same cell models.
 layout_lane() {
-  step layout layout-ksme_chain make layout-ksme_chain
-  step layout early-ksme_chain signoff run signoff/ksme_chain.toml --early build/ksme_chain/placed.def --out "$out/ksme_chain.early"
-  step layout floorplan-ksme_chain make check-floorplan-ksme_chain
-  step layout signoff-layout-ksme_chain signoff run signoff/ksme_chain.toml --only "$layout_checks" --out "$out/ksme_chain.layout"
-  step layout equiv-ksme_chain make equiv-ksme_chain
-  step layout layout-kithara_sme make gds-kithara_sme
-  step layout early-kithara_sme signoff run signoff/kithara_sme.toml --early build/kithara_sme/placed.def --out "$out/kithara_sme.early"
-  step layout floorplan-kithara_sme make check-floorplan-kithara_sme
-  step layout signoff-layout-kithara_sme signoff run signoff/kithara_sme.toml --only "$layout_checks" --out "$out/kithara_sme.layout"
-  step layout equiv-kithara_sme make equiv-kithara_sme
-  step layout own-checks make checks
-  step layout own-checks-bad make checks-bad
+  local pids=() lanes=()
+  step layout layout-ksme_chain make FLOW_THREADS=$layout_threads layout-ksme_chain
+  start_lane signoff-ksme_chain layout_signoff_lane ksme_chain
+  start_lane checks-ksme_chain chain_checks_lane
+  local chain_checks=$!
+  step layout layout-kithara_sme make FLOW_THREADS=$layout_threads gds-kithara_sme
+  start_lane signoff-kithara_sme layout_signoff_lane kithara_sme
+  start_lane equiv-kithara_sme equiv_lane kithara_sme
+  wait "$chain_checks"
+  start_lane checks-kithara_sme top_checks_lane
+  wait "${pids[@]}"
+  printf '%s\n' "${lanes[@]}" >"$out/layout.lanes"
 }
 
-rm -f "$out"/*.verdicts
-simulation_lane > "$out/simulation.out" 2>&1 &
-simulation=$!
-layout_lane > "$out/layout.out" 2>&1 &
-layout=$!
-wait "$simulation" "$layout"
+rm -f "$out"/*.verdicts "$out"/*.out "$out"/layout.lanes
+start_lane sources sources_lane
+start_lane function-ksme_chain function_lane ksme_chain
+start_lane function-kithara_sme function_lane kithara_sme
+start_lane layout layout_lane
+wait "${pids[@]}"
 
-# print both lanes, then the summary
-for lane in simulation layout; do
+# Every target of the project's own checks must have run as a step.
+listed=$(make --no-print-directory -pq checks 2>/dev/null | sed -n 's/^CHECK\(_BAD\)\?_TARGETS := //p' | tr ' ' '\n' | sort -u)
+for target in $listed; do
+  case "$target" in
+    check-reset) name=reset-check ;;
+    check-reset-bad) name=reset-check-bad ;;
+    *) name=$target ;;
+  esac
+  if ! grep -qh "^[A-Z]* $name " "$out"/*.verdicts; then
+    echo "FAIL own-check-$target 0" >>"$out/sources.verdicts"
+    echo "ci: $target is one of the project's own checks, but no lane ran it"
+  fi
+done
+[ -n "$listed" ] || { echo "FAIL own-check-list 0" >>"$out/sources.verdicts"; echo "ci: make gave no list of own checks"; }
+
+# print every lane, then the summary
+for lane in "${lanes[@]}" $(cat "$out/layout.lanes" 2>/dev/null); do
   echo "=== $lane lane"
   cat "$out/$lane.out"
 done
 passed=$(cat "$out"/*.verdicts | grep -c '^PASS' || true)
 failed=$(cat "$out"/*.verdicts | grep -c '^FAIL' || true)
 echo "ci: failed steps: $(grep -h '^FAIL' "$out"/*.verdicts | awk '{print $2}' | tr '\n' ' ')"
+echo "ci: $SECONDS s in all"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
