@@ -40,6 +40,7 @@ step() {
 
 # run a lane in the background, its output in a file of its own
 lanes=()
+pids=()
 start_lane() {
   local lane="$1"
   shift
@@ -47,7 +48,6 @@ start_lane() {
   lanes+=("$lane")
   pids+=($!)
 }
-pids=()
 
 # Make the check targets with the stages held as they are: -o keeps make from rewriting
 # the content stamps, which the layout lane's make is reading at the same time.
@@ -76,19 +76,25 @@ sources_lane() {
   step sources reset-check-bad check_make check-reset-bad
 }
 
-# sign-off checks of one level's placed and routed layout
+# early sign-off and the floorplan check of one level's placement, while it is routed
+early_lane() {
+  local level="$1"
+  step "early-$level" "early-$level" signoff run "signoff/$level.toml" --early "build/$level/placed.def" --out "$out/$level.early"
+  step "early-$level" "floorplan-$level" check_make "check-floorplan-$level"
+}
+
+# sign-off checks of one level's routed layout
 layout_signoff_lane() {
   local level="$1"
-  local build=build/$level
-  step "signoff-$level" "early-$level" signoff run "signoff/$level.toml" --early $build/placed.def --out "$out/$level.early"
-  step "signoff-$level" "floorplan-$level" check_make "check-floorplan-$level"
   step "signoff-$level" "signoff-layout-$level" signoff run "signoff/$level.toml" --only "$layout_checks" --out "$out/$level.layout"
 }
 
-# the partition's equivalence, then its own checks and their bad inputs, one at a time,
-# since the checks share exported netlists and the table of check rows
+# The partition's equivalence, then its own checks and their bad inputs, one at a time,
+# since the checks share exported netlists and the table of check rows. They run beside
+# the top's layout, and so at 2 threads.
 chain_checks_lane() {
   local target
+  local check_threads=2
   step checks-ksme_chain equiv-ksme_chain check_make equiv-ksme_chain
   for target in check-utilization-ksme_chain check-hold-buffers-ksme_chain check-slvt-ksme_chain check-scan-ksme_chain \
       check-utilization-bad check-hold-buffers-bad check-slvt-bad check-scan-bad; do
@@ -111,15 +117,20 @@ top_checks_lane() {
   done
 }
 
-# Lay out the partition, check it while the top is laid out, then check the top in
-# three lanes side by side. The top's own checks wait for the partition's, because they
-# export the same netlists and build the same cell models.
+# Place and route the partition, check it while the top is laid out, then check the
+# top in three lanes side by side. Each level's early sign-off starts once it is placed.
+# The top's own checks wait for the partition's, because they export the same netlists
+# and build the same cell models.
 layout_lane() {
   local pids=() lanes=()
+  step layout place-ksme_chain make FLOW_THREADS=$layout_threads $chain/placed.odb
+  start_lane early-ksme_chain early_lane ksme_chain
   step layout layout-ksme_chain make FLOW_THREADS=$layout_threads layout-ksme_chain
   start_lane signoff-ksme_chain layout_signoff_lane ksme_chain
   start_lane checks-ksme_chain chain_checks_lane
   local chain_checks=$!
+  step layout place-kithara_sme make FLOW_THREADS=$layout_threads $top/placed.odb
+  start_lane early-kithara_sme early_lane kithara_sme
   step layout layout-kithara_sme make FLOW_THREADS=$layout_threads gds-kithara_sme
   start_lane signoff-kithara_sme layout_signoff_lane kithara_sme
   start_lane equiv-kithara_sme equiv_lane kithara_sme
