@@ -85,7 +85,7 @@ equivalence, partition     checks-ksme_chain     26
 early, top                 early-kithara_sme     222
 floorplan, top             early-kithara_sme     7
 layout checks, top         signoff-kithara_sme   1774
-equivalence, top           equiv-kithara_sme     not timed
+equivalence, top           equiv-kithara_sme     18
 own checks                 checks lanes          not timed
 own checks, bad inputs     checks lanes          not timed
 =========================  ====================  ========
@@ -108,8 +108,8 @@ The simulation lanes take 1,410 s (partition) and 1,516 s (top) alone. The early
 end before their level is routed, and the partition's sign-off lane ends at about
 1,060 s, well before the top's sign-off lane.
 
-The equivalence of the top and the own checks were not timed alone, so the top's
-checks lanes are not yet known to end before its sign-off lane.
+The own checks were not timed alone, so the top's checks lane is not yet known to end
+before its sign-off lane.
 
 At this commit the partition's floorplan check fails, because the partition's layout
 settings no longer give a utilization, which the check compares with the placement.
