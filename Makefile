@@ -51,4 +51,33 @@ signoff: layout-ksme_chain gds-kithara_sme
 	done; \
 	test $$failed -eq 0
 
-.PHONY: signoff
+# A release: record each level's figures, then run the release bars, under which nothing
+# may stay open and the figures must match the record. The top's runs take the
+# partition's power and its rule-deck verdict from the partition's whole run, so that
+# run comes first and records the partition's figures; the partition's release run then
+# goes beside the top's, in a folder of its own. The top's figures are recorded by a run
+# of the checks that give them, ahead of its release run.
+RECORD_CHECKS := lock,design,bench,size,placement,routing,parasitics,power,slack,exceptions
+release: layout-ksme_chain gds-kithara_sme
+	@failed=0; \
+	for target in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target > $(BUILD)/$$target.log 2>&1; echo "$$target $$?"; \
+	done > $(BUILD)/own_checks.status & own=$$!; \
+	signoff run signoff/ksme_chain.toml --record --out $(BUILD)/signoff/ksme_chain > $(BUILD)/record-ksme_chain.log 2>&1 || failed=1; \
+	echo "ksme_chain, recorded: $$(tail -n 1 $(BUILD)/record-ksme_chain.log)"; \
+	signoff run signoff/ksme_chain.toml --release --out $(BUILD)/signoff/release/ksme_chain > $(BUILD)/release-ksme_chain.log 2>&1 & chain=$$!; \
+	signoff run signoff/kithara_sme.toml --only $(RECORD_CHECKS) --record --out $(BUILD)/signoff/record/kithara_sme \
+	  > $(BUILD)/record-kithara_sme.log 2>&1 || failed=1; \
+	echo "kithara_sme, recorded: $$(tail -n 1 $(BUILD)/record-kithara_sme.log)"; \
+	signoff run signoff/kithara_sme.toml --release --out $(BUILD)/signoff/kithara_sme > $(BUILD)/release-kithara_sme.log 2>&1 || failed=1; \
+	echo "kithara_sme, release: $$(tail -n 1 $(BUILD)/release-kithara_sme.log)"; \
+	wait $$chain || failed=1; \
+	echo "ksme_chain, release: $$(tail -n 1 $(BUILD)/release-ksme_chain.log)"; \
+	wait $$own; \
+	for target in $(OWN_CHECKS); do \
+	  grep -q "^$$target 0$$" $(BUILD)/own_checks.status || failed=1; \
+	  echo "$$target: $$(tail -n 1 $(BUILD)/$$target.log)"; \
+	done; \
+	test $$failed -eq 0
+
+.PHONY: signoff release
