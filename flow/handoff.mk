@@ -104,3 +104,6 @@ handoff-bad: $(HANDOFF_CHAIN_FILES)
 	done; test $$failed -eq 0
 
 .PHONY: handoff handoff-bad
+
+# The flat timing check reads the top's constraints as the top's session resolves them.
+check-flat-timing check-flat-timing-bad-cover: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/kithara_sme.$(mode).sdc)

@@ -5,6 +5,7 @@ set -uo pipefail
 stage=${FLAT_STAGE:-final}
 build=${BUILD:-build}
 work=${FLAT_WORK:-$build/checks/flat/$stage}
+export FLAT_TOP_SDC_DIR=${FLAT_TOP_SDC_DIR:-$build/handoff/kithara_sme}
 mkdir -p "$work"
 status=0
 logs=()

@@ -25,10 +25,25 @@ if {[llength $missing]} {
 read_flat_design {ss ff} $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_CHAIN_NETLIST) $::env(FLAT_CHAIN_SPEF)
 
 # The top's constraints name only ports, so they hold for the flat design. Time the
-# clocks through their trees once the layouts have them.
+# clocks through their trees once the layouts have them. The top's port budgets count
+# from the mean clock arrival at the top's own registers, so with a tree the check reads
+# the constraints as the top's own session resolves them (the hand-off SDC): measured
+# over the flat design, the mean would take in the partitions' registers, which arrive
+# about 40 ps earlier, and move every budget with them.
 set clock_tree [expr {$::env(FLAT_CLOCK_TREE) eq "yes"}]
 set ::clock_tree_built $clock_tree
-read_sdc constraints/kithara_sme.$mode.sdc
+if {$clock_tree} {
+  set top_sdc [file join $::env(FLAT_TOP_SDC_DIR) kithara_sme.$mode.sdc]
+  if {![file exists $top_sdc]} {
+    puts "flat timing: missing $top_sdc"
+    check_row FAIL flat_timing kithara_sme $stage setup_wns_ss_$mode missing >=0
+    finish_check flat_timing
+  }
+  puts "constraints $top_sdc"
+  read_sdc $top_sdc
+} else {
+  read_sdc constraints/kithara_sme.$mode.sdc
+}
 if {[info exists ::env(FLAT_SDC_EXTRA)]} {
   read_sdc $::env(FLAT_SDC_EXTRA)
 }
