@@ -127,8 +127,8 @@ In ``shift`` the two shares leave the top's wiring between partitions
 against 126 ps in ``func``.
 
 Beside each budget stands the worst slack of its class in the flat timing of both
-levels with extracted parasitics (make flat-timing at f8bd3d9, on the final layouts of
-chain-final-3 and top-route-10). The flat timing is measured against the clocks, not
+levels with extracted parasitics (``make flat-timing`` at ``7ee4e2e`` on the release
+layouts, release-1). The flat timing is measured against the clocks, not
 against the budgets, and confirms that the two levels' shares add up. Setup was worst at
 SS and hold at FF in every class.
 
@@ -149,22 +149,22 @@ SS and hold at FF in every class.
      - 2,250 ps
      - -30 ps
      - top to partition
-     - +99.2 / +75.1 ps
-     - +2,432.6 / +75.1 ps
+     - +97.6 / +82.1 ps
+     - +2,431.0 / +82.1 ps
    * - outputs ``tap_valid``, ``tap_addr``, ``tap_data``, ``stat_*``, ``scan_out``
      - 555.5 ps
      - 3,750 ps
      - 0
      - partition to top
-     - +90.8 / +21.1 ps
-     - +2,462.9 / +21.1 ps
+     - +85.3 / +16.9 ps
+     - +2,461.4 / +16.9 ps
    * - ``peak_out_data`` to the next node's ``peak_in_data``
      - 555.5 ps out, 333.3 ps in
      - 3,750 ps out, 2,250 ps in
      - 0 out, -30 ps in
      - peak hops
-     - +89.5 / +99.2 ps
-     - +4,348.8 / +99.2 ps
+     - +77.6 / +100.0 ps
+     - +4,336.9 / +100.0 ps
 
 The receive bus's classes lie in the top alone, and the rest holds every other path of
 both levels:
@@ -177,26 +177,28 @@ both levels:
      - ``func`` setup / hold
      - ``shift`` setup / hold
    * - receive bus stage 1, ``rxbus_in`` to the entry registers
-     - +88.0 / +2.8 ps
-     - +4,347.3 / +2.8 ps
+     - +71.4 / +10.0 ps
+     - +4,330.7 / +10.0 ps
    * - receive bus stage 2, entry to center registers
-     - +335.3 / +16.8 ps
-     - +4,594.6 / +16.8 ps
+     - +399.0 / +16.4 ps
+     - +4,658.3 / +16.4 ps
    * - receive bus stage 3, center to exit registers
-     - +90.7 / +18.1 ps
-     - +4,350.0 / +18.1 ps
+     - +62.5 / +19.2 ps
+     - +4,321.8 / +19.2 ps
    * - receive bus output, exit registers to ``rxbus_out``
-     - +28.7 / +71.9 ps
-     - +4,288.0 / +71.9 ps
+     - +15.3 / +38.0 ps
+     - +4,274.6 / +38.0 ps
    * - rest, the macros' paths among them (estimate)
-     - +9.9 / +2.2 ps
-     - +2,459.3 / +2.2 ps
+     - +2.6 / +8.9 ps
+     - +2,503.0 / +8.9 ps
 
 The hold margin that the minimum input delay builds into the receiving side is seen in
-the flat timing: the hops and the paths into the partitions keep at least 75 ps of hold
-slack at FF. The least hold slack lies on the top's own input paths (``tone_index`` in
-the rest, ``rxbus_in`` in stage 1), whose minimum delay is 0. These figures are those of
-the previous outline, and the flat timing at the frozen outline is not measured yet.
+the flat timing: the hops and the paths into the partitions keep at least 82 ps of hold
+slack at FF. The least hold slack lies in the rest, on a scan stitch inside a partition
+(+8.9 ps), and on the top's own input paths of stage 1 (``rxbus_in``), whose minimum
+delay is 0. The top's port budgets count from the mean clock arrival at the top's own
+registers, so the flat check reads the top's constraints as the top's own session
+resolves them.
 
 Partition clock tree
 --------------------

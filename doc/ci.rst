@@ -108,8 +108,28 @@ The simulation lanes take 1,410 s (partition) and 1,516 s (top) alone. The early
 end before their level is routed, and the partition's sign-off lane ends at about
 1,060 s, well before the top's sign-off lane.
 
-The own checks were not timed alone, so the top's checks lane is not yet known to end
-before its sign-off lane.
+A clean-clone run of ``.ci/run`` at ``7ee4e2e``, with an empty home and an empty build
+folder, beside the release run on the same machine, gave these times in its lanes (8
+layout threads). It was stopped at 52 minutes, with every step passed and the top's
+layout checks of sign-off still running, to free memory for the release run, so its
+total was not measured.
 
-At this commit the partition's floorplan check fails, because the partition's layout
-settings no longer give a utilization, which the check compares with the placement.
+===================================  ========
+Step (clean clone, shared machine)   Time (s)
+===================================  ========
+function, partition / top            438 / 440
+coverage, partition / top            711 / 642
+mutants, partition / top             1,102 / 1,257
+layout of the partition              372 (placed after 118)
+layout of the top                    749 (placed after 112)
+early, partition / top               240 / 445
+layout checks, partition             1,093
+equivalence, partition / top         41 / 28
+own checks of the partition          35 in all
+own checks of the top                575 in all, 465 of them flat timing
+own checks' bad inputs, top          295 in all
+===================================  ========
+
+The top's layout checks start once its GDS is written, about 1,350 s into the run, and
+took 1,774 s alone, so the run is expected to take about 52 minutes,
+inside the 180-minute limit and above the 30-minute aim.

@@ -8,11 +8,9 @@ the bumps and the neighbors of its ports, and it needs nothing else from the SoC
 ports and registers are given in the interface specification, its behaviour in the
 specification, and the delays at its ports in Timing budgets.
 
-The block is not signed off. The figures below come from the layouts of the previous
-outline (partition chain-final-3, top top-route-10), which had a partition core of
-174.474 x 142.56 um. The layout is being moved to the frozen outline given next, and
-no run at that outline is recorded yet. Each measured figure stands in a table row
-with the run that made it, so that the release run's figures replace it row by row.
+The figures below come from the release run (release-1 in ``runs/``), whose layouts
+were built from an empty build folder at the frozen outline given next. Each measured
+figure stands in a table row with the run that made it.
 
 Outline and layers
 ------------------
@@ -142,27 +140,25 @@ until those registers are clocked with the partitions' registers on average.
      - FF
      - Run
    * - root to the partitions' ``clk`` pins (H-tree)
-     - 179.7 to 180.7 ps
-     - 123.6 to 124.8 ps
-     - top-route-10
+     - 178.5 to 179.3 ps
+     - 122.1 to 122.8 ps
+     - release-1
    * - tap spread
-     - 1.0 ps
-     - 1.1 ps
-     - top-route-10
+     - 0.8 ps
+     - 0.7 ps
+     - release-1
    * - root to the registers, earliest to latest
-     - 363.9 to 412.4 ps
-     - 231.4 to 281.8 ps
-     - top-route-10
+     - 375.7 to 422.5 ps
+     - 242.5 to 281.1 ps
+     - release-1
    * - skew over all registers
-     - 48.5 ps
-     - 50.4 ps
-     - top-route-10
+     - 46.8 ps
+     - 38.6 ps
+     - release-1
    * - root to the 60 macro clock pins
-     - 378.8 to 407.0 ps
-     - 243.6 to 262.0 ps
-     - top-route-10
-
-The insertion delay at the frozen outline is not measured yet.
+     - 398.7 to 429.4 ps
+     - 255.1 to 275.0 ps
+     - release-1
 
 Resets
 ------
@@ -213,15 +209,15 @@ chain of odd length inverts and one of even length does not.
 ==================  =============================  ==========  ============  =======
 Chains              Ports                          Flip-flops  Clock         Inverts
 ==================  =============================  ==========  ============  =======
-partition c, 0-12   ``scan_in[16c+12:16c]``        507 each    ``clk``       yes
-partition c, 13-15  ``scan_in[16c+15:16c+13]``     506 each    ``clk``       no
+partition c, 0      ``scan_in[16c]``               502         ``clk``       no
+partition c, 1-15   ``scan_in[16c+15:16c+1]``      501 each    ``clk``       yes
 top, 64-76          ``scan_in[76:64]``             949 each    ``clk``       yes
 top, 77             ``scan_in[77]``                73          ``ring_clk``  yes
 ==================  =============================  ==========  ============  =======
 
 Chain k goes from ``scan_in[k]`` to ``scan_out[k]``. The lengths are those of the
-project's scan check on the layouts of chain-final-3 and top-route-10, which shifted
-all 78 chains, so a load takes 949 shift cycles. The scan ports' budgets in each mode
+project's scan check on the release layouts (release-1), which shifted all 78 chains,
+so a load takes 949 shift cycles. The scan ports' budgets in each mode
 are in Timing budgets, section Scan ports.
 
 Power
@@ -265,16 +261,17 @@ Whatever your package and your own grid drop before the bumps lies outside both 
      - Run
    * - ``ksme_chain``, from its M6 pins
      - 1.0%
-     - 0.52%, 110.4 mW
-     - chain-final-3
+     - 0.45%, 110.1 mW
+     - release-1
    * - ``kithara_sme``, bumps to the partitions' pins and the top's cells
      - 2.0%
-     - 3.43% VDD, 2.85% VSS, 513.0 mW
-     - top-route-10
+     - 1.75% VDD, 1.76% VSS, 510.8 mW
+     - release-1
 
-The top's drop lies at the partitions' supply pins, over its share. It was measured with
-the straps and bumps of the previous outline, and the grid and bumps above have not
-been measured yet.
+The top's worst nodes lie at the partitions' supply pins. The drop analysis feeds a
+hardened block's current into the middle of each of its pin shapes, which is why the M7
+pairs stand over the partitions' middle lines (run record top-route-11). If your own
+analysis spreads the partitions' current over their straps, expect a lower figure.
 
 Figures that rest on the typical-only SRAM views
 ------------------------------------------------
@@ -283,19 +280,20 @@ The kit's SRAM views are typical only, so the macros' timing is derated by 10% a
 power comes from those views. These figures are estimates for that reason:
 
 * every IR drop and power figure above;
-* the sign-off worst slack of each level (partition setup +13.5 ps and hold +8.1 ps in
-  chain-final-3, top setup +41.1 ps at SS and hold +6.4 ps at FF in top-route-10), since
-  both cover the macros' paths;
+* the sign-off worst slack of each level (partition setup +7.1 ps and hold +8.7 ps, top
+  setup +43.8 ps at SS and hold +4.9 ps at FF, release-1), since both cover the macros'
+  paths;
 * the class ``rest`` of the flat timing (Timing budgets, section Per-partition
   budgets), which holds the macros' paths.
 
 Open items
 ----------
 
-* The top's static IR drop is 3.43% on VDD and 2.85% on VSS against 2.0%, at the
-  partitions' supply pins (top-route-10, an estimate). The top's sign-off fails on this
-  check alone, which is listed among its pending items.
-* The rule deck ran on 267 of the top's 1,332 windows and 54 of the partition's 270, as
-  the sign-off command draws them, and the other windows were not checked.
-* No layout at the frozen outline is recorded yet, so every measured figure here is
-  from the previous outline.
+* The rule deck runs, as the sign-off command draws them, on a fifth of each level's
+  10 um windows (289 of the top's 1,444 in release-1), and the other windows were not
+  checked.
+* The SRAMs' views are typical only, so every timing figure on an SRAM path and every
+  power and drop figure is an estimate.
+* Of the mutants that sign-off draws, 4 of 30 and 5 of the 20 in control logic survive
+  the bench at the partition, and 2 of 30 and 3 of 20 at the top (release-1). The bars
+  (85% and 70%) are met, and the survivors are listed in each level's mutant report.

@@ -141,6 +141,22 @@ about 9,000 over its estimate; 12,003 of its cells are flip-flops, most of them 
 64 schedule entries, the sign table and the receive bus. Neither level was padded or
 cut to meet its estimate.
 
+The planned sizes are corrected to the frozen RTL and its release layouts (release-1)
+as follows. Placed cells are sign-off's count of the final layout, with the clock trees,
+the H-tree, repair and hold buffers and the taps, and without fill.
+
+=============================  ==========  ================  ===========  ======
+Level                          Plan        Synthesized       Placed       SRAMs
+=============================  ==========  ================  ===========  ======
+``ksme_chain`` (each)          65,000      39,285            45,859       13
+``kithara_sme``, own logic     32,000      43,508            58,296       8
+whole design                   292,000     200,648           241,732      60
+=============================  ==========  ================  ===========  ======
+
+The whole design comes to about 242,000 placed cells against the plan's 292,000, since
+each partition synthesizes to about 40% fewer cells than its estimate, as it has since
+the first synthesis (chain-synth-1). Nothing was added to reach the planned count.
+
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
@@ -381,7 +397,7 @@ P-matrix of IEEE 802.11ax (rows are streams, columns are LTFs)::
 Each stream value is 16-bit signed I and Q; the sum of four 13-bit values cannot
 overflow. The LTF store word for tone k holds streams 0 to 3 in bits [31:0] to
 [127:96], each as {Q, I} with I in the lower half. The bank is k[9:8] and the address
-k[7:0]. During LTF 3 the accumulator keeps, for each stream, the largest of max(|I|, |Q|)
+k[7:0]. During LTF 3 the accumulator keeps, for each stream, the largest of ``max(|I|, |Q|)``
 over the values it writes.
 
 Inverse transform
@@ -409,7 +425,7 @@ products are formed with three multipliers, ``c(yr + yi)``, ``yr(d - c)`` and
 r < 256:
 
 ===  ==============  ==============
-q    cos            sin
+q    cos             sin
 ===  ==============  ==============
 0    ``C[r]``        ``C[256-r]``
 1    ``-C[256-r]``   ``C[r]``
@@ -422,7 +438,7 @@ Block floating point
 
 Each stage's outputs are shifted right by the stage's block shift ``sh`` and rounded to
 16 bits: ``(v + 2^(sh-1)) >>> sh`` for sh > 0, and v for sh = 0. For a block whose
-largest value of max(|I|, |Q|) is M, let ``b`` be the number of bits of M (0 for 0, 1
+largest value of ``max(|I|, |Q|)`` is M, let ``b`` be the number of bits of M (0 for 0, 1
 for 1, 2 for 2 and 3, and so on). Then::
 
     sh(stage 0)   = max(0, b(M of the LTF-3 values of the stream) - 12)
