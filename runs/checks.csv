@@ -1,21 +1,21 @@
 check,level,stage,figure,value,target,verdict,commit
-utilization,ksme_chain,placed,utilization_pct,61.1,none,INFO,4deb6ec
-utilization,ksme_chain,final,utilization_pct,62.5,62..64,PASS,4deb6ec
-utilization,kithara_sme,placed,utilization_pct,48.6,none,INFO,baa49f2
-utilization,kithara_sme,final,utilization_pct,52.5,none,INFO,baa49f2
-hold_buffers,ksme_chain,placed,share_pct,0.00,<7,PASS,98a259b
-hold_buffers,ksme_chain,placed,count,0,none,INFO,98a259b
-hold_buffers,ksme_chain,final,share_pct,3.63,<7,PASS,98a259b
-hold_buffers,kithara_sme,placed,share_pct,0.00,<7,PASS,98a259b
-hold_buffers,kithara_sme,placed,count,0,none,INFO,98a259b
-hold_buffers,kithara_sme,final,share_pct,5.90,<7,PASS,98a259b
-slvt,ksme_chain,placed,share_pct,13.33,<=28,PASS,baa49f2
-slvt,ksme_chain,final,share_pct,10.63,<=28,PASS,baa49f2
-slvt,kithara_sme,placed,share_pct,6.06,<=28,PASS,baa49f2
-slvt,kithara_sme,final,share_pct,11.36,<=28,PASS,baa49f2
-channels,kithara_sme,placed,lower_width_um,10.044,<=12,PASS,baa49f2
-channels,kithara_sme,placed,upper_width_um,10.044,<=12,PASS,baa49f2
-channels,kithara_sme,final,lower_width_um,10.044,<=12,PASS,baa49f2
+utilization,ksme_chain,placed,utilization_pct,61.1,none,INFO,7ee4e2e
+utilization,ksme_chain,final,utilization_pct,62.5,62..64,PASS,7ee4e2e
+utilization,kithara_sme,placed,utilization_pct,46.8,none,INFO,7ee4e2e
+utilization,kithara_sme,final,utilization_pct,50.2,none,INFO,7ee4e2e
+hold_buffers,ksme_chain,placed,share_pct,0.00,<7,PASS,7ee4e2e
+hold_buffers,ksme_chain,placed,count,0,none,INFO,7ee4e2e
+hold_buffers,ksme_chain,final,share_pct,4.01,<7,PASS,7ee4e2e
+hold_buffers,kithara_sme,placed,share_pct,0.00,<7,PASS,7ee4e2e
+hold_buffers,kithara_sme,placed,count,0,none,INFO,7ee4e2e
+hold_buffers,kithara_sme,final,share_pct,5.67,<7,PASS,7ee4e2e
+slvt,ksme_chain,placed,share_pct,11.28,<=28,PASS,7ee4e2e
+slvt,ksme_chain,final,share_pct,8.64,<=28,PASS,7ee4e2e
+slvt,kithara_sme,placed,share_pct,5.14,<=28,PASS,7ee4e2e
+slvt,kithara_sme,final,share_pct,6.35,<=28,PASS,7ee4e2e
+channels,kithara_sme,placed,lower_width_um,10.044,<=12,PASS,7ee4e2e
+channels,kithara_sme,placed,upper_width_um,10.044,<=12,PASS,7ee4e2e
+channels,kithara_sme,final,lower_width_um,10.044,<=12,PASS,7ee4e2e
 clock_tree,kithara_sme,global_routed+chain_routed,insertion_ps_ss,496.4,<=650,PASS,522f6d6
 clock_tree,kithara_sme,global_routed+chain_routed,skew_ps_ss,100.3,<=120,PASS,522f6d6
 clock_tree,kithara_sme,global_routed+chain_routed,macro_latest_ps_ss,486.4,none,INFO,522f6d6
@@ -31,9 +31,9 @@ scan_shift,ksme_chain,routed,longest_chain,507,<=1000,PASS,6f00269
 scan_shift,kithara_sme,global_routed+chain_routed,chains_traced,64,=76,FAIL,522f6d6
 scan_shift,kithara_sme,global_routed+chain_routed,chains_shifted,64,=76,FAIL,522f6d6
 scan_shift,kithara_sme,global_routed+chain_routed,longest_chain,507,<=1000,PASS,522f6d6
-reset_unknown,kithara_sme,rtl,unknown_outputs,0,=0,PASS,baa49f2
-reset_unknown,kithara_sme,rtl,assertion_errors,0,=0,PASS,baa49f2
-flat_timing,kithara_sme,final,setup_wns_ss_func,9.9,>=0,PASS,f8bd3d9
+reset_unknown,kithara_sme,rtl,unknown_outputs,0,=0,PASS,7ee4e2e
+reset_unknown,kithara_sme,rtl,assertion_errors,0,=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,setup_wns_ss_func,2.6,>=0,PASS,7ee4e2e
 utilization,ksme_chain,routed,utilization_pct,68.5,58..70,PASS,522f6d6
 utilization,kithara_sme,global_routed,utilization_pct,51.2,none,INFO,522f6d6
 hold_buffers,ksme_chain,routed,share_pct,4.21,<7,PASS,522f6d6
@@ -212,177 +212,177 @@ flat_timing,kithara_sme,global_routed+chain_routed,u_chain3_to_top_hold_ss_shift
 flat_timing,kithara_sme,global_routed+chain_routed,top_to_u_chain3_hold_ss_shift,217.8,>=0,PASS,522f6d6
 flat_timing,kithara_sme,global_routed+chain_routed,u_chain3_to_top_hold_ff_shift,60.2,>=0,PASS,522f6d6
 flat_timing,kithara_sme,global_routed+chain_routed,top_to_u_chain3_hold_ff_shift,137.0,>=0,PASS,522f6d6
-hold_buffers,ksme_chain,final,count,3166,none,INFO,98a259b
-hold_buffers,kithara_sme,final,count,6589,none,INFO,98a259b
-channels,kithara_sme,final,upper_width_um,10.044,<=12,PASS,baa49f2
-clock_tree,kithara_sme,final,insertion_ps_ss,412.4,<=650,PASS,98a259b
-clock_tree,kithara_sme,final,skew_ps_ss,48.5,<=120,PASS,98a259b
-clock_tree,kithara_sme,final,macro_latest_ps_ss,407.0,none,INFO,98a259b
-clock_tree,kithara_sme,final,tap_spread_ps_ss,1.0,<=25,PASS,98a259b
-clock_tree,kithara_sme,final,insertion_ps_ff,281.8,<=650,PASS,98a259b
-clock_tree,kithara_sme,final,skew_ps_ff,50.4,<=120,PASS,98a259b
-clock_tree,kithara_sme,final,macro_latest_ps_ff,262.0,none,INFO,98a259b
-clock_tree,kithara_sme,final,tap_spread_ps_ff,1.1,<=25,PASS,98a259b
-scan_shift,ksme_chain,final,chains_traced,16,=16,PASS,baa49f2
-scan_shift,ksme_chain,final,chains_shifted,16,=16,PASS,baa49f2
-scan_shift,ksme_chain,final,chains_as_listed,16,=16,PASS,baa49f2
-scan_shift,ksme_chain,final,longest_chain,507,<=1000,PASS,baa49f2
-scan_shift,kithara_sme,final,chains_traced,78,=78,PASS,baa49f2
-scan_shift,kithara_sme,final,chains_shifted,78,=78,PASS,baa49f2
-scan_shift,kithara_sme,final,longest_chain,949,<=1000,PASS,baa49f2
-flat_timing,kithara_sme,final,setup_tns_ss_func,0.0,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,hold_wns_ss_func,19.9,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,hold_tns_ss_func,0.0,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,hold_wns_ff_func,2.2,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,hold_tns_ff_func,0.0,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_setup_ss_func,96.6,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_hold_ss_func,287.4,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_hold_ff_func,154.2,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_setup_ss_func,138.4,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_hold_ss_func,209.9,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_hold_ff_func,108.0,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_setup_ss_func,89.5,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_hold_ss_func,287.7,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_hold_ff_func,147.0,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_setup_ss_func,136.9,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_hold_ss_func,184.9,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_hold_ff_func,99.2,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,u_chain0_to_top_setup_ss_func,114.2,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,top_to_u_chain0_setup_ss_func,117.6,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,u_chain0_to_top_hold_ss_func,67.1,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,top_to_u_chain0_hold_ss_func,171.4,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,u_chain0_to_top_hold_ff_func,23.7,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,top_to_u_chain0_hold_ff_func,75.1,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,u_chain1_to_top_setup_ss_func,109.5,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,top_to_u_chain1_setup_ss_func,154.4,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,u_chain1_to_top_hold_ss_func,67.4,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,top_to_u_chain1_hold_ss_func,171.3,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,u_chain1_to_top_hold_ff_func,24.3,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,top_to_u_chain1_hold_ff_func,75.2,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,u_chain2_to_top_setup_ss_func,133.0,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,top_to_u_chain2_setup_ss_func,128.0,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,u_chain2_to_top_hold_ss_func,79.6,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,top_to_u_chain2_hold_ss_func,178.8,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,u_chain2_to_top_hold_ff_func,21.1,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,top_to_u_chain2_hold_ff_func,82.5,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,u_chain3_to_top_setup_ss_func,90.8,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,top_to_u_chain3_setup_ss_func,129.0,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,u_chain3_to_top_hold_ss_func,95.5,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,top_to_u_chain3_hold_ss_func,191.2,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,u_chain3_to_top_hold_ff_func,25.0,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,top_to_u_chain3_hold_ff_func,89.3,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,setup_wns_ss_shift,2432.6,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,setup_tns_ss_shift,0.0,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,hold_wns_ss_shift,19.9,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,hold_tns_ss_shift,0.0,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,hold_wns_ff_shift,2.2,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,hold_tns_ff_shift,0.0,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_setup_ss_shift,4355.9,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_hold_ss_shift,287.4,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_hold_ff_shift,154.2,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_setup_ss_shift,4397.7,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_hold_ss_shift,209.9,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_hold_ff_shift,108.0,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_setup_ss_shift,4348.8,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_hold_ss_shift,287.7,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_hold_ff_shift,147.0,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_setup_ss_shift,4396.2,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_hold_ss_shift,184.9,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_hold_ff_shift,99.2,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,u_chain0_to_top_setup_ss_shift,4373.5,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,top_to_u_chain0_setup_ss_shift,4376.9,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,u_chain0_to_top_hold_ss_shift,67.1,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,top_to_u_chain0_hold_ss_shift,171.4,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,u_chain0_to_top_hold_ff_shift,23.7,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,top_to_u_chain0_hold_ff_shift,75.1,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,u_chain1_to_top_setup_ss_shift,4368.8,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,top_to_u_chain1_setup_ss_shift,4413.7,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,u_chain1_to_top_hold_ss_shift,67.4,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,top_to_u_chain1_hold_ss_shift,171.3,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,u_chain1_to_top_hold_ff_shift,24.3,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,top_to_u_chain1_hold_ff_shift,75.2,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,u_chain2_to_top_setup_ss_shift,4392.3,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,top_to_u_chain2_setup_ss_shift,4387.3,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,u_chain2_to_top_hold_ss_shift,79.6,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,top_to_u_chain2_hold_ss_shift,178.8,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,u_chain2_to_top_hold_ff_shift,21.1,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,top_to_u_chain2_hold_ff_shift,82.5,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,u_chain3_to_top_setup_ss_shift,4350.1,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,top_to_u_chain3_setup_ss_shift,4388.3,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,u_chain3_to_top_hold_ss_shift,95.5,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,top_to_u_chain3_hold_ss_shift,191.2,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,u_chain3_to_top_hold_ff_shift,25.0,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,top_to_u_chain3_hold_ff_shift,89.3,>=0,PASS,f8bd3d9
-scan_shift,kithara_sme,final,chains_as_listed,14,=14,PASS,baa49f2
-flat_timing,kithara_sme,final,class_peak_hops_setup_ss_func,89.5,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_peak_hops_hold_ss_func,184.9,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_partition_to_top_setup_ss_func,90.8,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_partition_to_top_hold_ss_func,67.1,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_top_to_partition_setup_ss_func,99.2,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_top_to_partition_hold_ss_func,171.3,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rxbus_stage1_setup_ss_func,88.0,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rxbus_stage1_hold_ss_func,19.9,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rxbus_stage2_setup_ss_func,335.3,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rxbus_stage2_hold_ss_func,45.2,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rxbus_stage3_setup_ss_func,90.7,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rxbus_stage3_hold_ss_func,51.7,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rxbus_output_setup_ss_func,28.7,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rxbus_output_hold_ss_func,156.2,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rest_setup_ss_func,9.9,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rest_hold_ss_func,23.9,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,classes_worst_setup_ss_func,9.9,=9.9,PASS,f8bd3d9
-flat_timing,kithara_sme,final,classes_worst_hold_ss_func,19.9,=19.9,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_peak_hops_setup_ff_func,359.4,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_peak_hops_hold_ff_func,99.2,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_partition_to_top_setup_ff_func,350.6,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_partition_to_top_hold_ff_func,21.1,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_top_to_partition_setup_ff_func,336.4,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_top_to_partition_hold_ff_func,75.1,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rxbus_stage1_setup_ff_func,220.6,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rxbus_stage1_hold_ff_func,2.8,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rxbus_stage2_setup_ff_func,530.2,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rxbus_stage2_hold_ff_func,16.8,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rxbus_stage3_setup_ff_func,409.6,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rxbus_stage3_hold_ff_func,18.1,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rxbus_output_setup_ff_func,178.5,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rxbus_output_hold_ff_func,71.9,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rest_setup_ff_func,161.6,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rest_hold_ff_func,2.2,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,classes_worst_setup_ff_func,161.6,=161.6,PASS,f8bd3d9
-flat_timing,kithara_sme,final,classes_worst_hold_ff_func,2.2,=2.2,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_peak_hops_setup_ss_shift,4348.8,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_peak_hops_hold_ss_shift,184.9,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_partition_to_top_setup_ss_shift,2462.9,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_partition_to_top_hold_ss_shift,67.1,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_top_to_partition_setup_ss_shift,2432.6,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_top_to_partition_hold_ss_shift,171.3,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rxbus_stage1_setup_ss_shift,4347.3,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rxbus_stage1_hold_ss_shift,19.9,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rxbus_stage2_setup_ss_shift,4594.6,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rxbus_stage2_hold_ss_shift,45.2,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rxbus_stage3_setup_ss_shift,4350.0,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rxbus_stage3_hold_ss_shift,51.7,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rxbus_output_setup_ss_shift,4288.0,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rxbus_output_hold_ss_shift,156.2,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rest_setup_ss_shift,2459.3,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rest_hold_ss_shift,23.9,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,classes_worst_setup_ss_shift,2432.6,=2432.6,PASS,f8bd3d9
-flat_timing,kithara_sme,final,classes_worst_hold_ss_shift,19.9,=19.9,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_peak_hops_setup_ff_shift,4618.7,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_peak_hops_hold_ff_shift,99.2,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_partition_to_top_setup_ff_shift,2684.0,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_partition_to_top_hold_ff_shift,21.1,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_top_to_partition_setup_ff_shift,2669.8,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_top_to_partition_hold_ff_shift,75.1,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rxbus_stage1_setup_ff_shift,4479.9,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rxbus_stage1_hold_ff_shift,2.8,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rxbus_stage2_setup_ff_shift,4789.5,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rxbus_stage2_hold_ff_shift,16.8,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rxbus_stage3_setup_ff_shift,4668.9,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rxbus_stage3_hold_ff_shift,18.1,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rxbus_output_setup_ff_shift,4437.8,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rxbus_output_hold_ff_shift,71.9,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rest_setup_ff_shift,2718.4,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,class_rest_hold_ff_shift,2.2,>=0,PASS,f8bd3d9
-flat_timing,kithara_sme,final,classes_worst_setup_ff_shift,2669.8,=2669.8,PASS,f8bd3d9
-flat_timing,kithara_sme,final,classes_worst_hold_ff_shift,2.2,=2.2,PASS,f8bd3d9
+hold_buffers,ksme_chain,final,count,3411,none,INFO,7ee4e2e
+hold_buffers,kithara_sme,final,count,6199,none,INFO,7ee4e2e
+channels,kithara_sme,final,upper_width_um,10.044,<=12,PASS,7ee4e2e
+clock_tree,kithara_sme,final,insertion_ps_ss,422.5,<=650,PASS,7ee4e2e
+clock_tree,kithara_sme,final,skew_ps_ss,46.8,<=120,PASS,7ee4e2e
+clock_tree,kithara_sme,final,macro_latest_ps_ss,429.4,none,INFO,7ee4e2e
+clock_tree,kithara_sme,final,tap_spread_ps_ss,0.8,<=25,PASS,7ee4e2e
+clock_tree,kithara_sme,final,insertion_ps_ff,281.1,<=650,PASS,7ee4e2e
+clock_tree,kithara_sme,final,skew_ps_ff,38.6,<=120,PASS,7ee4e2e
+clock_tree,kithara_sme,final,macro_latest_ps_ff,275.0,none,INFO,7ee4e2e
+clock_tree,kithara_sme,final,tap_spread_ps_ff,0.7,<=25,PASS,7ee4e2e
+scan_shift,ksme_chain,final,chains_traced,16,=16,PASS,7ee4e2e
+scan_shift,ksme_chain,final,chains_shifted,16,=16,PASS,7ee4e2e
+scan_shift,ksme_chain,final,chains_as_listed,16,=16,PASS,7ee4e2e
+scan_shift,ksme_chain,final,longest_chain,502,<=1000,PASS,7ee4e2e
+scan_shift,kithara_sme,final,chains_traced,78,=78,PASS,7ee4e2e
+scan_shift,kithara_sme,final,chains_shifted,78,=78,PASS,7ee4e2e
+scan_shift,kithara_sme,final,longest_chain,949,<=1000,PASS,7ee4e2e
+flat_timing,kithara_sme,final,setup_tns_ss_func,0.0,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,hold_wns_ss_func,19.8,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,hold_tns_ss_func,0.0,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,hold_wns_ff_func,8.9,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,hold_tns_ff_func,0.0,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_setup_ss_func,82.5,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_hold_ss_func,300.1,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_hold_ff_func,153.8,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_setup_ss_func,98.2,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_hold_ss_func,221.7,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_hold_ff_func,106.5,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_setup_ss_func,77.6,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_hold_ss_func,304.4,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_hold_ff_func,158.2,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_setup_ss_func,137.7,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_hold_ss_func,211.1,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_hold_ff_func,100.0,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,u_chain0_to_top_setup_ss_func,130.7,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,top_to_u_chain0_setup_ss_func,123.4,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,u_chain0_to_top_hold_ss_func,58.0,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,top_to_u_chain0_hold_ss_func,179.1,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,u_chain0_to_top_hold_ff_func,16.9,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,top_to_u_chain0_hold_ff_func,82.1,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,u_chain1_to_top_setup_ss_func,85.3,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,top_to_u_chain1_setup_ss_func,133.0,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,u_chain1_to_top_hold_ss_func,70.1,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,top_to_u_chain1_hold_ss_func,179.9,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,u_chain1_to_top_hold_ff_func,27.6,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,top_to_u_chain1_hold_ff_func,82.8,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,u_chain2_to_top_setup_ss_func,155.5,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,top_to_u_chain2_setup_ss_func,108.1,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,u_chain2_to_top_hold_ss_func,112.2,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,top_to_u_chain2_hold_ss_func,175.8,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,u_chain2_to_top_hold_ff_func,37.1,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,top_to_u_chain2_hold_ff_func,90.7,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,u_chain3_to_top_setup_ss_func,138.1,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,top_to_u_chain3_setup_ss_func,125.6,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,u_chain3_to_top_hold_ss_func,92.8,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,top_to_u_chain3_hold_ss_func,190.4,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,u_chain3_to_top_hold_ff_func,29.8,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,top_to_u_chain3_hold_ff_func,85.6,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,setup_wns_ss_shift,2431.0,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,setup_tns_ss_shift,0.0,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,hold_wns_ss_shift,19.8,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,hold_tns_ss_shift,0.0,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,hold_wns_ff_shift,8.9,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,hold_tns_ff_shift,0.0,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_setup_ss_shift,4341.8,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_hold_ss_shift,300.1,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_hold_ff_shift,153.8,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_setup_ss_shift,4357.5,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_hold_ss_shift,221.7,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_hold_ff_shift,106.5,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_setup_ss_shift,4336.9,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_hold_ss_shift,304.4,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_hold_ff_shift,158.2,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_setup_ss_shift,4397.0,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_hold_ss_shift,211.1,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_hold_ff_shift,100.0,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,u_chain0_to_top_setup_ss_shift,4390.0,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,top_to_u_chain0_setup_ss_shift,4382.7,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,u_chain0_to_top_hold_ss_shift,58.0,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,top_to_u_chain0_hold_ss_shift,179.1,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,u_chain0_to_top_hold_ff_shift,16.9,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,top_to_u_chain0_hold_ff_shift,82.1,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,u_chain1_to_top_setup_ss_shift,4344.6,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,top_to_u_chain1_setup_ss_shift,4392.3,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,u_chain1_to_top_hold_ss_shift,70.1,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,top_to_u_chain1_hold_ss_shift,179.9,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,u_chain1_to_top_hold_ff_shift,27.6,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,top_to_u_chain1_hold_ff_shift,82.8,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,u_chain2_to_top_setup_ss_shift,4414.8,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,top_to_u_chain2_setup_ss_shift,4367.4,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,u_chain2_to_top_hold_ss_shift,112.2,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,top_to_u_chain2_hold_ss_shift,175.8,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,u_chain2_to_top_hold_ff_shift,37.1,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,top_to_u_chain2_hold_ff_shift,90.7,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,u_chain3_to_top_setup_ss_shift,4397.4,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,top_to_u_chain3_setup_ss_shift,4384.9,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,u_chain3_to_top_hold_ss_shift,92.8,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,top_to_u_chain3_hold_ss_shift,190.4,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,u_chain3_to_top_hold_ff_shift,29.8,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,top_to_u_chain3_hold_ff_shift,85.6,>=0,PASS,7ee4e2e
+scan_shift,kithara_sme,final,chains_as_listed,14,=14,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_peak_hops_setup_ss_func,77.6,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_peak_hops_hold_ss_func,211.1,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_partition_to_top_setup_ss_func,85.3,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_partition_to_top_hold_ss_func,58.0,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_top_to_partition_setup_ss_func,97.6,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_top_to_partition_hold_ss_func,169.4,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rxbus_stage1_setup_ss_func,71.4,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rxbus_stage1_hold_ss_func,19.8,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rxbus_stage2_setup_ss_func,399.0,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rxbus_stage2_hold_ss_func,43.0,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rxbus_stage3_setup_ss_func,62.5,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rxbus_stage3_hold_ss_func,52.9,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rxbus_output_setup_ss_func,15.3,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rxbus_output_hold_ss_func,89.7,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rest_setup_ss_func,2.6,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rest_hold_ss_func,25.8,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,classes_worst_setup_ss_func,2.6,=2.6,PASS,7ee4e2e
+flat_timing,kithara_sme,final,classes_worst_hold_ss_func,19.8,=19.8,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_peak_hops_setup_ff_func,360.1,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_peak_hops_hold_ff_func,100.0,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_partition_to_top_setup_ff_func,358.8,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_partition_to_top_hold_ff_func,16.9,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_top_to_partition_setup_ff_func,327.7,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_top_to_partition_hold_ff_func,82.1,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rxbus_stage1_setup_ff_func,199.0,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rxbus_stage1_hold_ff_func,10.0,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rxbus_stage2_setup_ff_func,555.9,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rxbus_stage2_hold_ff_func,16.4,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rxbus_stage3_setup_ff_func,401.2,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rxbus_stage3_hold_ff_func,19.2,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rxbus_output_setup_ff_func,170.0,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rxbus_output_hold_ff_func,38.0,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rest_setup_ff_func,162.2,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rest_hold_ff_func,8.9,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,classes_worst_setup_ff_func,162.2,=162.2,PASS,7ee4e2e
+flat_timing,kithara_sme,final,classes_worst_hold_ff_func,8.9,=8.9,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_peak_hops_setup_ss_shift,4336.9,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_peak_hops_hold_ss_shift,211.1,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_partition_to_top_setup_ss_shift,2461.4,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_partition_to_top_hold_ss_shift,58.0,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_top_to_partition_setup_ss_shift,2431.0,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_top_to_partition_hold_ss_shift,169.4,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rxbus_stage1_setup_ss_shift,4330.7,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rxbus_stage1_hold_ss_shift,19.8,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rxbus_stage2_setup_ss_shift,4658.3,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rxbus_stage2_hold_ss_shift,43.0,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rxbus_stage3_setup_ss_shift,4321.8,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rxbus_stage3_hold_ss_shift,52.9,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rxbus_output_setup_ss_shift,4274.6,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rxbus_output_hold_ss_shift,89.7,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rest_setup_ss_shift,2503.0,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rest_hold_ss_shift,25.8,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,classes_worst_setup_ss_shift,2431.0,=2431.0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,classes_worst_hold_ss_shift,19.8,=19.8,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_peak_hops_setup_ff_shift,4619.4,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_peak_hops_hold_ff_shift,100.0,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_partition_to_top_setup_ff_shift,2692.2,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_partition_to_top_hold_ff_shift,16.9,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_top_to_partition_setup_ff_shift,2661.1,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_top_to_partition_hold_ff_shift,82.1,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rxbus_stage1_setup_ff_shift,4458.3,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rxbus_stage1_hold_ff_shift,10.0,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rxbus_stage2_setup_ff_shift,4815.2,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rxbus_stage2_hold_ff_shift,16.4,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rxbus_stage3_setup_ff_shift,4660.5,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rxbus_stage3_hold_ff_shift,19.2,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rxbus_output_setup_ff_shift,4429.3,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rxbus_output_hold_ff_shift,38.0,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rest_setup_ff_shift,2737.8,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,class_rest_hold_ff_shift,8.9,>=0,PASS,7ee4e2e
+flat_timing,kithara_sme,final,classes_worst_setup_ff_shift,2661.1,=2661.1,PASS,7ee4e2e
+flat_timing,kithara_sme,final,classes_worst_hold_ff_shift,8.9,=8.9,PASS,7ee4e2e
