@@ -149,8 +149,8 @@ the H-tree, repair and hold buffers and the taps, and without fill.
 Level                          Plan        Synthesized       Placed       SRAMs
 =============================  ==========  ================  ===========  ======
 ``ksme_chain`` (each)          65,000      39,285            45,859       13
-``kithara_sme``, own logic     32,000      43,508            58,296       8
-whole design                   292,000     200,648           241,732      60
+``kithara_sme``, own logic     32,000      43,508            58,756       8
+whole design                   292,000     200,648           242,192      60
 =============================  ==========  ================  ===========  ======
 
 The whole design comes to about 242,000 placed cells against the plan's 292,000, since

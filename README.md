@@ -8,92 +8,129 @@ to a common exponent and sends the channel state to the MAC as one report. It ru
 1.35 GHz in ASAP7 as four copies of one hardened partition, `ksme_chain`, around the
 top level `kithara_sme`, with 60 SRAM macros.
 
-![kithara_sme floorplan](doc/images/kithara_sme.png)
+![kithara_sme, merged GDS](doc/images/kithara_sme_gds.png)
+
+The picture is the merged GDS of top-route-11: the four partitions with their LTF and
+twiddle SRAMs (red, south or north of each partition) and engine banks (red, in a column
+at each side edge), the spine's eight CSI banks (green) and the 10 um channels between
+the partition columns. The SRAMs have no layout in the kit, so they are drawn from
+their LEF outlines; the routing layers are left out.
+
+**The top level is not signed off.** The partition `ksme_chain` gives SIGNOFF PASS in
+its whole sign-off and under the release bars, on layouts built from an empty build
+folder. The top `kithara_sme` passed every check that gives its figures on the same
+build, and its last whole run (top-route-11, on a layout of the same netlist) failed
+only on items resolved since; its whole run under the release bars has not been made.
+Every own check passes on the release layouts.
+
+## Release 1.0
+
+Release 1.0 is not made yet, and no tag is set. Its layouts were built in a clean
+clone of commit `105d198` from an empty build folder, and `make release` (commit
+`9910229`, which adds only that target) signed off the partition and recorded both
+levels' figures; the top's release run remains. The own checks ran on the same
+layouts at `7ee4e2e`, whose only change that matters to them is the flat timing check's
+fix. The run is recorded in `runs/release-1.rst`, its sign-off figures in
+`runs/signoff.csv` and its own checks in `runs/checks.csv`. `make handoff` wrote the
+views for chip integration from these layouts (the integration notes).
+
+| Level | Whole run, figures recorded | Release bars |
+| --- | --- | --- |
+| `ksme_chain` | whole run: SIGNOFF PASS, 28 checks passed, 14 figures recorded | SIGNOFF PASS, 29 checks passed |
+| `kithara_sme` | the 10 checks that give its figures: all passed, figures recorded | not run |
+
 
 ## Targets and results
 
-Figures come from the runs named in the last column, recorded in `runs/` (the table
-`runs/runs.csv`, the own checks in `runs/checks.csv`, the sign-off figures in
-`runs/signoff.csv`, and a record of each deciding run). The layouts are those of commit
-`baa49f2` (partition chain-final-3 with its views of `69985ab`, top top-route-10), where
-the own checks also ran. Every figure that rests on an SRAM path or SRAM power
-is an estimate, because the kit's SRAM views are typical only.
+Figures come from the release run (release-1, layouts of `105d198`) unless the last
+column names another run. Every figure that rests on an SRAM path or SRAM power is an estimate,
+because the kit's SRAM views are typical only.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 740.7 ps at SS, 5% OCV, 22 ps setup uncertainty | partition: setup +13.5 ps, hold +8.1 ps (sign-off); top: setup +41.1 ps at SS, hold +6.4 ps at FF (sign-off) | chain-final-3, top-route-10 |
+| Core clock | 740.7 ps at SS, 5% OCV, 22 ps setup uncertainty | partition: setup +7.1 ps, hold +8.7 ps (sign-off); top: setup +31.7 ps at SS, hold +8.8 ps at FF (sign-off) | release-1 |
 | NDP latency, last tone to report header | at most 6,144 cycles | 2,790 cycles | bench `workload` |
 | NDP period at the shortest gap | at most 22,528 cycles | 18,108 cycles (gap 1,728) | bench `workload`, `gap` |
-| Partition size | about 65,000 cells (`ENGINES` = 2) | 40,521 synthesized, 47,179 placed | chain-final-3 |
-| Top's own logic | about 32,000 cells | 42,501 synthesized, 59,275 before fill | top-route-10 |
-| Partition utilization | 63% | 68.4% of the flow's core (own check), 77.7% by sign-off's count | chain-final-3 |
-| Clock insertion delay, SS and FF | 650 ps | 412.4 ps and 281.8 ps (flat, own check) | top-route-10 |
-| Clock skew, SS and FF | 120 ps | 48.5 ps and 50.4 ps (flat, own check) | top-route-10 |
-| Tap-to-tap spread, SS and FF | 25 ps | 1.0 ps and 1.1 ps | top-route-10 |
-| Hold buffers | under 7% of cell area | partition 3.63%, top 5.90% | own checks |
-| SLVT cells | at most 28% | partition 10.63%, top 11.36% | own checks |
-| Plain channels | at most 12 um | 10.044 um | own checks |
-| Flat timing across both levels, extracted | no negative slack | setup +9.9 ps at SS, hold +19.9 ps at SS and +2.2 ps at FF (`func`); `shift` setup +2,432.6 ps | own checks, top-route-10 |
-| Scan chains | every chain shifts, about 1,000 flops at most | partition 16 of 16 (longest 507); top 78 of 78 (longest 949) | own checks |
-| Static IR drop, partition | 1.0% | 0.52% (estimate) | chain-final-3 |
-| Static IR drop, top | 2.0% | 3.43% on VDD and 2.85% on VSS (estimate), over the limit; the spine alone under 0.9% | top-route-10 |
-| Partition routing | no router violation | 0 violations, 0 overflow | chain-final-3 |
-| Top routing | no router violation | 0 violations, 0 overflow | top-route-10 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | chain-final-3 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, ir failed (listed in `signoff/pending`); DRC clean on the 267 of 1,332 windows drawn | top-route-10 |
-| Bench coverage, lines and branches | 90% | partition 99.4% and 99.2%; top 99.5% and 99.2% | chain-final-3, top-route-10 |
-| Mutants caught, all and control | 85% and 70% | partition 86.7% and 75%; top 90% and 90% | chain-final-3, top-route-10 |
+| Whole design, placed | about 292,000 cells and 60 SRAMs, with the H-tree | 242,192 placed cells (4 x 45,859 + 58,756) and 60 SRAMs | release-1 |
+| Partition size | about 65,000 cells (`ENGINES` = 2) | 39,285 synthesized, 45,859 placed | release-1 |
+| Top's own logic | about 32,000 cells | 43,508 synthesized, 58,756 placed | release-1 |
+| Partition outline | 63% utilization of a 179.28 x 146.34 um core; die 25,974 to 27,213 um2 | 62.5% (own check, final layout); die 181.44 x 148.50 um, 26,944 um2 | release-1 |
+| Top outline | die 136,066 to 142,070 um2 | 372.924 x 377.19 um, 140,663 um2 | release-1 |
+| Clock insertion delay, SS and FF | 650 ps | 422.5 ps and 281.1 ps (flat, own check) | release-1 |
+| Clock skew, SS and FF | 120 ps | 46.8 ps and 38.6 ps (flat, own check) | release-1 |
+| Tap-to-tap spread, SS and FF | 25 ps | 0.8 ps and 0.7 ps | release-1 |
+| Hold buffers | under 7% of cell area | partition 4.01%, top 5.67% | release-1 |
+| SLVT cells | at most 28% | partition 8.64%, top 6.35% | release-1 |
+| Plain channels | at most 12 um | 10.044 um | release-1 |
+| Flat timing across both levels, extracted | no negative slack | setup +2.6 ps at SS and hold +8.9 ps at FF in `func`, `shift` setup +2,431.0 ps; by class in `runs/flat-timing.rst` | release-1 |
+| Scan chains | every chain shifts, about 1,000 flops at most | partition 16 of 16 (longest 502); top 78 of 78 (longest 949) | release-1 |
+| Static IR drop, partition | 1.0% | 0.45% (estimate) | release-1 |
+| Static IR drop, top | 2.0% | 1.75% on VDD and 1.76% on VSS (estimate), with each partition at its own run's 110.1 mW | top-route-11 |
+| Routing, both levels | no router violation | 0 violations, 0 overflow | release-1 |
+| Bench coverage, lines and branches | 90% | partition 99.6% and 99.4%; top 99.7% and 99.3% | release-1 |
+| Mutants caught, all and control | 85% and 70% | partition 86.7% and 75%; top 93.3% and 85% | release-1 |
+
 
 ## What is closed and what is open
 
-The design is not signed off. The partition `ksme_chain` gives SIGNOFF PASS at its
-own level (chain-final-3). The top level `kithara_sme` passed 28 of its 29 checks in
-its whole sign-off run of top-route-10; the static IR drop failed, and stands in
-`signoff/pending` with its figures and cause, so that the sign-off verdict is at best
-SIGNOFF OPEN until it is fixed.
-
 Closed:
 
-* the specification, interface specification, timing budgets and design review (R1 to
-  R11 of the first review and five cases of a second one);
-* the full RTL of both levels with `ENGINES` = 2, frozen from commit `824382e`, and the
-  bit-exact reference model, checked against a double-precision inverse DFT;
-* the twelve-run top-level bench, which passes in Verilator, as the sign-off runs it, and
-  covers every review finding;
-* the partition from synthesis to GDS and its hand-off views (LEF, Liberty at SS, TT
-  and FF, each written in a session of its own, netlist, SPEF, SDC), with SIGNOFF PASS
-  and the final netlist proved equivalent to the RTL;
-* the top from synthesis to the merged GDS: floorplan, power grid, scripted H-tree,
-  clock trees, full scan in 78 chains, repair, routing without violations;
-* the project's own checks of the targets that sign-off does not measure, each also
-  seen to fail on a bad input (`make checks-bad`).
+* the specification, interface specification, timing budgets, integration notes and
+  design review (R1 to R11 of the first review, five cases of a second one and three
+  findings of a reading of the landed work);
+* the full RTL of both levels with `ENGINES` = 2, frozen from commit `824382e` without
+  dead logic, and the bit-exact reference model, checked against a double-precision
+  inverse DFT;
+* the twelve-run top-level bench, which passes in Verilator, as sign-off runs it, and in
+  the four-state simulator, and covers every review finding;
+* both levels at the frozen outline from synthesis to GDS, with the scripted H-tree,
+  full scan in 78 chains, repair and routing without violations;
+* the partition's sign-off: SIGNOFF PASS in its whole run and under the release bars;
+* the static IR drop of the top, from 3.43% to 1.75% (runs `top-route-11.rst`);
+* the hand-off views of both levels (`make handoff`), read back in a layout session;
+* the project's own checks, each also seen to fail on a bad input (`make checks-bad`).
 
 Open:
 
-* the top's static IR drop: 3.43% on VDD and 2.85% on VSS against 2.0%, at the
-  partitions' supply pins, with each partition counted at its own run's 110.4 mW (an
-  estimate that rests on the macros' Liberty power); the spine's cells read under 0.9%.
-  The top's M8 and M9 grid was made denser once (7.0% before); the path through the M7
-  straps and V6 cuts over the partitions' M6 pins has not been worked on yet;
-* the rule deck ran, as the sign-off command draws them, on 267 of the top's 1,332
-  windows and 54 of the partition's 270; the other windows were not checked;
-* the layouts and sign-off runs above are of the RTL of `2905bc1`. The partition's dead
-  register bits were removed at `824382e` (39,298 cells synthesized, against 40,534 at
-  `2905bc1`), and neither level has been laid out since;
-* the bench's `fill` run fails in the simulator (`make sim TEST=fill`, seeds 1 to 3) at
-  `2905bc1` and at `824382e` alike: the NDP whose first tone comes as the partitions
-  become ready after a core reset is skipped (`SKIP_COUNT` 1, expected 0), and its report
-  is not expected. It passes in Verilator, and its cause has not been looked into;
-* the outline that 63% partition utilization gives from this pass's area (179.28 x
-  146.34 um for the partition, 368.60 x 372.87 um for the die, in the specification's
-  section on the RTL freeze) has not been laid out; the flow still derives 174.474 x
-  142.56 um from the synthesized area.
+* the top's whole sign-off under the release bars, then the tag `v1.0`; the top's
+  figures are recorded from the release layouts, and its last whole run, top-route-11,
+  failed only on the partition's verdict (FAIL then, on its moved figures), its own moved
+  figures and two pending rows that no longer failed, all resolved since;
+* the top's layout does not repeat exactly between builds from the same netlist and
+  placement (532,920 against 533,231 components, sign-off setup +31.7 against
+  +43.8 ps); the stage that varies was not found, and the drop was measured on the
+  layout of top-route-11;
+* the rule deck runs, as the sign-off command draws them, on a fifth of each level's
+  10 um windows (289 of the top's 1,444 and 57 of the partition's 285 in release-1), and
+  the other windows were not checked;
+* every timing figure on an SRAM path and every power and drop figure rests on the
+  kit's typical-only SRAM views, and is an estimate;
+* the top's drop analysis feeds each partition's current into the middle of each of its
+  supply-pin shapes; the top's M7 pairs stand over that line, and no analysis that
+  spreads the current over the straps was run (`runs/top-route-11.rst`);
+* the whole design holds 242,192 placed cells against the requirement's 292,000, the
+  partition 40% under its estimate and the top's own logic 36% over it; nothing was
+  padded or cut;
+* mutant survivors at both levels above the bars (partition 4 of 30 and 5 of 20 in
+  control logic, top 2 of 30 and 3 of 20), such as a clock gate's enable held at 1,
+  which no functional test can see;
+* the raw resets `rst_n` and `ring_rst_n` are timed by their one-period
+  `set_max_delay` alone, as sign-off notes; OpenSTA's own setup check counts their two
+  synchronizer inputs as unconstrained in the hand-off read-back;
+* the bench still drives `ring_in` and `ring_rst_n` with delayed nonblocking writes,
+  which Verilator resumes a cycle late; no run fails on it, and the core reset's writes,
+  which did make `fill` fail in the four-state simulator, were changed;
+* CI's steps add up to about 52 minutes on its critical path (the continuous
+  integration guide), against the aim of 30; a clean-clone run at `7ee4e2e` passed every
+  step that it finished and was stopped at 52 minutes, before the top's layout checks
+  of sign-off ended, to free memory for the release run.
+
 
 ## Layout of the repository
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | the specification, the interface specification, timing budgets and the design review |
+| `doc/` | the specification, the interface specification, timing budgets, the integration notes, the CI guide and the design review |
 | `rtl/` | SystemVerilog of the partition (`chain/`), the top (`top/`) and the wrappers (`common/`) |
 | `models/` | behavioural models of the SRAM macros, with the kit macros' pins |
 | `tb/` | the top-level testbench and its bit-exact reference model |
@@ -120,6 +157,7 @@ Python 3, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | --- | --- |
 | `make ci` | the test command: lock, function, coverage and mutant checks at both levels, the model and reset checks, both levels from synthesis to GDS with early sign-off and the layout checks of sign-off (all but the rule deck), the floorplan checks, both equivalence checks and the own checks, each also on its bad input |
 | `make signoff` | both levels from synthesis to GDS, the whole sign-off of each level, both equivalence checks and the own checks |
+| `make release` | both levels from synthesis to GDS, the partition's whole sign-off with its figures recorded, the top's figures recorded, then the release bars at both levels, with both equivalence checks and the own checks beside them; follow it with `make handoff` |
 | `make sim TEST=NAME` | one bench run in the simulator (`make bench` for all twelve) |
 | `make model-check` | the reference model against a double-precision inverse DFT |
 | `make layout-ksme_chain` | the partition from synthesis through clock tree, routing and ECO to GDS, with its hand-off views |
