@@ -65,7 +65,7 @@ because the kit's SRAM views are typical only.
 | Flat timing across both levels, extracted | no negative slack | setup +2.6 ps at SS and hold +8.9 ps at FF in `func`, `shift` setup +2,431.0 ps; by class in `runs/flat-timing.rst` | release-1 |
 | Scan chains | every chain shifts, about 1,000 flops at most | partition 16 of 16 (longest 502); top 78 of 78 (longest 949) | release-1 |
 | Static IR drop, partition | 1.0% | 0.45% (estimate) | release-1 |
-| Static IR drop, top | 2.0% | 1.75% on VDD and 1.76% on VSS (estimate), with each partition at its own run's 110.1 mW | top-route-11 |
+| Static IR drop, top | 2.0% | 1.75% on VDD and 1.76% on VSS (estimate), with each partition at its own run's 110.1 mW | release-1 |
 | Routing, both levels | no router violation | 0 violations, 0 overflow | release-1 |
 | Bench coverage, lines and branches | 90% | partition 99.6% and 99.4%; top 99.7% and 99.3% | release-1 |
 | Mutants caught, all and control | 85% and 70% | partition 86.7% and 75%; top 93.3% and 85% | release-1 |
@@ -98,8 +98,7 @@ Open:
   figures and two pending rows that no longer failed, all resolved since;
 * the top's layout does not repeat exactly between builds from the same netlist and
   placement (532,920 against 533,231 components, sign-off setup +31.7 against
-  +43.8 ps); the stage that varies was not found, and the drop was measured on the
-  layout of top-route-11;
+  +43.8 ps); the stage that varies was not found;
 * the rule deck runs, as the sign-off command draws them, on a fifth of each level's
   10 um windows (289 of the top's 1,444 and 57 of the partition's 285 in release-1), and
   the other windows were not checked;
