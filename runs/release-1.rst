@@ -28,7 +28,7 @@ Sign-off
 Level         Figures recorded                                Release bars
 ============  ==============================================  ================================
 ksme_chain    whole run: SIGNOFF PASS, 28 passed              SIGNOFF PASS, 29 passed
-kithara_sme   10 checks that give the figures: all passed     not run (see below)
+kithara_sme   10 checks that give the figures: all passed     SIGNOFF PASS, 30 passed
 ============  ==============================================  ================================
 
 Report lines of the partition's whole run::
@@ -57,8 +57,25 @@ The first pass of ``make release`` ran the partition's release run and the top's
 recording run side by side with a clean-clone CI run, and the machine ran out of memory:
 the kernel killed both sign-off runs (``Out of memory: Killed process``), and the top's
 release run that followed, which would have compared stale figures, was stopped. Both were run again by hand
-with the same commands, one after the other for the top. The top's release run could
-not be finished inside the session, so the top is not signed off by this run.
+with the same commands, one after the other for the top. The top's release run then ran
+alone on the same layouts, started at ``7ee4e2e`` with the recorded figures in
+``runs/signoff.csv``; six minutes in, the clone was moved to ``d7e6af0``, which commits
+those figures and changes only records and documents. The commits since ``105d198``
+change records, documents, the Makefile target, the CI script and the own flat timing
+check, none of which the layouts read.
+
+Report lines of the top's release run::
+
+   PASS  slack        36 of 36 items passed, 1126 s
+   PASS  ir           2 of 2 items passed, 2303 s
+   PASS  drc          3 of 3 items passed, 4012 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+           note: the deck ran on 289 of the die's 1444 windows; --seed draws others
+   figures: bench_ndp_latency_cycles=2790 bench_ndp_period_cycles=18108 synth_cells=43508 die_area_um2=1.4066e+05 core_area_um2=29099 cell_area_um2=8898.8 wire_len
+   SIGNOFF PASS kithara_sme: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 
 Figures
 -------

@@ -16,19 +16,20 @@ at each side edge), the spine's eight CSI banks (green) and the 10 um channels b
 the partition columns. The SRAMs have no layout in the kit, so they are drawn from
 their LEF outlines; the routing layers are left out.
 
-**The top level is not signed off.** The partition `ksme_chain` gives SIGNOFF PASS in
-its whole sign-off and under the release bars, on layouts built from an empty build
-folder. The top `kithara_sme` passed every check that gives its figures on the same
-build, and its last whole run (top-route-11, on a layout of the same netlist) failed
-only on items resolved since; its whole run under the release bars has not been made.
-Every own check passes on the release layouts.
+Both levels are signed off: `ksme_chain` and `kithara_sme` give SIGNOFF PASS under the
+release bars, on layouts built from an empty build folder, and every own check passes
+on those layouts (release 1.0, below).
 
 ## Release 1.0
 
-Release 1.0 is not made yet, and no tag is set. Its layouts were built in a clean
-clone of commit `105d198` from an empty build folder, and `make release` (commit
-`9910229`, which adds only that target) signed off the partition and recorded both
-levels' figures; the top's release run remains. The own checks ran on the same
+Release 1.0 is tagged `v1.0`. Its layouts were built in a clean clone of commit
+`105d198` from an empty build folder. `make release` (commit `9910229`, which adds only
+that target) signed off the partition and recorded both levels' figures, and the top's
+release run followed (from `7ee4e2e` to `d7e6af0`); the changes since `105d198` are
+records, documents, the Makefile target, the CI script and the own flat timing check,
+none of which the layouts read. The machine ran out of memory during the first pass of
+`make release`, so its last three sign-off runs were rerun by hand with the same
+commands (see the run record). The own checks ran on the same
 layouts at `7ee4e2e`, whose only change that matters to them is the flat timing check's
 fix. The run is recorded in `runs/release-1.rst`, its sign-off figures in
 `runs/signoff.csv` and its own checks in `runs/checks.csv`. `make handoff` wrote the
@@ -37,7 +38,7 @@ views for chip integration from these layouts (the integration notes).
 | Level | Whole run, figures recorded | Release bars |
 | --- | --- | --- |
 | `ksme_chain` | whole run: SIGNOFF PASS, 28 checks passed, 14 figures recorded | SIGNOFF PASS, 29 checks passed |
-| `kithara_sme` | the 10 checks that give its figures: all passed, figures recorded | not run |
+| `kithara_sme` | the 10 checks that give its figures: all passed, figures recorded | SIGNOFF PASS, 30 checks passed |
 
 
 ## Targets and results
@@ -85,17 +86,14 @@ Closed:
   the four-state simulator, and covers every review finding;
 * both levels at the frozen outline from synthesis to GDS, with the scripted H-tree,
   full scan in 78 chains, repair and routing without violations;
-* the partition's sign-off: SIGNOFF PASS in its whole run and under the release bars;
+* the sign-off of both levels: SIGNOFF PASS under the release bars (and the
+  partition's whole run);
 * the static IR drop of the top, from 3.43% to 1.75% (runs `top-route-11.rst`);
 * the hand-off views of both levels (`make handoff`), read back in a layout session;
 * the project's own checks, each also seen to fail on a bad input (`make checks-bad`).
 
 Open:
 
-* the top's whole sign-off under the release bars, then the tag `v1.0`; the top's
-  figures are recorded from the release layouts, and its last whole run, top-route-11,
-  failed only on the partition's verdict (FAIL then, on its moved figures), its own moved
-  figures and two pending rows that no longer failed, all resolved since;
 * the top's layout does not repeat exactly between builds from the same netlist and
   placement (532,920 against 533,231 components, sign-off setup +31.7 against
   +43.8 ps); the stage that varies was not found;
