@@ -72,6 +72,10 @@ $(eval $(call content_stamp,chain-synth,$(RTL_COMMON) $(RTL_CHAIN) $(CHAIN_SDC_A
 $(CHAIN)/synth.v:  $(STAMPS)/chain-synth.md5
 	$(call synthesize,ksme_chain,$(RTL_COMMON) $(RTL_CHAIN),$(CHAIN_SDC),,rst_n)
 
+# The commit that a stage was built from, marked dirty when the sources differ from it.
+# Each stage writes it beside its time, so that a layout's record can name its sources.
+SOURCE_STATE := $(shell git describe --always --dirty --abbrev=12 2>/dev/null || echo unknown)
+
 # one layout stage from the saved database of the one before:
 # $(call pnr_stage,stage,block,corner,corners,label,variables)
 define pnr_stage
@@ -81,23 +85,21 @@ define pnr_stage
 	FLOW_BLOCK=$(2) FLOW_DIR=$(BUILD)/$(2) FLOW_CORNER=$(or $(3),ss) FLOW_CORNERS="$(4)" $(6) \
 	$(PNR_RUN) flow/$(2)/$(1).tcl > $(BUILD)/$(2)/logs/$(1)$(3)$(5).log 2>&1 \
 	  || { tail -30 $(BUILD)/$(2)/logs/$(1)$(3)$(5).log; exit 1; }; \
-	echo "$(1)$(3)$(5) $$(( $$(date +%s) - start )) s" >> $(BUILD)/$(2)/logs/times.txt; \
+	echo "$(1)$(3)$(5) $$(( $$(date +%s) - start )) s $(SOURCE_STATE)" >> $(BUILD)/$(2)/logs/times.txt; \
 	tail -1 $(BUILD)/$(2)/logs/times.txt
 endef
 
-# The GDS is KLayout's merge of the final DEF with the cells' layouts. The SRAM macros
-# have no layout, so their cells stay empty.
+# The GDS is KLayout's merge of the final DEF with the cells' layouts, by the same script
+# as the top's, which writes no dates, so that one layout always gives the same file. The
+# SRAM macros have no layout, so their cells stay empty.
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_ALLOW_EMPTY := fake.*
 define merge_gds
 	@echo "gds of $(1)"
 	@start=$$(date +%s); \
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(BUILD)/$(1)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
-	  --reference-dir $(BUILD)/$(1) \
-	&& GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final.def \
-	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(BUILD)/$(1)/final.gds \
-	  -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	python3 flow/kithara_sme/gds.py --def $(BUILD)/$(1)/final.def --top $(1) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $(BUILD)/$(1)/final.gds \
 	  > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }; \
 	echo "gds $$(( $$(date +%s) - start )) s" >> $(BUILD)/$(1)/logs/times.txt; \
 	tail -1 $(BUILD)/$(1)/logs/times.txt
@@ -143,7 +145,8 @@ $(CHAIN)/final.odb: $(CHAIN)/eco.odb $(STAMPS)/chain-final.md5
 	$(call pnr_stage,timing,ksme_chain,,$(STAGE_CORNERS),shift,FLOW_MODE=shift)
 
 gds-ksme_chain: $(CHAIN)/final.gds
-$(CHAIN)/final.gds: $(CHAIN)/final.odb
+$(eval $(call content_stamp,chain-gds,flow/kithara_sme/gds.py))
+$(CHAIN)/final.gds: $(CHAIN)/final.odb $(STAMPS)/chain-gds.md5
 	$(call merge_gds,ksme_chain)
 
 # the views of the final layout, each corner in a session of its own, so that no view

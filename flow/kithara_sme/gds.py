@@ -65,7 +65,11 @@ def main():
     if missing:
         sys.exit(f"cells without layout: {' '.join(sorted(missing))}")
 
-    merged.write(args.out)
+    # Write no dates into the library header, so that one layout always gives the same file.
+    save_options = kdb.SaveLayoutOptions()
+    save_options.format = "GDS2"
+    save_options.gds2_write_timestamps = False
+    merged.write(args.out, save_options)
     print(f"wrote {args.out}: {len(list(merged_top.called_cells()))} cells below {args.top}")
 
 
