@@ -1,6 +1,6 @@
 # Kithara-SME top settings
 
-foreach script [glob [file join [file dirname [info script]] .. lib *.tcl]] {
+foreach script [lsort [glob [file join [file dirname [info script]] .. lib *.tcl]]] {
   source $script
 }
 

@@ -1,6 +1,6 @@
 # Chain partition settings
 
-foreach script [glob [file join [file dirname [info script]] .. lib *.tcl]] {
+foreach script [lsort [glob [file join [file dirname [info script]] .. lib *.tcl]]] {
   source $script
 }
 if {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne ""} {
