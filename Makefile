@@ -32,10 +32,20 @@ ci:
 # report in build/signoff/LEVEL; the target fails on SIGNOFF FAIL or on a failed check,
 # and prints every verdict first. SIGNOFF_ARGS passes options to each run (for a
 # release: --release --record).
+# Sign off only what a commit holds: a layout built from sources that differ from the
+# commit names no commit that could build it again.
+SOURCE_PATHS := rtl tb constraints flow tools scripts signoff designs eco models Makefile
+source-clean:
+	@changed=$$(git status --porcelain -- $(SOURCE_PATHS)); \
+	if [ -n "$$changed" ]; then echo "sources differ from commit $$(git rev-parse --short HEAD):"; echo "$$changed"; exit 1; fi; \
+	echo "sources are those of commit $$(git rev-parse --short HEAD)"
+
+.PHONY: source-clean
+
 SIGNOFF_LEVELS := ksme_chain kithara_sme
 SIGNOFF_ARGS ?=
 OWN_CHECKS := equiv-ksme_chain equiv-kithara_sme checks
-signoff: layout-ksme_chain gds-kithara_sme
+signoff: source-clean layout-ksme_chain gds-kithara_sme
 	@failed=0; \
 	for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target > $(BUILD)/$$target.log 2>&1; echo "$$target $$?"; \
@@ -58,7 +68,7 @@ signoff: layout-ksme_chain gds-kithara_sme
 # goes beside the top's, in a folder of its own. The top's figures are recorded by a run
 # of the checks that give them, ahead of its release run.
 RECORD_CHECKS := lock,design,bench,size,placement,routing,parasitics,power,slack,exceptions
-release: layout-ksme_chain gds-kithara_sme
+release: source-clean layout-ksme_chain gds-kithara_sme
 	@failed=0; \
 	for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target > $(BUILD)/$$target.log 2>&1; echo "$$target $$?"; \
