@@ -68,7 +68,10 @@ set_input_delay {*}$outside -max [expr {0.4 * $clk_period}] [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # Bound the raw resets to one clk period and drop their hold checks, because both enter
-# two-stage reset synchronizers and are asynchronous to the clocks.
+# two-stage reset synchronizers and are asynchronous to the clocks. The bound applies
+# only to a port with an input delay, so each gets one at its synchronizer's clock.
+set_input_delay {*}$outside 0 [get_ports rst_n]
+set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
