@@ -36,6 +36,7 @@ def read_rows(log):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--table", default="runs/checks.csv")
+    parser.add_argument("--history", default="runs/checks-history.csv")
     parser.add_argument("logs", nargs="+", type=Path)
     args = parser.parse_args()
 
@@ -61,15 +62,35 @@ def main():
             if reader.fieldnames != COLUMNS:
                 sys.exit(f"record: {table} has columns {reader.fieldnames}, expected {COLUMNS}")
             old_rows = list(reader)
+    # Keep in the table only the rows of this commit's run, replacing those of the same
+    # measurement, and move the rows of earlier commits to the history, so that no
+    # earlier figure or verdict stands beside the current ones.
     key = lambda row: (row["check"], row["level"], row["stage"], row["figure"])
     fresh = {key(row): row for row in new_rows}
     merged = []
+    earlier = []
     for row in old_rows:
-        if key(row) in fresh:
+        if row["commit"] != head:
+            earlier.append(row)
+        elif key(row) in fresh:
             merged.append(fresh.pop(key(row)))
         else:
             merged.append(row)
     merged += list(fresh.values())
+    if earlier:
+        history = Path(args.history)
+        kept = []
+        if history.exists():
+            with history.open(newline="") as handle:
+                reader = csv.DictReader(handle)
+                if reader.fieldnames != COLUMNS:
+                    sys.exit(f"record: {history} has columns {reader.fieldnames}, expected {COLUMNS}")
+                kept = list(reader)
+        with history.open("w", newline="") as handle:
+            writer = csv.DictWriter(handle, fieldnames=COLUMNS, lineterminator="\n")
+            writer.writeheader()
+            writer.writerows(kept + earlier)
+        print(f"record: {len(earlier)} rows of earlier commits moved to {history}")
     with table.open("w", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=COLUMNS, lineterminator="\n")
         writer.writeheader()
