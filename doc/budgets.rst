@@ -230,9 +230,12 @@ port.
 Asynchronous inputs and crossings
 ---------------------------------
 
-``rst_n`` and ``ring_rst_n`` enter two-stage reset synchronizers in the top. Their
-paths are bounded to one ``clk`` period with ``set_max_delay -ignore_clock_latency``,
-and their hold checks are removed.
+``rst_n`` and ``ring_rst_n`` enter two-stage reset synchronizers in the top. Each
+has an input delay of 0 at the clock of the synchronizer that it enters (``clk`` for
+``rst_n``, ``ring_clk`` for ``ring_rst_n``), and its path is bounded to one ``clk``
+period with ``set_max_delay -ignore_clock_latency``. The bound applies only to a port
+with an input delay, so without one a timing tool reads both synchronizer inputs as
+unconstrained. Their hold checks are removed.
 
 Every path between ``clk`` and ``ring_clk`` ends on a synchronizer or on data that is
 held stable while the request passes the synchronizer. Both directions are bounded to
