@@ -91,10 +91,12 @@ $(TOP)/final.spef: $(TOP)/final.odb $(STAMPS)/top-extract.md5
 	  > $(TOP)/logs/extract.log 2>&1 || { tail -20 $(TOP)/logs/extract.log; exit 1; }; \
 	echo "extract $$(( $$(date +%s) - start )) s" >> $(TOP)/logs/times.txt
 
-timing-kithara_sme: $(TOP)/reports/routed.txt
+TOP_TIMING_REPORTS := $(TOP)/reports/timing_func.txt $(TOP)/reports/timing_shift.txt
+timing-kithara_sme: $(TOP_TIMING_REPORTS)
 $(eval $(call content_stamp,top-timing,flow/kithara_sme/timing.tcl))
-$(TOP)/reports/routed.txt: $(TOP)/final.spef $(STAMPS)/top-timing.md5
-	$(call pnr_stage,timing,kithara_sme,,$(TOP_CORNERS))
+$(TOP_TIMING_REPORTS) &: $(TOP)/final.spef $(STAMPS)/top-timing.md5
+	$(call pnr_stage,timing,kithara_sme,,$(TOP_CORNERS),func,FLOW_MODE=func)
+	$(call pnr_stage,timing,kithara_sme,,$(TOP_CORNERS),shift,FLOW_MODE=shift)
 
 .PHONY: timing-kithara_sme
 
