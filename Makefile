@@ -8,6 +8,7 @@ BUILD ?= build
 include tools/tools.mk
 -include tb/tb.mk
 -include flow/flow.mk
+-include flow/check.mk
 -include scripts/checks.mk
 -include flow/handoff.mk
 
