@@ -29,14 +29,16 @@ ci:
 # Every level from synthesis to GDS, then the whole sign-off of each level, the
 # equivalence of each final netlist and the project's own checks. The sign-off runs go
 # one after the other, because the top's drop analysis takes the partition's power from
-# the partition's own run; the own checks run beside them. Each sign-off run keeps its
-# report in build/signoff/LEVEL; the target fails on SIGNOFF FAIL or on a failed check,
-# and prints every verdict first. SIGNOFF_ARGS passes options to each run (for a
-# release: --release --record).
+# the partition's own run; the own checks, the flow's checks among them, run beside
+# them, so that a miss of the flow's check does not stop sign-off. Each sign-off run
+# keeps its report in build/signoff/LEVEL; the target fails on SIGNOFF FAIL or on a
+# failed check, and prints every verdict first. SIGNOFF_ARGS passes options to each run
+# (for a release: --release --record).
 SIGNOFF_LEVELS := ksme_chain kithara_sme
 SIGNOFF_ARGS ?=
-OWN_CHECKS := equiv-ksme_chain equiv-kithara_sme checks
-signoff: layout-ksme_chain gds-kithara_sme
+SIGNOFF_LAYOUTS := final-ksme_chain gds-ksme_chain views-ksme_chain gds-kithara_sme
+OWN_CHECKS := flow-check-ksme_chain flow-check-kithara_sme equiv-ksme_chain equiv-kithara_sme checks
+signoff: $(SIGNOFF_LAYOUTS)
 	@failed=0; \
 	for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target > $(BUILD)/$$target.log 2>&1; echo "$$target $$?"; \
@@ -59,7 +61,7 @@ signoff: layout-ksme_chain gds-kithara_sme
 # goes beside the top's, in a folder of its own. The top's figures are recorded by a run
 # of the checks that give them, ahead of its release run.
 RECORD_CHECKS := lock,design,bench,size,placement,routing,parasitics,power,slack,exceptions
-release: layout-ksme_chain gds-kithara_sme
+release: $(SIGNOFF_LAYOUTS)
 	@failed=0; \
 	for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target > $(BUILD)/$$target.log 2>&1; echo "$$target $$?"; \

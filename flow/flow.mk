@@ -158,8 +158,8 @@ $(CHAIN_FINAL_VIEWS) &: $(CHAIN)/final.odb $(STAMPS)/chain-views.md5
 	$(call pnr_stage,abstract,ksme_chain,ff,,final,VIEW_STAGE=final)
 	@touch $(CHAIN_FINAL_VIEWS)
 
-# the partition from placement to its GDS and views
-layout-ksme_chain: final-ksme_chain gds-ksme_chain views-ksme_chain
+# the partition from placement to its GDS and views, stopped by its own check
+layout-ksme_chain: final-ksme_chain gds-ksme_chain views-ksme_chain flow-check-ksme_chain
 
 # equivalence of the final netlist to the RTL, with the scan enable held off and the
 # scan outputs left out

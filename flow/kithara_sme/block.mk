@@ -132,7 +132,10 @@ doc/images/kithara_sme_gds.png: $(TOP)/final.gds scripts/gds_image.py
 	@mkdir -p doc/images
 	$(PYTHON_EXE) scripts/gds_image.py --gds $(TOP)/final.gds --lef $(CHAIN_LEF) $(MACRO_LEFS) --out $@ --width 600
 
-.PHONY: gds-kithara_sme images-kithara_sme
+# the top from placement to its GDS, stopped by its own check
+layout-kithara_sme: gds-kithara_sme flow-check-kithara_sme
+
+.PHONY: gds-kithara_sme layout-kithara_sme images-kithara_sme
 
 # clock figures of a stage at SS and FF, each corner in a session of its own:
 # make clock-report-kithara_sme CLOCK_STAGE=clock
