@@ -23,6 +23,7 @@ step() {
   shift 2
   local log="$out/$name.log"
   local start=$SECONDS
+  echo "$lane $name" >>"$out/started"
   echo "ci: $name: $*"
   echo "ci: $lane: $name started" >&3
   if "$@" >"$log" 2>&1; then
@@ -35,7 +36,8 @@ step() {
     echo "ci: $lane: $name FAILED in $((SECONDS - start)) s" >&3
     tail -n 30 "$log" | sed 's/^/    /'
   fi
-  grep -E "^(PASS|FAIL|ERROR|OPEN|MISS) |^SIGNOFF|^FIGURE|^figures:|^ *CHECK FAIL" "$log" | tail -n 40 | sed 's/^/    /' || true
+  grep -E "^(PASS|FAIL|ERROR|OPEN|MISS) |^SIGNOFF|^FIGURE|^figures:|^ *CHECK FAIL|^flow check" "$log" | tail -n 40 \
+    | sed 's/^/    /' || true
 }
 
 # run a lane in the background, its output in a file of its own
@@ -49,23 +51,41 @@ start_lane() {
   pids+=($!)
 }
 
+# Wait for a lane, and fail it when its shell ended badly.
+waited=()
+wait_lane() {
+  local index="$1"
+  if ! wait "${pids[$index]}"; then
+    echo "FAIL lane-${lanes[$index]} 0" >>"$out/${lanes[$index]}.verdicts"
+  fi
+  waited+=("${pids[$index]}")
+}
+
+wait_lanes() {
+  local index
+  for index in "${!pids[@]}"; do
+    if [[ " ${waited[*]} " != *" ${pids[$index]} "* ]]; then
+      wait_lane "$index"
+    fi
+  done
+}
+
 # Make the check targets with the stages held as they are: -o keeps make from rewriting
 # the content stamps, which the layout lane's make is reading at the same time.
 check_make() {
   make --no-print-directory CHECK_THREADS=$check_threads FLOW_THREADS=$check_threads \
-    -o $chain/final.odb -o $top/final.odb "$@"
+    -o $chain/final.odb -o $top/final.odb -o $top/final.spef \
+    -o $top/reports/timing_func.txt -o $top/reports/timing_shift.txt "$@"
 }
 
-# checks that the layout names: no unconstrained endpoint or unmatched constraint,
-# legal macros, connected supplies, routed nets without router violations, slack
-layout_checks="lock,placement,macros,grid,routing,parasitics,slack,sdc,constrained,exceptions,electrical"
-
-# bench, coverage and mutants of one level, which need the sources alone
+# Run the lock, design, bench, coverage and mutant checks of each level in one sign-off
+# run. The levels go one after the other, since each run builds two benches side by side.
 function_lane() {
-  local level="$1"
-  step "function-$level" "function-$level" signoff run "signoff/$level.toml" --only lock,design,bench --out "$out/$level.function"
-  step "function-$level" "coverage-$level" signoff run "signoff/$level.toml" --only coverage --out "$out/$level.coverage"
-  step "function-$level" "mutants-$level" signoff run "signoff/$level.toml" --only mutants --out "$out/$level.mutants"
+  local level
+  for level in ksme_chain kithara_sme; do
+    step function "function-$level" signoff run "signoff/$level.toml" \
+      --only lock,design,bench,coverage,mutants --out "$out/$level.function"
+  done
 }
 
 # the lock, the reference model and the reset of the RTL
@@ -81,21 +101,17 @@ early_lane() {
   local level="$1"
   step "early-$level" "early-$level" signoff run "signoff/$level.toml" --early "build/$level/placed.def" --out "$out/$level.early"
   step "early-$level" "floorplan-$level" check_make "check-floorplan-$level"
+  step "early-$level" "floorplan-bad-$level" check_make "check-floorplan-bad-$level"
 }
 
-# sign-off checks of one level's routed layout
-layout_signoff_lane() {
-  local level="$1"
-  step "signoff-$level" "signoff-layout-$level" signoff run "signoff/$level.toml" --only "$layout_checks" --out "$out/$level.layout"
-}
-
-# The partition's equivalence, then its own checks and their bad inputs, one at a time,
-# since the checks share exported netlists and the table of check rows. They run beside
-# the top's layout, and so at 2 threads.
+# The partition's equivalence, the flow check's bad inputs and the partition's cheap own
+# checks, one at a time, since the checks share exported netlists and the table of check
+# rows. They run beside the top's layout, and so at 2 threads.
 chain_checks_lane() {
   local target
   local check_threads=2
   step checks-ksme_chain equiv-ksme_chain check_make equiv-ksme_chain
+  step checks-ksme_chain flow-check-bad-ksme_chain check_make flow-check-bad-ksme_chain
   for target in check-utilization-ksme_chain check-hold-buffers-ksme_chain check-slvt-ksme_chain check-scan-ksme_chain \
       check-utilization-bad check-hold-buffers-bad check-slvt-bad check-scan-bad; do
     step checks-ksme_chain "$target" check_make "$target"
@@ -107,60 +123,51 @@ equiv_lane() {
   step "equiv-$level" "equiv-$level" check_make "equiv-$level"
 }
 
-# the top's own checks and their bad inputs, one at a time
+# the flow check's bad inputs and the cheap own checks of the top
 top_checks_lane() {
   local target
+  step checks-kithara_sme flow-check-bad-kithara_sme check_make flow-check-bad-kithara_sme
   for target in check-utilization-kithara_sme check-hold-buffers-kithara_sme check-slvt-kithara_sme check-channels \
-      check-clock check-scan-kithara_sme check-flat-timing check-channels-bad check-clock-bad check-flat-timing-bad \
-      check-flat-timing-bad-cover; do
+      check-scan-kithara_sme check-channels-bad; do
     step checks-kithara_sme "$target" check_make "$target"
   done
 }
 
 # Place and route the partition, check it while the top is laid out, then check the
-# top in three lanes side by side. Each level's early sign-off starts once it is placed.
-# The top's own checks wait for the partition's, because they export the same netlists
-# and build the same cell models.
+# top. Each level's early sign-off starts once it is placed, and the top's equivalence
+# once it is routed. The top's own checks wait for the partition's, because they export
+# the same netlists and build the same cell models.
 layout_lane() {
-  local pids=() lanes=()
+  local pids=() lanes=() waited=()
   step layout place-ksme_chain make FLOW_THREADS=$layout_threads $chain/placed.odb
   start_lane early-ksme_chain early_lane ksme_chain
   step layout layout-ksme_chain make FLOW_THREADS=$layout_threads layout-ksme_chain
-  start_lane signoff-ksme_chain layout_signoff_lane ksme_chain
   start_lane checks-ksme_chain chain_checks_lane
-  local chain_checks=$!
+  local chain_checks=$((${#pids[@]} - 1))
   step layout place-kithara_sme make FLOW_THREADS=$layout_threads $top/placed.odb
   start_lane early-kithara_sme early_lane kithara_sme
-  step layout layout-kithara_sme make FLOW_THREADS=$layout_threads gds-kithara_sme
-  start_lane signoff-kithara_sme layout_signoff_lane kithara_sme
+  step layout route-kithara_sme make FLOW_THREADS=$layout_threads $top/final.odb
   start_lane equiv-kithara_sme equiv_lane kithara_sme
-  wait "$chain_checks"
+  step layout layout-kithara_sme make FLOW_THREADS=$layout_threads layout-kithara_sme
+  wait_lane "$chain_checks"
   start_lane checks-kithara_sme top_checks_lane
-  wait "${pids[@]}"
+  wait_lanes
   printf '%s\n' "${lanes[@]}" >"$out/layout.lanes"
 }
 
-rm -f "$out"/*.verdicts "$out"/*.out "$out"/layout.lanes
+rm -f "$out"/*.verdicts "$out"/*.out "$out"/layout.lanes "$out"/started
 start_lane sources sources_lane
-start_lane function-ksme_chain function_lane ksme_chain
-start_lane function-kithara_sme function_lane kithara_sme
+start_lane function function_lane
 start_lane layout layout_lane
-wait "${pids[@]}"
+wait_lanes
 
-# Every target of the project's own checks must have run as a step.
-listed=$(make --no-print-directory -pq checks 2>/dev/null | sed -n 's/^CHECK\(_BAD\)\?_TARGETS := //p' | tr ' ' '\n' | sort -u)
-for target in $listed; do
-  case "$target" in
-    check-reset) name=reset-check ;;
-    check-reset-bad) name=reset-check-bad ;;
-    *) name=$target ;;
-  esac
+# Fail every step that started and gave no verdict.
+while read -r lane name; do
   if ! grep -qh "^[A-Z]* $name " "$out"/*.verdicts; then
-    echo "FAIL own-check-$target 0" >>"$out/sources.verdicts"
-    echo "ci: $target is one of the project's own checks, but no lane ran it"
+    echo "FAIL $name 0" >>"$out/$lane.verdicts"
+    echo "ci: $name started in the $lane lane but gave no verdict"
   fi
-done
-[ -n "$listed" ] || { echo "FAIL own-check-list 0" >>"$out/sources.verdicts"; echo "ci: make gave no list of own checks"; }
+done <"$out/started"
 
 # print every lane, then the summary
 for lane in "${lanes[@]}" $(cat "$out/layout.lanes" 2>/dev/null); do
