@@ -186,17 +186,20 @@ mkdir -p "$slack/constraints" "$slack/reports"
 cp constraints/$level.*.sdc "$slack/constraints/"
 sed -i 's/^set clk_period .*/set clk_period 600/' "$slack/constraints/$level.func.sdc"
 grep -q '^set clk_period 600$' "$slack/constraints/$level.func.sdc" || echo "flow check: no clk_period in $level.func.sdc"
-root=$(pwd)
 for file in "$dir"/final.odb "$dir"/final*.spef; do
-  ln -s "$root/$file" "$slack/"
+  ln -s "$(realpath "$file")" "$slack/"
 done
 echo "flow check bad input: clk at 600 ps in a copy of $level.func.sdc"
+root=$(pwd)
+slack_dir=$(realpath "$slack")
 (
   cd "$slack" || exit 1
   for variable in CHAIN_LEF CHAIN_LIB CHAIN_LIB_SS CHAIN_LIB_TT CHAIN_LIB_FF; do
-    [ -n "${!variable:-}" ] && export "$variable=$root/${!variable#$root/}"
+    if [ -n "${!variable:-}" ] && [[ ${!variable} != /* ]]; then
+      export "$variable=$root/${!variable}"
+    fi
   done
-  session "$root/flow/$level/timing.tcl" timing.log FLOW_DIR="$root/$slack" FLOW_CORNERS="$FLOW_CHECK_CORNERS" FLOW_MODE=func
+  session "$root/flow/$level/timing.tcl" timing.log FLOW_DIR="$slack_dir" FLOW_CORNERS="$FLOW_CHECK_CORNERS" FLOW_MODE=func
 )
 expect slack setup/ss/func "" -- --timing func="$slack/reports/timing_func.txt" shift="$reports/timing_shift.txt"
 
