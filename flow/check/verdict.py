@@ -1,6 +1,7 @@
 # Flow check of a level's final reports
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -80,9 +81,12 @@ def read_slack(path, mode, corners):
         if len(fields) != 6 or fields[0] != mode:
             break
         try:
-            slack[fields[1]] = (float(fields[2]), float(fields[4]))
+            setup, hold = float(fields[2]), float(fields[4])
         except ValueError:
             raise Unreadable(f"{path}: unread row '{line}'")
+        if math.isnan(setup) or math.isnan(hold):
+            raise Unreadable(f"{path}: no slack in row '{line}'")
+        slack[fields[1]] = (setup, hold)
     missing = [corner for corner in corners if corner not in slack]
     if missing:
         raise Unreadable(f"{path} has no row for {', '.join(missing)}")
