@@ -1,135 +1,159 @@
 Continuous integration
 ======================
 
-Every landing runs ``make ci`` on a clean clone. It builds both levels from synthesis to
-GDS and runs the sign-off command and the project's own checks on them, in lanes that
-run side by side. A step that fails is printed with the last lines of its log, the
-other steps still run, and CI fails when any step has failed. Each step's log is kept
-in ``build/ci/STEP.log`` and each lane's output in ``build/ci/LANE.out``.
+Every landing runs ``make ci`` on a clean clone. It runs the function checks of sign-off
+at both levels, builds both levels through detailed routing with the flow's own check
+of each, proves each final netlist equal to its RTL, and holds each placement to its
+floorplan and to sign-off's early checks. The steps run side by side in lanes. A step
+that fails is printed with the last lines of its log, the other steps still run, and
+CI fails when any step has failed, or when a step that started gave no verdict. Each
+step's log is kept in ``build/ci/STEP.log`` and each lane's output in
+``build/ci/LANE.out``.
+
+What runs where
+---------------
+
+CI keeps to what each landing must show. The layout checks of sign-off and the costly
+own checks run in ``make signoff`` and ``make release``, where a miss is the next work
+and does not stop a landing.
+
+=================================================  =====================  ===============
+Check                                              ``make ci``            ``make signoff``
+=================================================  =====================  ===============
+``signoff lock`` and the model check               yes                    no
+lock, design, bench, coverage and mutants          yes, in one run        yes, whole run
+sign-off's layout checks and the rule deck         no                     yes, whole run
+``signoff run --early`` on each placement          yes                    no
+the flow's check of each level, with bad inputs    yes                    without bad
+                                                                          inputs
+equivalence of each final netlist                  yes                    yes
+floorplan and scan checks, with bad inputs         yes                    scan only
+reset, utilization, hold buffers, SLVT, channels   yes, with bad inputs   yes
+clock tree and flat timing                         no                     yes
+=================================================  =====================  ===============
+
+The flow's check
+----------------
+
+The last step of ``make layout-ksme_chain`` and ``make layout-kithara_sme`` is the flow's
+check of its own final stage (``make flow-check-LEVEL``). It reads the saved database
+in a layout session, reads the constraints of each mode in another, and then judges
+those reports, the router's newest violation report and the timing stages' slack tables
+on the extracted parasitics. It changes no database, and the timing stages only write
+reports. The top's extraction and timing run as part of ``make layout-kithara_sme``.
+
+========================  ==================================================================
+Item                      Fails when
+========================  ==================================================================
+``route_violations``      the router's newest report (the ECO's, where it rerouted) lists one
+``placement``             ``check_placement`` finds an illegal or unplaced instance
+``macros``                a macro or partition is unplaced, leaves the die or overlaps another
+``supply_pins``           a supply pin of an instance is on no net, or on a signal net
+``unrouted_nets``         a signal net of two pins or more has no wire
+``unmatched/MODE``        reading the SDC warns of an object that is not found, or stops
+``unconstrained/MODE``    ``check_setup`` finds an unconstrained endpoint, an input or output
+                          without a delay, an unclocked register or a loop
+``setup/CORNER/MODE``     the worst setup slack at SS or FF is negative
+``hold/CORNER/MODE``      the worst hold slack at SS or FF is negative
+========================  ==================================================================
+
+A missing, cut or unreadable report fails its items as not checked. An item passes as
+open where ``signoff/pending`` lists it under a key without a colon,
+``flow/LEVEL/ITEM`` (``*`` matches any text). The objects that ``check_setup`` names can
+be listed one by one (``flow/LEVEL/unconstrained/MODE/OBJECT``), so that a new gap still
+fails. A row that names a level and keeps nothing open fails the check, as it would hide
+a new miss. The verdict is printed, and kept in ``build/LEVEL/reports/flow_check.txt``.
+
+``make flow-check-bad-LEVEL`` plants each fault in a copy and passes only when the check
+fails that item where the final reports do not: a violation added to the router's
+report, an unplaced instance, a partition or macro moved onto another, a supply pin
+taken off its net, a net without its wires, a cut report, a false path from a port that
+does not exist, a port's input delay taken out, and clk at 600 ps in copies of the SDC,
+with the timing stage run again on them. It also shows that a listed violation passes as
+open, and that a row which keeps nothing open fails.
+
+Run at ``4e52cc0`` on a copy of the release layouts, the partition passes all 17 items.
+The top passes 15 and keeps
+``unconstrained/func`` and ``unconstrained/shift`` open: ``rst_n`` and ``ring_rst_n``
+have no input delay, since the top's constraints bound them only by ``set_max_delay``,
+and so their synchronizers' first flops are unconstrained endpoints for
+``check_setup``. Each bad input failed as it must at both levels.
 
 Lanes
 -----
 
-The simulation steps need the sources alone and start at once, in a lane for each
-level. The layout lane places and routes the partition and then the top. Each level's
-early sign-off and floorplan check start once it is placed and run while it is routed.
-The partition's other checks run while the top is laid out, and the top's run in three
-lanes once its GDS is written.
+The function checks and the sources' checks need the sources alone and start at once.
+The layout lane places and routes the partition and then the top. Each level's early
+sign-off and floorplan check start once it is placed, the partition's other checks
+once its layout is checked, the top's equivalence once it is routed, and the top's
+other checks once its layout is checked.
 
-=====================  ======================================================  ===============================
+=====================  ======================================================  ==============================
 Lane                   Steps, in order                                         Starts
-=====================  ======================================================  ===============================
+=====================  ======================================================  ==============================
 sources                ``signoff lock``, model check, reset check and its      at once
                        bad input
-function-ksme_chain    ``--only lock,design,bench``, ``--only coverage``,      at once
-                       ``--only mutants``
-function-kithara_sme   the same for the top                                    at once
+function               ``--only lock,design,bench,coverage,mutants`` of the    at once
+                       partition, then of the top
 layout                 the partition's placement, ``make layout-ksme_chain``,  at once
-                       the top's placement, ``make gds-kithara_sme``
-early-ksme_chain       ``--early`` on the placed DEF, floorplan check          after the partition's placement
-signoff-ksme_chain     the layout checks of sign-off                           after the partition's layout
-checks-ksme_chain      equivalence, the own checks of the partition and the    after the partition's layout
-                       bad inputs that use it
+                       the top's placement and routing,
+                       ``make layout-kithara_sme``
+early-ksme_chain       ``--early`` on the placed DEF, floorplan check and its  after the partition's placement
+                       bad input
+checks-ksme_chain      equivalence, the flow check's bad inputs, the           after the partition's layout
+                       utilization, hold buffer, SLVT and scan checks and
+                       their bad inputs
 early-kithara_sme      the same as early-ksme_chain for the top                after the top's placement
-signoff-kithara_sme    the same as signoff-ksme_chain for the top              after the top's GDS
-equiv-kithara_sme      equivalence of the top                                  after the top's GDS
-checks-kithara_sme     the own checks of the top and over both levels, and     after the top's GDS and
-                       their bad inputs                                        checks-ksme_chain
-=====================  ======================================================  ===============================
+equiv-kithara_sme      equivalence of the top                                  after the top's routing
+checks-kithara_sme     the flow check's bad inputs, the utilization, hold      after the top's layout and
+                       buffer, SLVT, channel and scan checks, the channel      checks-ksme_chain
+                       check's bad input
+=====================  ======================================================  ==============================
 
-The layout checks of sign-off are ``lock``, ``placement``, ``macros``, ``grid``,
-``routing``, ``parasitics``, ``slack``, ``sdc``, ``constrained``, ``exceptions`` and
-``electrical``. Each own check of the Makefile's lists runs once, as a step of its own,
-and CI fails when one of them runs in no lane.
-
-The layouts run at 8 threads, since their stages repeat exactly only at that count.
-Equivalence and the own checks run at 4 threads, or at 2 for the partition's, which
-run beside the top's layout. A sign-off run mostly takes one or two cores, and four
-while it builds the bench. So the lanes together keep to about 15 cores.
-
-The own checks of one level run one at a time, because they share the exported
-netlists of each stage and the table ``runs/checks.csv``, which each of them rewrites.
-The top's own checks wait for the partition's for the same reason. The check steps
-call make with the final databases held as they are (``make -o``), so that they never
+The layouts run at 8 threads, since their stages repeat exactly only at that count. The
+check lanes run at 4 threads, or at 2 for the partition's, which run beside the top's
+layout. The two function runs go one after the other, because each builds up to three
+benches side by side (4 threads each), and both levels at once would take far more
+than the 15 cores beside the layout. The own checks of one level run one at a time,
+since they share the exported netlists and the table ``runs/checks.csv``, and the top's
+wait for the partition's for the same reason. The check steps call make with the final databases, the top's
+parasitics and its timing reports held as they are (``make -o``), so that they never
 rewrite the content stamps that the layout lane's make reads.
 
-Step times
-----------
+Function checks in one run
+--------------------------
 
-Each step below was timed alone, one at a time, in a worktree at commit ``1f37090``.
-The layouts ran at 4 threads (``FLOW_THREADS=4``) and the own checks and equivalence at
-4 (``CHECK_THREADS=4``). The machine's 15 cores were shared with other work at a load
-average of 15 to 30, so the times are those of a busy machine, and the layouts will
-differ at CI's 8 threads.
+One sign-off run of ``--only lock,design,bench,coverage,mutants`` does not build the
+bench once. It builds three, the bench, the coverage bench and the mutants' bench, but
+partly side by side, and it reads the design once where three runs read it three times.
+So it ends in well under half the time of the three runs one after the other, and CI
+runs one such run at each level. The runs below were made one at a time at ``9bd9dbc``,
+on a machine shared with other work (load average 12 to 30), and each passed. The first
+run of ``--only mutants`` ended when the machine's disk filled, and the figure is that of
+its rerun.
 
-=========================  ====================  ========
-Step                       Lane                  Time (s)
-=========================  ====================  ========
-``signoff lock``           sources               1
-model check                sources               1
-reset check                sources               1
-function, partition        function-ksme_chain   403
-coverage, partition        function-ksme_chain   420
-mutants, partition         function-ksme_chain   587
-function, top              function-kithara_sme  441
-coverage, top              function-kithara_sme  372
-mutants, top               function-kithara_sme  703
-layout of the partition    layout                378
-(placed after)                                   96
-layout of the top          layout                403
-(placed after)                                   68
-early, partition           early-ksme_chain      179
-floorplan, partition       early-ksme_chain      1
-layout checks, partition   signoff-ksme_chain    681
-equivalence, partition     checks-ksme_chain     26
-early, top                 early-kithara_sme     222
-floorplan, top             early-kithara_sme     7
-layout checks, top         signoff-kithara_sme   1774
-equivalence, top           equiv-kithara_sme     18
-own checks                 checks lanes          not timed
-own checks, bad inputs     checks lanes          not timed
-=========================  ====================  ========
-
-Most of each function, coverage and mutant run is the build of the bench, which
-sign-off repeats in every run (the bench's twelve runs take 18 s together). Both levels
-build the same bench, since the partition is tested through the top.
+===============================================  ==========  ========
+Run                                              Level       Time (s)
+===============================================  ==========  ========
+``--only lock,design,bench,coverage,mutants``    partition   612
+``--only lock,design,bench``                     partition   382
+``--only coverage``                              partition   447
+``--only mutants``                               partition   758
+the three runs, one after the other              partition   1,587
+``--only lock,design,bench,coverage,mutants``    top         956
+===============================================  ==========  ========
 
 Critical path
 -------------
 
-The critical path is the layout lane and then the top's layout checks of sign-off:
-378 s for the partition, 403 s for the top and 1,774 s for the top's checks, which is
-2,555 s (43 minutes) from the figures above. Run side by side on a loaded machine, the
-lanes take longer than alone. In the top's sign-off run the two longest parts already
-run side by side, the check of the routing rules (1,169 s) and the audit of the
-constraints at SS in each mode, so a split of that run into two would gain little.
-
-The simulation lanes take 1,410 s (partition) and 1,516 s (top) alone. The early lanes
-end before their level is routed, and the partition's sign-off lane ends at about
-1,060 s, well before the top's sign-off lane.
-
-A clean-clone run of ``.ci/run`` at ``7ee4e2e``, with an empty home and an empty build
-folder, beside the release run on the same machine, gave these times in its lanes (8
-layout threads). It was stopped at 52 minutes, with every step passed and the top's
-layout checks of sign-off still running, to free memory for the release run, so its
-total was not measured.
-
-===================================  ========
-Step (clean clone, shared machine)   Time (s)
-===================================  ========
-function, partition / top            438 / 440
-coverage, partition / top            711 / 642
-mutants, partition / top             1,102 / 1,257
-layout of the partition              372 (placed after 118)
-layout of the top                    749 (placed after 112)
-early, partition / top               240 / 445
-layout checks, partition             1,093
-equivalence, partition / top         41 / 28
-own checks of the partition          35 in all
-own checks of the top                575 in all, 465 of them flat timing
-own checks' bad inputs, top          295 in all
-===================================  ========
-
-The top's layout checks start once its GDS is written, about 1,350 s into the run, and
-took 1,774 s alone, so the run is expected to take about 52 minutes,
-inside the 180-minute limit and above the 30-minute aim.
+The two longest lanes are the function lane and the layout lane with the top's checks
+after it. The function lane's two runs took 612 and 956 s, 1,568 s together, on the
+loaded machine above. In the clean-clone run of ``.ci/run`` at ``7ee4e2e`` on a shared
+machine, the partition's layout took 372 s and the top's 749 s. The top's extraction
+took 92 s in the release run, and its timing stages (16 s), the flow's check of each
+level (8 and 9 s) and their bad inputs (26 and 29 s) were timed at 4 threads on the
+release layouts. With the top's scan check (54 s) and the rest of its checks lane, the
+layout lane and the checks after it come to about 1,400 s. The critical path is
+therefore expected at 24 to 27 minutes, inside the 30-minute aim, where the old lanes
+took about 52 minutes. A clean-clone run of the new lanes has not been made, so these
+times are estimates.
