@@ -91,10 +91,12 @@ $(TOP)/final.spef: $(TOP)/final.odb $(STAMPS)/top-extract.md5
 	  > $(TOP)/logs/extract.log 2>&1 || { tail -20 $(TOP)/logs/extract.log; exit 1; }; \
 	echo "extract $$(( $$(date +%s) - start )) s" >> $(TOP)/logs/times.txt
 
-timing-kithara_sme: $(TOP)/reports/routed.txt
+TOP_TIMING_REPORTS := $(TOP)/reports/timing_func.txt $(TOP)/reports/timing_shift.txt
+timing-kithara_sme: $(TOP_TIMING_REPORTS)
 $(eval $(call content_stamp,top-timing,flow/kithara_sme/timing.tcl))
-$(TOP)/reports/routed.txt: $(TOP)/final.spef $(STAMPS)/top-timing.md5
-	$(call pnr_stage,timing,kithara_sme,,$(TOP_CORNERS))
+$(TOP_TIMING_REPORTS) &: $(TOP)/final.spef $(STAMPS)/top-timing.md5
+	$(call pnr_stage,timing,kithara_sme,,$(TOP_CORNERS),func,FLOW_MODE=func)
+	$(call pnr_stage,timing,kithara_sme,,$(TOP_CORNERS),shift,FLOW_MODE=shift)
 
 .PHONY: timing-kithara_sme
 
@@ -130,7 +132,10 @@ doc/images/kithara_sme_gds.png: $(TOP)/final.gds scripts/gds_image.py
 	@mkdir -p doc/images
 	$(PYTHON_EXE) scripts/gds_image.py --gds $(TOP)/final.gds --lef $(CHAIN_LEF) $(MACRO_LEFS) --out $@ --width 600
 
-.PHONY: gds-kithara_sme images-kithara_sme
+# the top from placement to its GDS, stopped by its own check
+layout-kithara_sme: gds-kithara_sme flow-check-kithara_sme
+
+.PHONY: gds-kithara_sme layout-kithara_sme images-kithara_sme
 
 # clock figures of a stage at SS and FF, each corner in a session of its own:
 # make clock-report-kithara_sme CLOCK_STAGE=clock
