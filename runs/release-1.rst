@@ -81,12 +81,33 @@ Figures
 -------
 
 The partition's layout repeats chain-final-4 exactly, with the same sign-off figures.
-The top's does not repeat top-route-11 exactly although its netlist, the partition's
-views and its placement are the same files: its final DEF holds 532,920 components
-against 533,231, and sign-off reads setup +31.7 against +43.8 ps and hold +8.8 against
-+4.9 ps. A stage after placement (clock tree, repair or routing) thus varies between
-builds at 8 threads; which one was not found. The drop is the same on both layouts
-(1.75% on VDD and 1.76% on VSS).
+The top's does not repeat top-route-11: its final DEF holds 532,920 components against
+533,231, and sign-off reads setup +31.7 against +43.8 ps and hold +8.8 against +4.9 ps.
+The drop is the same on both layouts (1.75% on VDD and 1.76% on VSS). The two layouts
+were not built from the same sources: top-route-11 was built with an input delay on the
+raw resets that was not yet committed, and that this release took back (``105d198``).
+Its repair stage is the first that differs, and it repeats release-1's repair exactly
+from the same clock-tree database when given release-1's constraints. Run record
+top-repeat-1 gives the comparison.
+
+Whole runs
+----------
+
+The release run above ran the top's figures and its release bars, and not a whole
+run with the record. A later ``make signoff`` of ``e33dd17`` from a clean checkout and
+an empty build folder, alone on 15 cores (54 minutes, 8 of them for both layouts), gave
+both whole runs and repeated every figure of this record:
+
+.. code-block:: text
+
+   ksme_chain: SIGNOFF PASS ksme_chain: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   kithara_sme: SIGNOFF PASS kithara_sme: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   equiv-ksme_chain: equiv: ksme_chain is equivalent to its RTL
+   equiv-kithara_sme: equiv: kithara_sme is equivalent to its RTL
+   checks: 12 passed, 0 failed
+
+Its top's final DEF held 532,920 components, with the MD5 sum of this record's
+(``3728dbfc5911dea27e187584385be501``).
 
 ==============================  =======================  =======================
 Figure                          ksme_chain               kithara_sme
