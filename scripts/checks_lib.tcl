@@ -33,7 +33,7 @@ proc read_layout {level def_file} {
   foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
   }
-  if {$level eq "kithara_sme"} {
+  if {[string match kithara_sme* $level]} {
     read_lef $::env(CHAIN_LEF)
   }
   read_def $def_file

@@ -9,7 +9,7 @@ puts "exporting $level from $def_file"
 foreach liberty $::env(LIBS_SS) {
   read_liberty $liberty
 }
-if {$level eq "kithara_sme"} {
+if {[string match kithara_sme* $level]} {
   read_liberty $::env(CHAIN_LIB)
 }
 read_layout $level $def_file

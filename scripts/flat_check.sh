@@ -5,13 +5,15 @@ set -uo pipefail
 stage=${FLAT_STAGE:-final}
 build=${BUILD:-build}
 work=${FLAT_WORK:-$build/checks/flat/$stage}
-export FLAT_TOP_SDC_DIR=${FLAT_TOP_SDC_DIR:-$build/handoff/kithara_sme}
+# The top's level: kithara_sme, or an ECO level of it, whose top module keeps the name.
+export TOP_LEVEL=${TOP_LEVEL:-kithara_sme}
+export FLAT_TOP_SDC_DIR=${FLAT_TOP_SDC_DIR:-$build/handoff/$TOP_LEVEL}
 mkdir -p "$work"
 status=0
 logs=()
 
 fail() {
-  echo "CHECK FAIL flat_timing kithara_sme $stage setup_wns_ss_func missing >=0" | tee "$work/missing.log"
+  echo "CHECK FAIL flat_timing $TOP_LEVEL $stage setup_wns_ss_func missing >=0" | tee "$work/missing.log"
   [ "${CHECK_RECORD:-1}" = 1 ] && python3 scripts/record_checks.py "$work/missing.log"
   echo "flat_timing: FAIL, $1"
   exit 1
@@ -32,7 +34,7 @@ level_stage() {
   done
   echo "$stage"
 }
-top_stage=$(level_stage kithara_sme)
+top_stage=$(level_stage "$TOP_LEVEL")
 chain_stage=$(level_stage ksme_chain)
 if [ "$stage" = latest ]; then
   stage=$top_stage
@@ -43,7 +45,7 @@ fi
 
 # each level's netlist and parasitics, from the stage's DEF unless given
 echo "flat_timing: top at $top_stage, partition at $chain_stage"
-for level in ksme_chain kithara_sme; do
+for level in ksme_chain "$TOP_LEVEL"; do
   level_at=$([ "$level" = ksme_chain ] && echo "$chain_stage" || echo "$top_stage")
   out=$(scripts/export_stage.sh "$level" "$level_at") || fail "no $level_at layout of $level at $build/$level/$level_at.def"
   if [ "$level" = ksme_chain ]; then
@@ -76,7 +78,7 @@ for mode in $modes; do
   fi
   if ! grep -q '^CHECK ' "$log"; then
     tail -n 20 "$log"
-    echo "CHECK FAIL flat_timing kithara_sme $stage setup_wns_ss_$mode error >=0" | tee -a "$log"
+    echo "CHECK FAIL flat_timing $TOP_LEVEL $stage setup_wns_ss_$mode error >=0" | tee -a "$log"
     status=1
   fi
   grep -E '^(CHECK|flat timing|clocks)' "$log" | sed 's/^/  /'
