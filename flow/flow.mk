@@ -48,18 +48,19 @@ RTL_COMMON := $(wildcard $(RTL_DIR)/common/*.sv)
 RTL_CHAIN := $(wildcard $(RTL_DIR)/chain/*.sv)
 RTL_TOP := $(wildcard $(RTL_DIR)/top/*.sv)
 
-# synthesis of one level: $(call synthesize,top,files,sdc,black boxes,resets,block views)
+# synthesis of one level, in $(BUILD)/top unless an output folder is given:
+# $(call synthesize,top,files,sdc,black boxes,resets,block views,output folder)
 define synthesize
-	@mkdir -p $(BUILD)/$(1)
-	@echo "synthesis of $(1)"
-	@SYNTH_TOP=$(1) SYNTH_OUT_DIR=$(BUILD)/$(1) SYNTH_THREADS=$(FLOW_THREADS) \
+	@mkdir -p $(or $(7),$(BUILD)/$(1))
+	@echo "synthesis of $(1) in $(or $(7),$(BUILD)/$(1))"
+	@SYNTH_TOP=$(1) SYNTH_OUT_DIR=$(or $(7),$(BUILD)/$(1)) SYNTH_THREADS=$(FLOW_THREADS) \
 	SYNTH_LIBS="$(LIBS_SS) $(6)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_RESETS="$(5)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_BLACKBOXES="$(4)" \
-	$(SYNTH_RUN) > $(BUILD)/$(1)/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
-	cp $(3) $(BUILD)/$(1)/synth.sdc
-	cp $(basename $(basename $(3))).ports.sdc $(BUILD)/$(1)/
-	@grep -E "cells|area|slack" $(BUILD)/$(1)/synth_results.txt || true
+	$(SYNTH_RUN) > $(or $(7),$(BUILD)/$(1))/synth.log 2>&1 || { tail -20 $(or $(7),$(BUILD)/$(1))/synth.log; exit 1; }
+	cp $(3) $(or $(7),$(BUILD)/$(1))/synth.sdc
+	cp $(basename $(basename $(3))).ports.sdc $(or $(7),$(BUILD)/$(1))/
+	@grep -E "cells|area|slack" $(or $(7),$(BUILD)/$(1))/synth_results.txt || true
 endef
 
 # partition
@@ -213,3 +214,4 @@ TOP_SDC := constraints/kithara_sme.func.sdc
   check-floorplan-bad-ksme_chain script-ksme_chain synth-kithara_sme
 
 -include flow/kithara_sme/block.mk
+-include flow/kithara_sme_eco1/block.mk
