@@ -29,5 +29,31 @@ $(eval $(call content_stamp,eco1-synth,$(wildcard constraints/kithara_sme.*.sdc)
 $(ECO1)/synth.v: $(ECO1_SRC)/patched $(CHAIN_LIB_SS) $(STAMPS)/eco1-synth.md5
 	$(call synthesize,kithara_sme,$(ECO1_RTL),$(TOP_SDC),,rst_n ring_rst_n,$(CHAIN_LIB_SS),$(ECO1))
 
-.PHONY: patch-kithara_sme_eco1 synth-kithara_sme_eco1
+# Compare the patched netlist with the frozen layout's, register by register, and write
+# the cones that the new and changed registers need, as data for the layout script.
+logic-kithara_sme_eco1: $(ECO1)/patch.tcl
+$(ECO1)/patch.tcl: $(ECO1)/synth.v $(TOP)/final.odb flow/kithara_sme_eco1/logic_patch.py scripts/scan_chains.py
+	@mkdir -p $(ECO1)/reports $(ECO1)/logs
+	@echo "logic patch of kithara_sme_eco1"
+	@start=$$(date +%s); \
+	python3 flow/kithara_sme_eco1/logic_patch.py --frozen $(TOP)/final.v --patched $(ECO1)/synth.v \
+	  --top kithara_sme --liberty $(LIBS_SS) $(CHAIN_LIB_SS) --prefix eco1 --out $@ \
+	  --report $(ECO1)/reports/logic_patch.txt > $(ECO1)/logs/logic_patch.log 2>&1 \
+	  || { tail -20 $(ECO1)/logs/logic_patch.log; exit 1; }; \
+	echo "logic_patch $$(( $$(date +%s) - start )) s" >> $(ECO1)/logs/times.txt; \
+	grep "^logic patch: " $(ECO1)/logs/logic_patch.log | tail -4
+
+# The patch must stop on a patched netlist that has lost a register of the frozen one,
+# here u_regs.dec_valid under another name.
+logic-bad-kithara_sme_eco1: $(ECO1)/synth.v $(TOP)/final.odb
+	sed 's/u_regs\.dec_valid\$$/u_regs.dec_valid_renamed$$/' $(ECO1)/synth.v > $(ECO1)/renamed_register.v
+	@if python3 flow/kithara_sme_eco1/logic_patch.py --frozen $(TOP)/final.v --patched $(ECO1)/renamed_register.v \
+	    --top kithara_sme --liberty $(LIBS_SS) $(CHAIN_LIB_SS) --prefix eco1 --out $(ECO1)/logs/patch_bad.tcl \
+	    --report $(ECO1)/logs/patch_bad.txt > $(ECO1)/logs/logic_bad.log 2>&1; then \
+	  echo "the logic patch took a netlist without u_regs.dec_valid"; exit 1; \
+	elif grep -q "registers of the frozen netlist are gone" $(ECO1)/logs/logic_bad.log; then \
+	  tail -1 $(ECO1)/logs/logic_bad.log; echo "the logic patch stopped on the lost register, as it must"; \
+	else tail -5 $(ECO1)/logs/logic_bad.log; echo "the logic patch stopped for another reason"; exit 1; fi
+
+.PHONY: patch-kithara_sme_eco1 synth-kithara_sme_eco1 logic-kithara_sme_eco1 logic-bad-kithara_sme_eco1
 
