@@ -29,14 +29,31 @@ $(eval $(call content_stamp,eco1-synth,$(wildcard constraints/kithara_sme.*.sdc)
 $(ECO1)/synth.v: $(ECO1_SRC)/patched $(CHAIN_LIB_SS) $(STAMPS)/eco1-synth.md5
 	$(call synthesize,kithara_sme,$(ECO1_RTL),$(TOP_SDC),,rst_n ring_rst_n,$(CHAIN_LIB_SS),$(ECO1))
 
+# The read patch in front of resp_rdata, synthesized alone with the frozen settings
+ECO1_READ := $(ECO1)/read_patch
+$(ECO1_READ)/synth.v: flow/kithara_sme_eco1/read_patch.sv constraints/ksme_regs_read_patch.sdc tools/synth.tcl tools/flow_tools.mk
+	@mkdir -p $(ECO1_READ)
+	@echo "synthesis of the read patch"
+	@SYNTH_TOP=ksme_regs_read_patch SYNTH_OUT_DIR=$(ECO1_READ) SYNTH_THREADS=$(FLOW_THREADS) \
+	SYNTH_LIBS="$(LIBS_SS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_RESETS="" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_FILES=flow/kithara_sme_eco1/read_patch.sv \
+	SYNTH_SDC=constraints/ksme_regs_read_patch.sdc SYNTH_BLACKBOXES="" \
+	$(SYNTH_RUN) > $(ECO1_READ)/synth.log 2>&1 || { tail -20 $(ECO1_READ)/synth.log; exit 1; }
+	@grep -E "cells|slack" $(ECO1_READ)/synth_results.txt || true
+
 # Compare the patched netlist with the frozen layout's, register by register, and write
-# the cones that the new and changed registers need, as data for the layout script.
+# the cells that the new and changed registers need, as data for the layout script: the
+# new registers' cones from the patched synthesis, and the read patch in front of the
+# changed registers' frozen next state.
 logic-kithara_sme_eco1: $(ECO1)/patch.tcl
-$(ECO1)/patch.tcl: $(ECO1)/synth.v $(TOP)/final.odb flow/kithara_sme_eco1/logic_patch.py scripts/scan_chains.py
+$(ECO1)/patch.tcl: $(ECO1)/synth.v $(ECO1_READ)/synth.v $(TOP)/final.odb flow/kithara_sme_eco1/logic_patch.py \
+    flow/kithara_sme_eco1/read_patch.json scripts/scan_chains.py
 	@mkdir -p $(ECO1)/reports $(ECO1)/logs
 	@echo "logic patch of kithara_sme_eco1"
 	@start=$$(date +%s); \
 	python3 flow/kithara_sme_eco1/logic_patch.py --frozen $(TOP)/final.v --patched $(ECO1)/synth.v \
+	  --front flow/kithara_sme_eco1/read_patch.json --front-netlist $(ECO1_READ)/synth.v \
 	  --top kithara_sme --liberty $(LIBS_SS) $(CHAIN_LIB_SS) --prefix eco1 --out $@ \
 	  --report $(ECO1)/reports/logic_patch.txt > $(ECO1)/logs/logic_patch.log 2>&1 \
 	  || { tail -20 $(ECO1)/logs/logic_patch.log; exit 1; }; \
@@ -56,4 +73,3 @@ logic-bad-kithara_sme_eco1: $(ECO1)/synth.v $(TOP)/final.odb
 	else tail -5 $(ECO1)/logs/logic_bad.log; echo "the logic patch stopped for another reason"; exit 1; fi
 
 .PHONY: patch-kithara_sme_eco1 synth-kithara_sme_eco1 logic-kithara_sme_eco1 logic-bad-kithara_sme_eco1
-

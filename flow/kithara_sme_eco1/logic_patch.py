@@ -4,9 +4,11 @@
 import argparse
 import gzip
 import hashlib
+import json
 import random
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
@@ -18,6 +20,9 @@ MASK = (1 << WIDTH) - 1
 # A signature with fewer ones or zeros than this is too close to a constant to be
 # matched with another net.
 LEAST_BITS = WIDTH // 64
+
+# A frozen gate gives its net to at most this many new loads.
+MOST_NEW_LOADS = 4
 
 
 def groups(text, kind, start=0, end=None):
@@ -124,6 +129,10 @@ class Netlist:
             seen += 1
         return net
 
+    def driver_pin(self, name):
+        cell, connections = self.instances[name]
+        return next(pin for pin in self.cells[cell]["functions"] if connections.get(pin))
+
     def is_gate(self, name):
         return self.instances[name][0] in self.cells
 
@@ -164,31 +173,6 @@ class Netlist:
             stack.pop()
         return self.values[net]
 
-    def cone(self, net):
-        # Gates of the fan-in cone of a net, inputs before outputs, down to the leaves.
-        order = []
-        seen = set()
-        stack = [(self.resolve(net), False)]
-        while stack:
-            current, done = stack.pop()
-            driver = self.driver.get(current)
-            if driver is None or not self.is_gate(driver[0]):
-                continue
-            name = driver[0]
-            if done:
-                if name not in seen:
-                    seen.add(name)
-                    order.append(name)
-                continue
-            if name in seen:
-                continue
-            stack.append((current, True))
-            cell, connections = self.instances[name]
-            for pin in self.cells[cell]["inputs"]:
-                if connections.get(pin):
-                    stack.append((self.resolve(connections[pin][0]), False))
-        return order
-
 
 def leaf_bits(key):
     seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "little")
@@ -210,6 +194,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--prefix", required=True, help="start of the names of new cells and nets")
+    parser.add_argument("--front", type=Path, help="map of a synthesized patch put in front of changed registers")
+    parser.add_argument("--front-netlist", type=Path, help="the synthesized patch")
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--report", required=True, type=Path)
     args = parser.parse_args()
@@ -240,6 +226,52 @@ def main():
             if frozen.value(bit) != patched.value(bit):
                 sys.exit(f"logic patch: output {bit} changes, which the patch does not cover")
 
+    # A patch in front of changed registers takes their frozen next state as an input.
+    # Map its ports onto register pins, and check that its outputs give the patched next
+    # state from the frozen one.
+    front = None
+    front_inputs = {}
+    front_outputs = {}
+    if args.front:
+        spec = json.loads(args.front.read_text())
+        try:
+            front = Netlist(args.front_netlist, spec["module"], cells, outputs)
+        except NetlistError as error:
+            sys.exit(f"logic patch: {error}")
+
+        def register(base):
+            found = [name for name in patched_registers if name.startswith(spec["scope"] + base + "$")]
+            if len(found) != 1:
+                sys.exit(f"logic patch: {len(found)} registers named {spec['scope'] + base}")
+            return found[0]
+
+        def bits(port, registers):
+            if port not in front.module.ports:
+                sys.exit(f"logic patch: {spec['module']} has no port {port}")
+            names = [port] if port not in front.module.widths else [f"{port}[{index}]" for index in range(len(registers))]
+            if len(front.module.bits(port)) != len(registers):
+                sys.exit(f"logic patch: {port} has {len(front.module.bits(port))} bits for {len(registers)} registers")
+            return zip(names, [register(base) for base in registers])
+
+        for port, entry in spec["inputs"].items():
+            for bit, name in bits(port, entry["registers"]):
+                if entry["pin"] == "D":
+                    if name not in frozen_registers:
+                        sys.exit(f"logic patch: {name} has no frozen next state")
+                    value = frozen.value(frozen_registers[name]["D"][0])
+                else:
+                    value = leaf_bits(f"{name}/{entry['pin']}")
+                front.values[bit] = value
+                front_inputs[bit] = ["pin", database_name(name), entry["pin"]]
+        for port, entry in spec["outputs"].items():
+            for bit, name in bits(port, entry["registers"]):
+                if name not in changed:
+                    sys.exit(f"logic patch: {name} has no new next state for {spec['module']} to give")
+                if front.value(bit) != patched.value(patched_registers[name]["D"][0]):
+                    sys.exit(f"logic patch: {spec['module']}'s {bit} is not the patched next state of {name}")
+                front_outputs[name] = bit
+        print(f"logic patch: {spec['module']} gives the patched next state of {len(front_outputs)} registers")
+
     # Index the frozen nets by signature, keeping the first driver that is no buffer.
     by_value = {}
     for net, (name, pin) in frozen.driver.items():
@@ -254,69 +286,88 @@ def main():
             by_value[value] = (name, pin, cell)
 
     # Copy the cones of the new and changed registers. A net of the patched netlist is
-    # taken from the frozen layout where a leaf of the same name or a net of the same
-    # signature stands there, and is built anew otherwise; buffers are not copied.
-    mapping = {}
-    new_gates = []
-    new_by_value = {}
-    reused = {}
+    # taken from the frozen layout where a leaf of the same name or a gate's net of the
+    # same signature stands there, and is built anew otherwise; buffers are not copied,
+    # since the layout buffers the new nets itself. A frozen gate whose net would take
+    # more than MOST_NEW_LOADS new loads is copied instead, so that its own paths keep
+    # their timing.
+    def copy_cones(excluded):
+        mapping = {}
+        new_gates = []
+        new_by_value = {}
+        reused = {}
 
-    def net_of(net):
-        net = patched.resolve(net)
-        if net in mapping:
-            return mapping[net]
-        driver = patched.driver.get(net)
-        if net in ("1'b0", "1'b1"):
-            raise NetlistError(f"a copied cone needs the constant {net}")
-        if driver is None:
-            if net not in frozen.module.ports:
-                raise NetlistError(f"{net} has no driver in the patched netlist")
-            token = ["port", net]
-        elif not patched.is_gate(driver[0]):
-            token = ["pin", database_name(driver[0]), driver[1]]
-        else:
-            value = patched.value(net)
-            cell, connections = patched.instances[driver[0]]
-            if value in by_value:
-                name, pin, _ = by_value[value]
-                token = ["pin", database_name(name), pin]
-                reused[name] = frozen.instances[name][0]
-            elif value in new_by_value:
-                token = new_by_value[value]
-            elif cell.startswith(("BUF", "HB")):
-                token = net_of(connections["A"][0])
+        def net_of(source, net):
+            net = source.resolve(net)
+            if (id(source), net) in mapping:
+                return mapping[(id(source), net)]
+            driver = source.driver.get(net)
+            if net in ("1'b0", "1'b1"):
+                raise NetlistError(f"a copied cone needs the constant {net}")
+            if source is front and net in front_inputs:
+                token = front_inputs[net]
+            elif driver is None:
+                if source is front or net not in frozen.module.ports:
+                    raise NetlistError(f"{net} has no driver in {source.module.name}")
+                token = ["port", net]
+            elif not source.is_gate(driver[0]):
+                token = ["pin", database_name(driver[0]), driver[1]]
             else:
-                gate = f"{args.prefix}_gate_{len(new_gates)}"
-                token = ["net", f"{args.prefix}_net_{len(new_gates)}"]
-                pins = [[driver[1], token]]
-                for pin in cells[cell]["inputs"]:
-                    if connections.get(pin):
-                        pins.append([pin, net_of(connections[pin][0])])
-                new_gates.append((gate, cell, pins))
-                new_by_value[value] = token
-        mapping[net] = token
-        return token
+                value = source.value(net)
+                cell, connections = source.instances[driver[0]]
+                if value in by_value and by_value[value][0] not in excluded:
+                    name, pin, _ = by_value[value]
+                    token = ["pin", database_name(name), pin]
+                    reused[name] = frozen.instances[name][0]
+                elif value in new_by_value:
+                    token = new_by_value[value]
+                elif cell.startswith(("BUF", "HB")):
+                    token = net_of(source, connections["A"][0])
+                else:
+                    inputs = [[pin, net_of(source, connections[pin][0])]
+                              for pin in cells[cell]["inputs"] if connections.get(pin)]
+                    gate = f"{args.prefix}_gate_{len(new_gates)}"
+                    token = ["net", f"{args.prefix}_net_{len(new_gates)}"]
+                    new_gates.append((gate, cell, [[driver[1], token]] + inputs))
+                    new_by_value[value] = token
+            mapping[(id(source), net)] = token
+            return token
 
-    targets = []
-    for name in added + changed:
-        connections = patched_registers[name]
-        for gate in patched.cone(connections["D"][0]):
-            for pin, bits in patched.instances[gate][1].items():
-                if pin in cells[patched.instances[gate][0]]["functions"]:
-                    try:
-                        net_of(bits[0])
-                    except NetlistError as error:
-                        sys.exit(f"logic patch: {name}: {error}")
-        try:
-            targets.append((name, patched.instances[name][0], net_of(connections["D"][0])))
-        except NetlistError as error:
-            sys.exit(f"logic patch: {name}: {error}")
+        targets = []
+        for name in added + changed:
+            try:
+                if name in front_outputs:
+                    token = net_of(front, front_outputs[name])
+                else:
+                    token = net_of(patched, patched_registers[name]["D"][0])
+            except NetlistError as error:
+                sys.exit(f"logic patch: {name}: {error}")
+            targets.append((name, patched.instances[name][0], token))
+        return targets, new_gates, reused
+
+    excluded = set()
+    for _ in range(20):
+        targets, new_gates, reused = copy_cones(excluded)
+        loads = Counter()
+        for _, _, pins in new_gates:
+            for pin, token in pins[1:]:
+                loads[tuple(token)] += 1
+        for _, _, token in targets:
+            loads[tuple(token)] += 1
+        crowded = {name for name in reused if loads[("pin", database_name(name), frozen.driver_pin(name))] > MOST_NEW_LOADS}
+        if not crowded:
+            break
+        excluded |= crowded
+    else:
+        sys.exit("logic patch: the frozen gates to reuse do not settle")
+    print(f"logic patch: {len(excluded)} frozen gates copied rather than given more than {MOST_NEW_LOADS} new loads")
 
     # Write the patch as data for the layout script.
     def token_text(token):
         return "{" + " ".join(tcl_word(word) for word in token) + "}"
 
-    lines = [f"# Generated by flow/kithara_sme_eco1/logic_patch.py from {args.frozen} and {args.patched}", ""]
+    sources = f"{args.frozen}, {args.patched}" + (f" and {args.front_netlist}" if front else "")
+    lines = [f"# Generated by flow/kithara_sme_eco1/logic_patch.py from {sources}", ""]
     lines.append("set patch_registers {")
     for name, cell, token in targets:
         kind = "new" if name in added else "changed"
@@ -332,8 +383,10 @@ def main():
     report = [f"registers compared: {len(frozen_registers)}",
               f"new registers: {len(added)}",
               f"registers with a new next state: {len(changed)} ({' '.join(changed)})",
-              f"gates copied from the patched netlist: {len(new_gates)}",
-              f"frozen gates whose outputs the copies use: {len(reused)}"]
+              f"registers fed by the patch in front of their frozen next state: {len(front_outputs)}",
+              f"new gates, from the patched synthesis and the read patch: {len(new_gates)}",
+              f"frozen gates whose outputs the copies use: {len(reused)}",
+              f"frozen gates copied rather than given more than {MOST_NEW_LOADS} new loads: {len(excluded)}"]
     for name in added:
         report.append(f"new register {name}")
     for gate, cell, pins in new_gates:
@@ -341,7 +394,7 @@ def main():
     for name, cell in sorted(reused.items()):
         report.append(f"used gate {name} {cell}")
     args.report.write_text("\n".join(report) + "\n")
-    for line in report[:5]:
+    for line in report[:7]:
         print(f"logic patch: {line}")
 
 

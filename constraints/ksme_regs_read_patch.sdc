@@ -1,0 +1,7 @@
+# Counter read patch of the ECO
+
+# The patch is combinational. A virtual clock of the core period, with no share of it
+# taken at the ports, has it built for speed, since it lengthens resp_rdata's paths.
+create_clock -name clk -period 740.7
+set_input_delay 0 -clock clk [all_inputs]
+set_output_delay 0 -clock clk [all_outputs]
