@@ -73,3 +73,14 @@ logic-bad-kithara_sme_eco1: $(ECO1)/synth.v $(TOP)/final.odb
 	else tail -5 $(ECO1)/logs/logic_bad.log; echo "the logic patch stopped for another reason"; exit 1; fi
 
 .PHONY: patch-kithara_sme_eco1 synth-kithara_sme_eco1 logic-kithara_sme_eco1 logic-bad-kithara_sme_eco1
+
+# The ECO on the frozen top's routed database: the patch's cells, a clock leaf of their
+# own, placement in windows of freed fillers, repair on the patch, scan, and routing of
+# the touched nets with every other net's wires held.
+ECO1_SCRIPTS := $(addprefix flow/kithara_sme_eco1/,setup.tcl eco.tcl logic.tcl clock.tcl place.tcl repair.tcl fill.tcl scan.tcl)
+eco-kithara_sme_eco1: $(ECO1)/final.odb
+$(eval $(call content_stamp,eco1-eco,$(ECO1_SCRIPTS) $(TOP_STAGE_DEPS)))
+$(ECO1)/final.odb: $(ECO1)/patch.tcl $(TOP)/final.odb $(STAMPS)/eco1-eco.md5
+	$(call pnr_stage,eco,kithara_sme_eco1,,$(TOP_CORNERS),,ECO_FROZEN_DIR=$(TOP))
+
+.PHONY: eco-kithara_sme_eco1

@@ -1,0 +1,176 @@
+# Counter-read ECO on the routed top
+
+source [file join [file dirname [info script]] setup.tcl]
+open_frozen
+set reports [file join $::env(FLOW_DIR) reports]
+set started [clock seconds]
+
+# Time each step of the session.
+proc step_done {name} {
+  set now [clock seconds]
+  puts "step $name [expr {$now - $::step_start}] s"
+  set channel [open [file join $::env(FLOW_DIR) logs steps.txt] a]
+  puts $channel "$name [expr {$now - $::step_start}] s"
+  close $channel
+  set ::step_start $now
+}
+file delete [file join $::env(FLOW_DIR) logs steps.txt]
+set step_start $started
+
+# Open an incremental routing session that the edits below update.
+global_route -start_incremental
+step_done open
+
+source [file join [file dirname [info script]] logic.tcl]
+step_done logic
+source [file join [file dirname [info script]] clock.tcl]
+step_done clock
+source [file join [file dirname [info script]] place.tcl]
+step_done place
+source [file join [file dirname [info script]] repair.tcl]
+step_done repair
+source [file join [file dirname [info script]] fill.tcl]
+step_done fill
+source [file join [file dirname [info script]] scan.tcl]
+step_done scan
+
+# Route again the nets whose pins changed, and the nets whose wires on the lower layers
+# cross a new cell, which would shut in its pins: take their wires off and let the
+# incremental session route them globally, then in detail.
+set pin_layers {M1 M2 M3}
+set cell_boxes {}
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set reach [list [tcl::mathfunc::min {*}[lmap box $cell_boxes {lindex $box 0}]] \
+  [tcl::mathfunc::min {*}[lmap box $cell_boxes {lindex $box 1}]] \
+  [tcl::mathfunc::max {*}[lmap box $cell_boxes {lindex $box 2}]] \
+  [tcl::mathfunc::max {*}[lmap box $cell_boxes {lindex $box 3}]]]
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+set crossing {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL" || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set box [$wire getBBox]
+  if {[$box xMax] <= [lindex $reach 0] || [$box xMin] >= [lindex $reach 2] ||
+      [$box yMax] <= [lindex $reach 1] || [$box yMin] >= [lindex $reach 3]} {
+    continue
+  }
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+      set layer [[$via getBottomLayer] getName]
+    } else {
+      set layer [[$shape getTechLayer] getName]
+    }
+    if {$layer ni $pin_layers} {
+      continue
+    }
+    set hit 0
+    foreach cell $cell_boxes {
+      lassign $cell x1 y1 x2 y2
+      if {[$shape xMax] > $x1 && [$shape xMin] < $x2 && [$shape yMax] > $y1 && [$shape yMin] < $y2} {
+        set hit 1
+        break
+      }
+    }
+    if {$hit} {
+      lappend crossing [$net getName]
+      dict set touched [$net getName] 1
+      break
+    }
+  }
+}
+puts "[llength $crossing] nets cross the new cells on [join $pin_layers {, }]"
+
+set touched_nets {}
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lappend touched_nets $name
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set channel [open [file join $::env(FLOW_DIR) touched_nets.txt] w]
+puts $channel [join $touched_nets \n]
+close $channel
+set channel [open [file join $::env(FLOW_DIR) crossing_nets.txt] w]
+puts $channel [join $crossing \n]
+close $channel
+puts "[llength $touched_nets] nets to route again"
+
+# Hold the wires of every other net, since the router moves neighbours to make way:
+# give each net a special copy of its shapes and take its own wire off until the
+# touched nets are routed, then give it its wire back.
+set held {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL" || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set copy [odb::dbSWire_create $net ROUTED]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+      lassign [$shape getViaXY] x y
+      odb::dbSBox_create $copy $via $x $y NONE
+    } else {
+      odb::dbSBox_create $copy [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+  }
+  $net setSpecial
+  $wire detach
+  lappend held [list $net $wire $copy]
+}
+puts "holding the wires of [llength $held] nets"
+step_done hold
+
+global_route -end_incremental
+step_done global_route
+detailed_route -output_drc [file join $reports route_drc.rpt] -droute_end_iter $route_iterations -verbose 1
+step_done detailed_route
+
+foreach entry $held {
+  lassign $entry net wire copy
+  odb::dbSWire_destroy $copy
+  $net clearSpecial
+  $wire attach $net
+}
+step_done release
+check_antennas -report_file [file join $reports antenna.rpt]
+
+# the cells the ECO added and removed
+set channel [open [file join $reports eco_cells.txt] w]
+foreach inst $new_cells {
+  puts $channel "added [$inst getName] [[$inst getMaster] getName]"
+}
+foreach cell $removed_cells {
+  puts $channel "removed [join [lrange $cell 0 1]]"
+}
+foreach filler $added_fillers {
+  puts $channel "added [join $filler]"
+}
+foreach filler $dropped_fillers {
+  puts $channel "removed [join $filler]"
+}
+foreach name $changed_registers {
+  puts $channel "reconnected $name D"
+}
+close $channel
+
+# the ECO's database, DEF and netlist without fillers
+write_db [file join $::env(FLOW_DIR) final.odb]
+write_def [file join $::env(FLOW_DIR) final.def]
+write_verilog -remove_cells $fill_cells [file join $::env(FLOW_DIR) final.v]
+step_done write
+puts "ECO done in [expr {[clock seconds] - $started}] s"
