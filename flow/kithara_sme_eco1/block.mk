@@ -83,4 +83,26 @@ $(eval $(call content_stamp,eco1-eco,$(ECO1_SCRIPTS) $(TOP_STAGE_DEPS)))
 $(ECO1)/final.odb: $(ECO1)/patch.tcl $(TOP)/final.odb $(STAMPS)/eco1-eco.md5
 	$(call pnr_stage,eco,kithara_sme_eco1,,$(TOP_CORNERS),,ECO_FROZEN_DIR=$(TOP))
 
-.PHONY: eco-kithara_sme_eco1
+# Compare the wires of every net with the frozen layout's. The H-tree's nets and the nets
+# into the partitions must keep theirs.
+ECO1_WIRES = python3 flow/kithara_sme_eco1/compare_wires.py --touched $(ECO1)/touched_nets.txt \
+  --held-rule htree_rule --held-master ksme_chain
+wires-kithara_sme_eco1: $(ECO1)/reports/wires.txt
+$(ECO1)/reports/wires.txt: $(ECO1)/final.odb flow/kithara_sme_eco1/compare_wires.py
+	$(ECO1_WIRES) --crossing $(ECO1)/crossing_nets.txt --before $(TOP)/final.def --after $(ECO1)/final.def --report $@.new > $(ECO1)/logs/wires.log 2>&1 \
+	  || { tail -20 $(ECO1)/logs/wires.log; exit 1; }
+	@mv $@.new $@
+	@grep "^wires: " $(ECO1)/logs/wires.log
+
+# The comparison must fail on a copy of the frozen DEF whose first H-tree net has lost
+# the first segment of its wire.
+wires-bad-kithara_sme_eco1: $(ECO1)/final.odb
+	awk '/^ *- / { net = $$2 } /NONDEFAULTRULE htree_rule/ && !done { held = net } \
+	  !done && held != "" && net == held && /NEW / { sub(/NEW [^(]*\([^)]*\)[^N]*/, ""); done = 1 } { print }' \
+	  $(TOP)/final.def > $(ECO1)/cut_htree.def
+	@if $(ECO1_WIRES) --before $(TOP)/final.def --after $(ECO1)/cut_htree.def --report $(ECO1)/logs/wires_bad.txt \
+	    > $(ECO1)/logs/wires_bad.log 2>&1; then \
+	  tail -12 $(ECO1)/logs/wires_bad.log; echo "the wire comparison passed a changed H-tree net"; exit 1; \
+	else grep "held net changed" $(ECO1)/logs/wires_bad.log; echo "the wire comparison failed on the changed H-tree net, as it must"; fi
+
+.PHONY: eco-kithara_sme_eco1 wires-kithara_sme_eco1 wires-bad-kithara_sme_eco1
