@@ -89,8 +89,10 @@ ECO1_WIRES = python3 flow/kithara_sme_eco1/compare_wires.py --touched $(ECO1)/to
   --held-rule htree_rule --held-master ksme_chain
 wires-kithara_sme_eco1: $(ECO1)/reports/wires.txt
 $(ECO1)/reports/wires.txt: $(ECO1)/final.odb flow/kithara_sme_eco1/compare_wires.py
+	@start=$$(date +%s); \
 	$(ECO1_WIRES) --crossing $(ECO1)/crossing_nets.txt --before $(TOP)/final.def --after $(ECO1)/final.def --report $@.new > $(ECO1)/logs/wires.log 2>&1 \
-	  || { tail -20 $(ECO1)/logs/wires.log; exit 1; }
+	  || { tail -20 $(ECO1)/logs/wires.log; exit 1; }; \
+	echo "wires $$(( $$(date +%s) - start )) s" >> $(ECO1)/logs/times.txt
 	@mv $@.new $@
 	@grep "^wires: " $(ECO1)/logs/wires.log
 
@@ -105,4 +107,67 @@ wires-bad-kithara_sme_eco1: $(ECO1)/final.odb
 	  tail -12 $(ECO1)/logs/wires_bad.log; echo "the wire comparison passed a changed H-tree net"; exit 1; \
 	else grep "held net changed" $(ECO1)/logs/wires_bad.log; echo "the wire comparison failed on the changed H-tree net, as it must"; fi
 
-.PHONY: eco-kithara_sme_eco1 wires-kithara_sme_eco1 wires-bad-kithara_sme_eco1
+# Extract the ECO layout as the top's is extracted, then time both modes at SS and FF.
+$(ECO1)/final.spef: $(ECO1)/final.odb flow/kithara_sme/extract.tcl
+	@echo "extraction of kithara_sme_eco1"
+	@start=$$(date +%s); \
+	FLOW_DIR=$(ECO1) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/kithara_sme/extract.tcl \
+	  > $(ECO1)/logs/extract.log 2>&1 || { tail -20 $(ECO1)/logs/extract.log; exit 1; }; \
+	echo "extract $$(( $$(date +%s) - start )) s" >> $(ECO1)/logs/times.txt
+
+ECO1_TIMING := $(foreach mode,func shift,$(ECO1)/reports/timing_eco1_$(mode).txt)
+timing-kithara_sme_eco1: $(ECO1_TIMING)
+$(ECO1_TIMING) &: $(ECO1)/final.spef flow/kithara_sme_eco1/timing.tcl
+	$(call pnr_stage,timing,kithara_sme_eco1,,$(TOP_CORNERS),func,FLOW_MODE=func TIMING_DIR=$(ECO1) TIMING_TAG=eco1 ECO_FROZEN_DIR=$(TOP))
+	$(call pnr_stage,timing,kithara_sme_eco1,,$(TOP_CORNERS),shift,FLOW_MODE=shift TIMING_DIR=$(ECO1) TIMING_TAG=eco1 ECO_FROZEN_DIR=$(TOP))
+
+# the same figures on the frozen layout, for the record
+timing-frozen-kithara_sme_eco1: $(ECO1)/patch.tcl $(TOP)/final.spef
+	$(call pnr_stage,timing,kithara_sme_eco1,,$(TOP_CORNERS),frozen_func,FLOW_MODE=func TIMING_DIR=$(TOP) TIMING_TAG=frozen ECO_FROZEN_DIR=$(TOP))
+	$(call pnr_stage,timing,kithara_sme_eco1,,$(TOP_CORNERS),frozen_shift,FLOW_MODE=shift TIMING_DIR=$(TOP) TIMING_TAG=frozen ECO_FROZEN_DIR=$(TOP))
+
+# the new clock leaf against the counters' leaf, each corner in a session of its own
+clock-report-kithara_sme_eco1: $(ECO1)/final.spef flow/kithara_sme_eco1/clock_report.tcl
+	$(call pnr_stage,clock_report,kithara_sme_eco1,ss,,,ECO_FROZEN_DIR=$(TOP))
+	$(call pnr_stage,clock_report,kithara_sme_eco1,ff,,,ECO_FROZEN_DIR=$(TOP))
+	@cat $(ECO1)/reports/clock_leaf_ss.txt $(ECO1)/reports/clock_leaf_ff.txt
+
+# GDS of the ECO layout, merged as the top's
+$(ECO1)/final.gds: $(ECO1)/final.odb $(CHAIN_LAYOUT)/final.gds flow/kithara_sme/gds.py
+	@echo "gds of kithara_sme_eco1"
+	@start=$$(date +%s); \
+	python3 flow/kithara_sme/gds.py --def $(ECO1)/final.def --top kithara_sme \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CHAIN_LEF) \
+	  --gds $(CELL_GDS) $(CHAIN_LAYOUT)/final.gds --allow-empty '$(TOP_GDS_ALLOW_EMPTY)' --out $@ \
+	  > $(ECO1)/logs/gds.log 2>&1 || { tail -20 $(ECO1)/logs/gds.log; exit 1; }; \
+	echo "gds $$(( $$(date +%s) - start )) s" >> $(ECO1)/logs/times.txt
+	@tail -1 $(ECO1)/logs/gds.log
+gds-kithara_sme_eco1: $(ECO1)/final.gds
+
+# the ECO from the patched copy to its GDS, the timing reports and the wire comparison
+layout-kithara_sme_eco1: $(ECO1)/final.gds $(ECO1_TIMING) $(ECO1)/reports/wires.txt
+
+# equivalence of the ECO's final netlist to the patched RTL, as the top's
+equiv-kithara_sme_eco1: $(ECO1)/final.odb
+	$(TOP_EQUIV) EQUIV_RTL="$(ECO1_RTL)" EQUIV_STAGES=$(if $(wildcard $(ECO1)/stages),$(ECO1)/stages) \
+	  EQUIV_NETLIST=$(ECO1)/final.v EQUIV_DIR=$(ECO1)/equiv $(EQUIV_RUN)
+
+.PHONY: eco-kithara_sme_eco1 wires-kithara_sme_eco1 wires-bad-kithara_sme_eco1 \
+  timing-kithara_sme_eco1 timing-frozen-kithara_sme_eco1 clock-report-kithara_sme_eco1 gds-kithara_sme_eco1 \
+  layout-kithara_sme_eco1 equiv-kithara_sme_eco1
+
+# The same check must fail on a copy of the ECO's netlist whose first OR2 gate of the
+# patch is an AND2. The patch feeds only registers, and with the registers free the
+# checker finds the difference without a trace to a port, so it ends with no answer (2)
+# rather than not equivalent (1): either counts only where the log names a difference.
+equiv-bad-kithara_sme_eco1: $(ECO1)/final.odb
+	awk '!done && /^ +OR2x2_ASAP7_75t_[A-Z]+ eco1_gate_/ { sub(/OR2x2/, "AND2x2"); done = 1 } { print }' \
+	  $(ECO1)/final.v > $(ECO1)/mutant.v
+	@status=0; $(TOP_EQUIV) EQUIV_RTL="$(ECO1_RTL)" EQUIV_STAGES=$(if $(wildcard $(ECO1)/stages),$(ECO1)/stages) \
+	  EQUIV_NETLIST=$(ECO1)/mutant.v EQUIV_DIR=$(ECO1)/equiv_bad $(EQUIV_RUN) > $(ECO1)/logs/equiv_bad.log 2>&1 \
+	  || status=$$?; \
+	if { [ $$status -eq 1 ] || [ $$status -eq 2 ]; } && grep -q "Found difference" $(ECO1)/logs/equiv_bad.log; then \
+	  echo "the equivalence check found the changed gate and ended with $$status, as it must"; \
+	else tail -5 $(ECO1)/logs/equiv_bad.log; echo "the equivalence check ended with $$status on a changed gate"; exit 1; fi
+
+.PHONY: equiv-bad-kithara_sme_eco1
