@@ -152,7 +152,7 @@ $(CHECK_CELL_LIST): scripts/cell_models.awk
 	{ echo $(abspath $(CHECK_CELLS))/primitives.v; ls $(abspath $(CHECK_CELLS))/*_*.v; } > $@
 
 # scan shift through every chain of each level's latest netlist
-check-scan-ksme_chain check-scan-kithara_sme: check-scan-%: $(CHECK_CELL_LIST)
+check-scan-ksme_chain check-scan-kithara_sme check-scan-kithara_sme_eco1: check-scan-%: $(CHECK_CELL_LIST)
 	SCAN_SIM_COMMAND='$(call CHECK_NETLIST_SIM_RUN,scan_shift_tb,$(CHECKS_DIR)/scan/$*/files.f,,1)' \
 	  scripts/scan_check.sh $*
 
@@ -168,7 +168,7 @@ check-scan-bad: $(CHECK_CELL_LIST) | $(CHECK_BAD)
 	  scripts/scan_check.sh ksme_chain > $(CHECK_BAD)/scan.log 2>&1; \
 	$(call expect_failure,scan shift,$(CHECK_BAD)/scan.log,CHECK FAIL scan_shift ksme_chain bad chains_shifted 15 =16)
 
-.PHONY: check-scan-ksme_chain check-scan-kithara_sme check-scan-bad
+.PHONY: check-scan-ksme_chain check-scan-kithara_sme check-scan-kithara_sme_eco1 check-scan-bad
 
 # four-state reset of the top's RTL, with the macros' and the clock gate's models
 CHECK_RTL := $(sort $(wildcard rtl/common/*.sv) $(wildcard rtl/chain/*.sv) $(wildcard rtl/top/*.sv))

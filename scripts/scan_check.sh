@@ -52,7 +52,9 @@ else
 fi
 netlists=(--netlist "$netlist")
 clocks=clk
-if [ "$level" = kithara_sme ]; then
+# An ECO level (LEVEL_ecoN) keeps its level's top module.
+top=${level%_eco[0-9]*}
+if [ "$top" = kithara_sme ]; then
   read -r chain_stage chain_netlist < <(latest_netlist ksme_chain) || fail "no stage of ksme_chain among: $stages"
   netlists+=(--netlist "$chain_netlist")
   clocks=clk,ring_clk
@@ -61,7 +63,7 @@ fi
 echo "scan_shift: $level at $stage from ${netlists[*]}"
 
 # Trace the chains, compare them with the flow's order and write the bench.
-python3 scripts/scan_chains.py trace --top "$level" "${netlists[@]}" --clocks "$clocks" \
+python3 scripts/scan_chains.py trace --top "$top" "${netlists[@]}" --clocks "$clocks" \
   --chain-file "$build/$level/scan_chains.txt" --bench "$work/scan_shift_tb.sv" --summary "$work/chains.json" \
   | tee "$work/trace.log"
 [ "${PIPESTATUS[0]}" -eq 0 ] || fail "the chains could not be read"
