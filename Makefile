@@ -26,14 +26,6 @@ ci:
 
 .PHONY: ci
 
-# Every level from synthesis to GDS, then the whole sign-off of each level, the
-# equivalence of each final netlist and the project's own checks. The sign-off runs go
-# one after the other, because the top's drop analysis takes the partition's power from
-# the partition's own run; the own checks, the flow's checks among them, run beside
-# them, so that a miss of the flow's check does not stop sign-off. Each sign-off run
-# keeps its report in build/signoff/LEVEL; the target fails on SIGNOFF FAIL or on a
-# failed check, and prints every verdict first. SIGNOFF_ARGS passes options to each run
-# (for a release: --release --record).
 # Sign off only what a commit holds: a layout built from sources that differ from the
 # commit names no commit that could build it again.
 SOURCE_PATHS := rtl tb constraints flow tools scripts signoff designs eco models Makefile
@@ -44,53 +36,73 @@ source-clean:
 
 .PHONY: source-clean
 
-SIGNOFF_LEVELS := ksme_chain kithara_sme
+# Every level from synthesis to GDS, the ECO level included, then the whole sign-off of
+# each level, the equivalence of each final netlist and the project's own checks. The
+# partition's run starts once its layout is done and goes on while the top and the ECO
+# are laid out, since the other levels' drop analysis takes the partition's power from
+# it; the top's and the ECO level's runs then go side by side. The own checks, the
+# flow's checks among them, run beside the sign-off runs once every layout is done, so
+# that a miss of the flow's check does not stop sign-off. Each run keeps its report in
+# build/signoff/LEVEL; the target fails on SIGNOFF FAIL or on a failed check, and prints
+# every verdict first. SIGNOFF_ARGS passes options to each run.
 SIGNOFF_ARGS ?=
-SIGNOFF_LAYOUTS := final-ksme_chain gds-ksme_chain views-ksme_chain gds-kithara_sme
-OWN_CHECKS := flow-check-ksme_chain flow-check-kithara_sme equiv-ksme_chain equiv-kithara_sme checks
-signoff: source-clean $(SIGNOFF_LAYOUTS)
-	@failed=0; \
-	for target in $(OWN_CHECKS); do \
+CHAIN_LAYOUTS := final-ksme_chain gds-ksme_chain views-ksme_chain
+UPPER_LAYOUTS := gds-kithara_sme layout-kithara_sme_eco1
+UPPER_LEVELS := kithara_sme kithara_sme_eco1
+OWN_CHECKS := flow-check-ksme_chain flow-check-kithara_sme equiv-ksme_chain equiv-kithara_sme equiv-kithara_sme_eco1 checks
+
+# the own checks in the background, their verdicts in own_checks.status
+start_own_checks = for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target > $(BUILD)/$$target.log 2>&1; echo "$$target $$?"; \
-	done > $(BUILD)/own_checks.status & own=$$!; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$level > $(BUILD)/signoff-$$level.log 2>&1 || failed=1; \
-	  echo "$$level: $$(tail -n 1 $(BUILD)/signoff-$$level.log)"; \
-	done; \
-	wait $$own; \
+	done > $(BUILD)/own_checks.status & own=$$!
+end_own_checks = wait $$own; \
 	for target in $(OWN_CHECKS); do \
 	  grep -q "^$$target 0$$" $(BUILD)/own_checks.status || failed=1; \
 	  echo "$$target: $$(tail -n 1 $(BUILD)/$$target.log)"; \
+	done
+
+signoff: source-clean $(CHAIN_LAYOUTS)
+	@failed=0; \
+	signoff run signoff/ksme_chain.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ksme_chain \
+	  > $(BUILD)/signoff-ksme_chain.log 2>&1 & chain=$$!; \
+	$(MAKE) --no-print-directory $(UPPER_LAYOUTS) || failed=1; \
+	$(start_own_checks); \
+	wait $$chain || failed=1; \
+	echo "ksme_chain: $$(tail -n 1 $(BUILD)/signoff-ksme_chain.log)"; \
+	pids=""; for level in $(UPPER_LEVELS); do \
+	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$level > $(BUILD)/signoff-$$level.log 2>&1 & pids="$$pids $$!"; \
 	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for level in $(UPPER_LEVELS); do echo "$$level: $$(tail -n 1 $(BUILD)/signoff-$$level.log)"; done; \
+	$(end_own_checks); \
 	test $$failed -eq 0
 
 # A release: record each level's figures, then run the release bars, under which nothing
-# may stay open and the figures must match the record. The top's runs take the
-# partition's power and its rule-deck verdict from the partition's whole run, so that
-# run comes first and records the partition's figures; the partition's release run then
-# goes beside the top's, in a folder of its own. The top's figures are recorded by a run
-# of the checks that give them, ahead of its release run.
+# may stay open and the figures must match the record. The partition's whole run records
+# its figures while the upper levels are laid out, and its release run then goes beside
+# theirs, in a folder of its own. Each upper level's figures are recorded by a run of the
+# checks that give them, one level after the other since both write the record, and the
+# two release runs then go side by side.
 RECORD_CHECKS := lock,design,bench,size,placement,routing,parasitics,power,slack,exceptions
-release: source-clean $(SIGNOFF_LAYOUTS)
+release: source-clean $(CHAIN_LAYOUTS)
 	@failed=0; \
-	for target in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$target > $(BUILD)/$$target.log 2>&1; echo "$$target $$?"; \
-	done > $(BUILD)/own_checks.status & own=$$!; \
-	signoff run signoff/ksme_chain.toml --record --out $(BUILD)/signoff/ksme_chain > $(BUILD)/record-ksme_chain.log 2>&1 || failed=1; \
-	echo "ksme_chain, recorded: $$(tail -n 1 $(BUILD)/record-ksme_chain.log)"; \
-	signoff run signoff/ksme_chain.toml --release --out $(BUILD)/signoff/release/ksme_chain > $(BUILD)/release-ksme_chain.log 2>&1 & chain=$$!; \
-	signoff run signoff/kithara_sme.toml --only $(RECORD_CHECKS) --record --out $(BUILD)/signoff/record/kithara_sme \
-	  > $(BUILD)/record-kithara_sme.log 2>&1 || failed=1; \
-	echo "kithara_sme, recorded: $$(tail -n 1 $(BUILD)/record-kithara_sme.log)"; \
-	signoff run signoff/kithara_sme.toml --release --out $(BUILD)/signoff/kithara_sme > $(BUILD)/release-kithara_sme.log 2>&1 || failed=1; \
-	echo "kithara_sme, release: $$(tail -n 1 $(BUILD)/release-kithara_sme.log)"; \
+	signoff run signoff/ksme_chain.toml --record --out $(BUILD)/signoff/ksme_chain \
+	  > $(BUILD)/record-ksme_chain.log 2>&1 & chain=$$!; \
+	$(MAKE) --no-print-directory $(UPPER_LAYOUTS) || failed=1; \
+	$(start_own_checks); \
 	wait $$chain || failed=1; \
-	echo "ksme_chain, release: $$(tail -n 1 $(BUILD)/release-ksme_chain.log)"; \
-	wait $$own; \
-	for target in $(OWN_CHECKS); do \
-	  grep -q "^$$target 0$$" $(BUILD)/own_checks.status || failed=1; \
-	  echo "$$target: $$(tail -n 1 $(BUILD)/$$target.log)"; \
+	echo "ksme_chain, recorded: $$(tail -n 1 $(BUILD)/record-ksme_chain.log)"; \
+	signoff run signoff/ksme_chain.toml --release --out $(BUILD)/signoff/release/ksme_chain \
+	  > $(BUILD)/release-ksme_chain.log 2>&1 & pids=$$!; \
+	for level in $(UPPER_LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(RECORD_CHECKS) --record --out $(BUILD)/signoff/record/$$level \
+	    > $(BUILD)/record-$$level.log 2>&1 || failed=1; \
+	  echo "$$level, recorded: $$(tail -n 1 $(BUILD)/record-$$level.log)"; \
+	  signoff run signoff/$$level.toml --release --out $(BUILD)/signoff/$$level > $(BUILD)/release-$$level.log 2>&1 & pids="$$pids $$!"; \
 	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for level in ksme_chain $(UPPER_LEVELS); do echo "$$level, release: $$(tail -n 1 $(BUILD)/release-$$level.log)"; done; \
+	$(end_own_checks); \
 	test $$failed -eq 0
 
 .PHONY: signoff release

@@ -5,17 +5,19 @@ include tools/handoff.mk
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CHAIN := $(HANDOFF)/ksme_chain
 HANDOFF_TOP := $(HANDOFF)/kithara_sme
+HANDOFF_ECO1 := $(HANDOFF)/kithara_sme_eco1
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 
-# one session on a level's final database: $(call handoff_session,script,block,handoff folder,label,variables)
+# one session on a level's final database, in the block's own build folder or in the
+# one given last: $(call handoff_session,script,block,handoff folder,label,variables,build folder)
 define handoff_session
 	@mkdir -p $(HANDOFF_LOGS)
-	@echo "handoff $(4) of $(2)"
-	@FLOW_BLOCK=$(2) FLOW_DIR=$(BUILD)/$(2) HANDOFF_DIR=$(3) $(5) \
-	$(HANDOFF_RUN) flow/handoff/$(1).tcl > $(HANDOFF_LOGS)/$(2)_$(4).log 2>&1 \
-	  || { tail -20 $(HANDOFF_LOGS)/$(2)_$(4).log; exit 1; }
+	@echo "handoff $(4) of $(notdir $(or $(6),$(BUILD)/$(2)))"
+	@FLOW_BLOCK=$(2) FLOW_DIR=$(or $(6),$(BUILD)/$(2)) HANDOFF_DIR=$(3) $(5) \
+	$(HANDOFF_RUN) flow/handoff/$(1).tcl > $(HANDOFF_LOGS)/$(notdir $(or $(6),$(2)))_$(4).log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/$(notdir $(or $(6),$(2)))_$(4).log; exit 1; }
 endef
 
 # partition: the flow's GDS, LEF, Liberty and parasitics as they are, the netlists and
@@ -56,7 +58,27 @@ $(HANDOFF_TOP_WRITTEN) &: $(TOP)/final.odb $(TOP)/final.spef $(CHAIN_FINAL_VIEWS
 	$(call handoff_session,sdc,kithara_sme,$(HANDOFF_TOP),func,FLOW_MODE=func FLOW_CORNER=ss FLOW_CORNERS="$(HANDOFF_CORNERS)")
 	$(call handoff_session,sdc,kithara_sme,$(HANDOFF_TOP),shift,FLOW_MODE=shift FLOW_CORNER=ss FLOW_CORNERS="$(HANDOFF_CORNERS)")
 
+# the ECO level: the top's views of the ECO's database, under the top's module name
+HANDOFF_ECO1_COPIES := $(HANDOFF_ECO1)/kithara_sme.gds $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ECO1)/kithara_sme_$(corner).spef)
+HANDOFF_ECO1_WRITTEN := $(HANDOFF_ECO1)/kithara_sme.v $(HANDOFF_ECO1)/kithara_sme.pg.v $(HANDOFF_ECO1)/kithara_sme.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ECO1)/kithara_sme_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_ECO1)/kithara_sme.$(mode).sdc)
+
+$(HANDOFF_ECO1_COPIES) &: $(ECO1)/final.gds $(ECO1)/final.spef
+	@mkdir -p $(HANDOFF_ECO1)
+	cp $(ECO1)/final.gds $(HANDOFF_ECO1)/kithara_sme.gds
+	for corner in $(HANDOFF_CORNERS); do cp $(ECO1)/final.spef $(HANDOFF_ECO1)/kithara_sme_$$corner.spef; done
+
+$(HANDOFF_ECO1_WRITTEN) &: $(ECO1)/final.odb $(ECO1)/final.spef $(CHAIN_FINAL_VIEWS) flow/handoff/views.tcl flow/handoff/sdc.tcl \
+    $(wildcard constraints/kithara_sme.*.sdc) tools/hooks/abstract_lef.tcl
+	$(call handoff_session,views,kithara_sme,$(HANDOFF_ECO1),views_ss,FLOW_CORNER=ss,$(ECO1))
+	$(call handoff_session,views,kithara_sme,$(HANDOFF_ECO1),views_tt,FLOW_CORNER=tt,$(ECO1))
+	$(call handoff_session,views,kithara_sme,$(HANDOFF_ECO1),views_ff,FLOW_CORNER=ff,$(ECO1))
+	$(call handoff_session,sdc,kithara_sme,$(HANDOFF_ECO1),func,FLOW_MODE=func FLOW_CORNER=ss FLOW_CORNERS="$(HANDOFF_CORNERS)",$(ECO1))
+	$(call handoff_session,sdc,kithara_sme,$(HANDOFF_ECO1),shift,FLOW_MODE=shift FLOW_CORNER=ss FLOW_CORNERS="$(HANDOFF_CORNERS)",$(ECO1))
+
 HANDOFF_CHAIN_FILES := $(HANDOFF_CHAIN_COPIES) $(HANDOFF_CHAIN_WRITTEN)
+HANDOFF_ECO1_FILES := $(HANDOFF_ECO1_COPIES) $(HANDOFF_ECO1_WRITTEN)
 HANDOFF_TOP_FILES := $(HANDOFF_TOP_COPIES) $(HANDOFF_TOP_WRITTEN)
 
 # Read each level's views back in a layout session, which fails on a view that does not
@@ -72,12 +94,17 @@ $(HANDOFF_TOP)/readback.txt: $(HANDOFF_TOP_FILES) $(HANDOFF_CHAIN_FILES) flow/ha
 	$(call handoff_readback,kithara_sme,$(HANDOFF_TOP),$(HANDOFF_CHAIN))
 	@tail -n 1 $@
 
+$(HANDOFF_ECO1)/readback.txt: $(HANDOFF_ECO1_FILES) $(HANDOFF_CHAIN_FILES) flow/handoff/readback.tcl flow/handoff/gds_check.py
+	$(call handoff_session,readback,kithara_sme,$(HANDOFF_ECO1),readback,HANDOFF_PARTITION_DIR=$(HANDOFF_CHAIN),$(ECO1))
+	@tail -n 1 $@
+
 # The manifest is written on every call, so that it names the commit of the call.
-$(HANDOFF)/MANIFEST: $(HANDOFF_CHAIN)/readback.txt $(HANDOFF_TOP)/readback.txt flow/handoff/manifest.py FORCE
-	python3 flow/handoff/manifest.py --folder $(HANDOFF) --levels ksme_chain kithara_sme --out $@
+$(HANDOFF)/MANIFEST: $(HANDOFF_CHAIN)/readback.txt $(HANDOFF_TOP)/readback.txt $(HANDOFF_ECO1)/readback.txt \
+    flow/handoff/manifest.py FORCE
+	python3 flow/handoff/manifest.py --folder $(HANDOFF) --levels ksme_chain kithara_sme kithara_sme_eco1 --out $@
 
 handoff: $(HANDOFF)/MANIFEST
-	@cat $(HANDOFF_CHAIN)/readback.txt $(HANDOFF_TOP)/readback.txt
+	@cat $(HANDOFF_CHAIN)/readback.txt $(HANDOFF_TOP)/readback.txt $(HANDOFF_ECO1)/readback.txt
 
 # The read-back must fail on a partition whose func constraints source a file and on one
 # whose SS parasitics lack a driven net; each copy links the other views.

@@ -195,10 +195,33 @@ check-reset-bad: | $(CHECK_BAD)
 
 .PHONY: check-reset check-reset-bad
 
+# The ECO level's own checks: its final layout alone, the clock tree and flat timing
+# over it and the partition, and the reset of its patched RTL.
+check-utilization-kithara_sme_eco1:
+	scripts/layout_check.sh utilization scripts/check_utilization.tcl kithara_sme_eco1 utilization_pct none final
+check-hold-buffers-kithara_sme_eco1:
+	scripts/layout_check.sh hold_buffers scripts/check_hold_buffers.tcl kithara_sme_eco1 share_pct '<7' final
+check-slvt-kithara_sme_eco1:
+	scripts/layout_check.sh slvt scripts/check_slvt.tcl kithara_sme_eco1 share_pct '<=28' final
+check-clock-kithara_sme_eco1:
+	TOP_LEVEL=kithara_sme_eco1 CHECK_LATEST_STAGES=final CLOCK_WORK=$(CHECKS_DIR)/clock_eco1 scripts/clock_check.sh
+check-flat-timing-kithara_sme_eco1: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_ECO1)/kithara_sme.$(mode).sdc)
+	TOP_LEVEL=kithara_sme_eco1 FLAT_STAGE=final FLAT_WORK=$(CHECKS_DIR)/flat_eco1/final scripts/flat_check.sh
+check-reset-kithara_sme_eco1: $(ECO1_SRC)/patched
+	@mkdir -p $(CHECKS_DIR)/reset_eco1
+	printf '%s\n' $(abspath $(addprefix $(ECO1_SRC)/,$(CHECK_RTL)) $(RESET_MODELS) $(RESET_BENCH)) > $(CHECKS_DIR)/reset_eco1/files.f
+	RESET_SIM_COMMAND='$(call CHECK_SIM_RUN,kithara_sme_reset_tb,$(CHECKS_DIR)/reset_eco1/files.f,,1)' RESET_LEVEL=kithara_sme_eco1 \
+	  scripts/reset_check.sh $(CHECKS_DIR)/reset_eco1
+
+.PHONY: check-utilization-kithara_sme_eco1 check-hold-buffers-kithara_sme_eco1 check-slvt-kithara_sme_eco1 \
+  check-clock-kithara_sme_eco1 check-flat-timing-kithara_sme_eco1 check-reset-kithara_sme_eco1
+
 # every check, and every check on its bad input, each with a summary line
 CHECK_TARGETS := check-utilization-ksme_chain check-utilization-kithara_sme check-hold-buffers-ksme_chain \
   check-hold-buffers-kithara_sme check-slvt-ksme_chain check-slvt-kithara_sme check-channels check-clock \
-  check-scan-ksme_chain check-scan-kithara_sme check-reset check-flat-timing
+  check-scan-ksme_chain check-scan-kithara_sme check-reset check-flat-timing \
+  check-utilization-kithara_sme_eco1 check-hold-buffers-kithara_sme_eco1 check-slvt-kithara_sme_eco1 \
+  check-clock-kithara_sme_eco1 check-scan-kithara_sme_eco1 check-reset-kithara_sme_eco1 check-flat-timing-kithara_sme_eco1
 CHECK_BAD_TARGETS := check-utilization-bad check-hold-buffers-bad check-slvt-bad check-channels-bad \
   check-clock-bad check-scan-bad check-reset-bad check-flat-timing-bad check-flat-timing-bad-cover
 

@@ -4,10 +4,11 @@ set -uo pipefail
 
 work=$1
 stage=${RESET_STAGE:-rtl}
+level=${RESET_LEVEL:-kithara_sme}
 mkdir -p "$work"
 
 # Run the testbench in the simulator, whose command line comes from make.
-echo "reset: simulating kithara_sme from unknown state, log in $work/sim.log"
+echo "reset: simulating $level from unknown state, log in $work/sim.log"
 eval "$RESET_SIM_COMMAND" >"$work/sim.log" 2>&1
 sim_status=$?
 grep -E '^reset:|RESET CHECK' "$work/sim.log" || tail -n 30 "$work/sim.log"
@@ -33,8 +34,8 @@ verdict() {
   [ "$1" = 0 ] && echo PASS || echo FAIL
 }
 {
-  echo "CHECK $(verdict "$unknown") reset_unknown kithara_sme $stage unknown_outputs $unknown =0"
-  echo "CHECK $(verdict "$errors") reset_unknown kithara_sme $stage assertion_errors $errors =0"
+  echo "CHECK $(verdict "$unknown") reset_unknown $level $stage unknown_outputs $unknown =0"
+  echo "CHECK $(verdict "$errors") reset_unknown $level $stage assertion_errors $errors =0"
 } | tee "$work/report.log"
 status=0
 grep -q '^CHECK FAIL' "$work/report.log" && status=1
