@@ -317,12 +317,17 @@
     $display("bench: core reset released at cycle %0d", at);
   endtask
 
+  // Reset the ring 100 ps after an edge, taking its cycle at the edge as the core reset does
   task automatic ring_reset_pulse(int ring_cycles);
+    longint at;
     @(posedge ring_clk);
-    ring_rst_n <= #0.1 1'b0;
-    $display("bench: ring reset at ring cycle %0d", ring_cycle);
+    at = ring_cycle;
+    #0.1;
+    ring_rst_n = 1'b0;
+    $display("bench: ring reset at ring cycle %0d", at);
     repeat (ring_cycles) @(posedge ring_clk);
-    ring_rst_n <= #0.1 1'b1;
+    #0.1;
+    ring_rst_n = 1'b1;
     ring_frames.delete();
   endtask
 

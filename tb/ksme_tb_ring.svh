@@ -79,11 +79,13 @@
     end
   end
 
-  // Drive 100 ps after the edge: a simulator may let a nonblocking write from an
-  // initial process land at the edge itself, where the station samples it.
+  // Drive 100 ps after the edge with a delay and a blocking write, as the core reset is
+  // driven. Verilator holds the process for the delay of ring_in <= #0.1 and the
+  // four-state simulator does not, so the steps after a drive began at different times.
   task automatic ring_drive(bit [7:0] value);
     @(posedge ring_clk);
-    ring_in <= #0.1 value;
+    #0.1;
+    ring_in = value;
   endtask
 
   task automatic ring_idle(int cycles);

@@ -12,7 +12,8 @@
   task automatic bring_up(bit wait_for_ready);
     repeat (64) @(posedge clk);
     @(posedge ring_clk);
-    ring_rst_n <= #0.1 1'b1;
+    #0.1;
+    ring_rst_n = 1'b1;
     core_reset_end();
 
     // Wait 40 idle bytes, because the station's own reset is stretched past the
@@ -512,10 +513,10 @@
     ring_quiet_check = 1'b0;
     for (int b = 0; b < 5; b++) begin
       ring_drive(frame[b]);
-      if (b == 1) ring_rst_n <= #0.1 1'b0;
+      if (b == 1) ring_rst_n = 1'b0;
     end
     ring_drive(8'h00);
-    ring_rst_n <= #0.1 1'b1;
+    ring_rst_n = 1'b1;
     ring_idle(8);
     ring_wait_frame(60, got, back);
     if (got && back.data[0] == frame[0] && back.data[1] == frame[1] && back.data[2] == frame[2]
@@ -598,7 +599,8 @@
     // Start the NDP once the ring reports the core out of reset
     repeat (64) @(posedge clk);
     @(posedge ring_clk);
-    ring_rst_n <= #0.1 1'b1;
+    #0.1;
+    ring_rst_n = 1'b1;
     ring_idle(40);
     expect_register(ADDR_ID, RING_ID, "ID");
     core_reset_end();
