@@ -82,6 +82,7 @@ module ksme_tb;
   function automatic void finish_run();
     if (run_over) return;
     run_over = 1'b1;
+    ring_summary();
     if (mismatches == 0) begin
       $display("bench: %s done at cycle %0d", test_name, cycle);
       $display("BENCH PASS");

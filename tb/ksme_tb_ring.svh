@@ -21,6 +21,8 @@
   longint ring_access_start;
   longint ring_access_end;
   int ring_accesses;
+  longint ring_round_trip_least;
+  longint ring_round_trip_most;
   int resend_value;
 
   task automatic ring_init();
@@ -35,7 +37,16 @@
     ring_access_start = 0;
     ring_access_end = 0;
     ring_accesses = 0;
+    ring_round_trip_least = -1;
+    ring_round_trip_most = -1;
   endtask
+
+  // Print the round trips of the served accesses, from the last byte on ring_in to the
+  // first on ring_out
+  function automatic void ring_summary();
+    $display("bench: ring: %0d accesses, round trip %0d to %0d ring cycles", ring_accesses,
+             ring_round_trip_least, ring_round_trip_most);
+  endfunction
 
   // Collect the frames that leave on ring_out; anything else must be idle. The cycle in
   // which a frame starts on ring_in is taken here too, so that both ends are timed alike.
@@ -184,6 +195,7 @@
     bit [7:0] frame [5];
     ring_frame_t back;
     bit got;
+    longint round_trip;
     ring_build(request.write, RING_STATION, request.address, request.data, frame);
     if (ring_frames.size() > 0) begin
       if (ring_quiet_check) fail("a frame came back that no access sent");
@@ -199,6 +211,12 @@
       fail($sformatf("ring %s of %h: no frame came back", request.write ? "write" : "read", request.address));
       return;
     end
+
+    // Keep the round trip
+    round_trip = back.ring_at - (ring_in_frame_at + 4);
+    if (ring_round_trip_least < 0 || round_trip < ring_round_trip_least) ring_round_trip_least = round_trip;
+    if (round_trip > ring_round_trip_most) ring_round_trip_most = round_trip;
+
     if (request.error_allowed && back.data[4] == 8'h03) begin
       ring_read_value = -1;
       return;
