@@ -117,15 +117,20 @@
     ring_drive(8'h00);
   endtask
 
+  // Look for the frame 100 ps after each edge, once the monitor has taken that edge's byte,
+  // and return at the edge after the one that completed it. Looking at the edge itself
+  // raced with the monitor, which both simulators happened to run second.
   task automatic ring_wait_frame(int timeout, output bit got, output ring_frame_t frame);
     got = 1'b0;
     for (int t = 0; t <= timeout; t++) begin
       if (ring_frames.size() > 0) begin
         frame = ring_frames.pop_front();
         got = 1'b1;
+        if (t > 0) @(posedge ring_clk);
         return;
       end
       @(posedge ring_clk);
+      #0.1;
     end
   endtask
 
