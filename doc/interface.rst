@@ -174,11 +174,15 @@ Address            Domain  Type   Reset        Register
                                                [7:4] CSI slots in use
 0x0018 to 0x001A   clk     RW     0x3FFFF      ``FRAME``: [17:0] frame length in units of 64
                                                cycles, less 1
-0x0020 to 0x0021   clk     RO     0            ``SKIP_COUNT``: NDPs skipped, wraps
-0x0022 to 0x0023   clk     RO     0            ``NO_NDP_COUNT``: windows that ran out, wraps
+0x0020 to 0x0021   clk     RO     0            ``SKIP_COUNT``: NDPs skipped, wraps,
+                                               paired byte reads (release 1.2)
+0x0022 to 0x0023   clk     RO     0            ``NO_NDP_COUNT``: windows that ran out, wraps,
+                                               paired byte reads (release 1.2)
 0x0024 to 0x0025   clk     RO     0            ``MISSING_COUNT``: chains declared missing
-                                               (disabled chains not counted), wraps
-0x0026 to 0x0027   clk     RO     0            ``REPORT_COUNT``: reports completed, wraps
+                                               (disabled chains not counted), wraps,
+                                               paired byte reads (release 1.2)
+0x0026 to 0x0027   clk     RO     0            ``REPORT_COUNT``: reports completed, wraps,
+                                               paired byte reads (release 1.2)
 0x0400 to 0x04FF   clk     RW     0x55         ``SIGN[b]``: tone 4b + k in bits [2k+1:2k]
 0x1000 + 16i + 0   clk     RW     0x00         ``ENTRY[i].ctrl``: [0] enable,
                                                [5:4] ``resp`` (responders minus 1)
@@ -197,7 +201,41 @@ enabled.
 ``SIGN_UPDATE`` can be written to 1 only while no NDP is receiving (``STATUS[1]`` is 0);
 otherwise the write completes with the error bit set and the bit stays 0. A write to
 ``SIGN[b]`` while ``SIGN_UPDATE`` is 0 completes with the error bit set and changes
-nothing. A counter read byte by byte can change between the two reads.
+nothing.
+
+Counter reads
+~~~~~~~~~~~~~
+
+The four counters are 16 bits wide and are read one byte at a time. From the ECO level
+``kithara_sme_eco1`` (release 1.2) on, a read of either byte of a counter captures the
+counter's other byte at the same ``clk`` edge, and the next read of that other byte
+returns the captured byte. A pair of reads of one counter, low byte first or high byte
+first, therefore returns the 16-bit value at the first read, even when accesses to other
+registers or pairs of reads of other counters come between the two reads. Each counter
+has its own capture.
+
+=========================================  ===============================================
+Access to one counter byte                 Result
+=========================================  ===============================================
+read, no capture waits for this byte       the live byte, and the other byte is captured
+read, a capture waits for this byte        the captured byte, and the capture is used up
+write                                      completes and changes nothing, and no capture
+                                           is made or used
+any access while the core is in reset      the error bit, and no capture is made or used
+=========================================  ===============================================
+
+A capture serves at most one read of the other byte. A byte that is polled alone
+returns the live byte at every poll, except that the first poll after a read of the
+other byte returns the byte captured by that read.
+
+A core reset drops every waiting capture. A core reset between the two reads of a pair
+therefore gives a mix of the byte read before the reset and the other byte's value after
+it. Software that sees ``RING_STATUS[0]`` set, or a read completing with the error bit,
+between the two reads rereads the pair.
+
+The frozen top (release 1.1) has no capture and returns the live byte at every read. A
+pair read there while the counter carries from its low byte into its high byte can be
+torn: ``0x00FF`` read low byte first can give ``0x01FF``, and high byte first ``0x0000``.
 
 Where requests meet
 -------------------
@@ -228,6 +266,8 @@ Two due entries                                 The lower index is issued first;
 NDP start on two chains in one cycle            One NDP starts; both tones belong to it.
 Register write and NDP acceptance in one cycle  Acceptance copies the old ``CHAIN_EN`` and
                                                 ``WIN_START``.
+Counter read and a count in one cycle           The read and the capture both take the value
+                                                before the count.
 ``SIGN_UPDATE`` set and an NDP start in one     The NDP start is seen first, so the write
 cycle                                           completes with an error.
 ==============================================  ==============================================

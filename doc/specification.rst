@@ -611,6 +611,15 @@ other's request or acknowledge until it has seen it low. An access to a core reg
 while the core is in reset completes at once with the error bit set and changes nothing.
 The register map is in the interface specification.
 
+The four event counters are 16 bits wide and are read one byte at a time. From the ECO
+level ``kithara_sme_eco1`` (release 1.2) on, the read of either byte captures the
+counter's other byte at the same edge, and the next read of that other byte returns the
+capture once, so a pair of reads in either order returns the value at the first read. A
+read with no capture waiting returns the live byte, so a byte polled alone follows the
+counter. The frozen top (release 1.1) returns the live byte at every read, and a pair
+read there across a carry of the low byte can be torn. The interface specification gives
+the rule in its section Counter reads.
+
 Clocks, resets and test
 -----------------------
 
@@ -634,12 +643,14 @@ asserted, so that gated registers see the reset.
 A core reset (``rst_n`` alone) resets everything in the ``clk`` domain: the partitions
 restart their twiddle fill, the schedule's enable bits, pending entries, window, slots,
 report queue, counters and the sign table return to their reset values, and tones are
-ignored until the next NDP after the reset. In the middle of an NDP the NDP is lost. In
-the middle of a report ``rpt_tvalid`` falls within four cycles of ``rst_n`` falling (the
-synchronizer's latency) and the report ends without ``rpt_tlast``, so the MAC must
-discard a report that is cut short by a reset. The ring side is not
-affected, and ring accesses to core registers complete with an error while the core is
-in reset.
+ignored until the next NDP after the reset. From release 1.2 on it also drops the
+counters' waiting byte captures, so a counter pair read across a core reset mixes the
+byte read before it with the other byte's value after it. In the middle of an NDP the
+NDP is lost. In the middle of a report ``rpt_tvalid`` falls within four cycles of
+``rst_n`` falling (the synchronizer's latency) and the report ends without
+``rpt_tlast``, so the MAC must discard a report that is cut short by a reset. The ring
+side is not affected, and ring accesses to core registers complete with an error while
+the core is in reset.
 
 A ring reset (``ring_rst_n`` alone) resets the ring station. A frame in the middle of
 reception or transmission is lost, and the ring master must time out and send it again.
