@@ -195,3 +195,80 @@ rather than in the plan.
      - The steps were timed alone and the lanes rearranged, as the continuous
        integration guide gives them.
      - the clean-clone CI run of the release commit
+
+Review of the counter-read ECO
+------------------------------
+
+The plan of the counter-read ECO, the register change and the way it is built on the
+routed top, was reviewed before release 1.2 against the requirements, the interface
+specification, the register block's RTL and the top's flow. The rows that name sign-off
+checks refer to the ECO level ``kithara_sme_eco1``. The bench run ``counters`` is added
+to the testbench by the ECO's bench patch, so it runs on the ECO level alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - A high-byte read returned the byte captured at the last low-byte read, however
+       old. A monitor that read 0x0027 and then 0x0026, or polled 0x0027 alone, got
+       0x00 while the counter had moved from 0x00F0 to 0x0110, with no error bit.
+     - The rule covers both orders and a byte read alone: a capture serves at most one
+       read of the other byte, and a read with no capture waiting returns the live byte
+       (interface specification, Counter reads).
+     - ``counters`` (every counter across a carry in both orders, a high byte and a low
+       byte polled alone, interleaved pairs of two counters, reads in traffic)
+   * - E2
+     - high
+     - The capture registers are new sinks of ``clk``. The ``frozen`` check compares the
+       clock tree's cells, places and sinks, and one more pin on an existing leaf had
+       taken that leaf's slew over its limit.
+     - The new registers hang on a new leaf buffer driven from the net above the
+       counters' leaf, its skew to that leaf is reported, and the registers and the
+       buffer are listed with their reason under the frozen table's exceptions.
+     - ``frozen`` and ``clocks``; the run record eco1
+   * - E3
+     - high
+     - The routed top's rows are full of filler cells, so new cells legalized alone find
+       no site, and a stock filler removal and refill would replace about 470,000
+       fillers, each counted as a changed cell.
+     - Fillers are removed only in a window around each new cell, every other instance
+       is held fixed, the cells are legalized and the window is refilled. Those fillers
+       and the deleted gates are listed under the frozen table's exceptions.
+     - ``frozen`` and ``placement``; the cells added and removed in the run record eco1
+   * - E4
+     - medium
+     - The capture path is one gate long at FF, where the frozen top's hold slack is
+       +8.8 ps, so a hold buffer or the new clock leaf breaks a cell goal taken from the
+       patch's synthesis alone.
+     - The cell goal adds an allowance for hold and clock buffers, derived in the run
+       record.
+     - ``goals``
+   * - E5
+     - medium
+     - The nearest scan chain can be chain 77, whose flip-flops are on ``ring_clk``, so
+       joining the new registers there mixes two clocks in one chain.
+     - The new registers join a ``clk`` chain (0 to 76), which stays under 1,000
+       flip-flops. The run record gives its new length.
+     - the own scan shift check on the ECO layout
+   * - E6
+     - medium
+     - The router's incremental pass can move neighboring nets, among them the H-tree
+       trunk beside the bank row, and the plan compared no wires.
+     - The nets whose wires changed are bounded and reported against the nets that the
+       change touches. The H-tree's and the partitions' nets keep their wires.
+     - ``frozen`` with the routed layers held; the run record eco1
+   * - E7
+     - low
+     - A core reset between the two reads of a pair gives a mix of the old low byte and
+       the reset value.
+     - None in the logic. The interface specification states the mix, and software that
+       sees ``RING_STATUS[0]`` set rereads the pair.
+     - ``counters`` (a core reset between the reads of a pair in both orders, reads in
+       the reset and in the first access after it)
