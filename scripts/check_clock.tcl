@@ -34,14 +34,14 @@ lassign [lindex $flops 0] earliest earliest_pin
 lassign [lindex $flops end] latest latest_pin
 puts [format "%d registers from %.1f ps (%s) to %.1f ps (%s)" [llength $flops] $earliest $earliest_pin \
   $latest $latest_pin]
-check_row [within $latest "" 650] clock_tree $top_level $stage insertion_ps_$corner [format %.1f $latest] <=650
+check_row [within $latest "" 650] clock_tree $::top_level $stage insertion_ps_$corner [format %.1f $latest] <=650
 set skew [expr {$latest - $earliest}]
-check_row [within $skew "" 120] clock_tree $top_level $stage skew_ps_$corner [format %.1f $skew] <=120
+check_row [within $skew "" 120] clock_tree $::top_level $stage skew_ps_$corner [format %.1f $skew] <=120
 if {[llength $macros]} {
   set macros [lsort -real -index 0 $macros]
   puts [format "%d macro clock pins from %.1f to %.1f ps" [llength $macros] [lindex $macros 0 0] \
     [lindex $macros end 0]]
-  check_row INFO clock_tree $top_level $stage macro_latest_ps_$corner [format %.1f [lindex $macros end 0]] none
+  check_row INFO clock_tree $::top_level $stage macro_latest_ps_$corner [format %.1f [lindex $macros end 0]] none
 }
 
 # Take each tap at the first cells behind the partition's clk pin, which are the same
@@ -62,5 +62,5 @@ foreach partition {u_chain0 u_chain1 u_chain2 u_chain3} {
   lappend taps $tap
 }
 set spread [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}]
-check_row [within $spread "" 25] clock_tree $top_level $stage tap_spread_ps_$corner [format %.1f $spread] <=25
+check_row [within $spread "" 25] clock_tree $::top_level $stage tap_spread_ps_$corner [format %.1f $spread] <=25
 finish_check clock_tree

@@ -18,7 +18,7 @@ if {[llength $missing]} {
   foreach file $missing {
     puts "flat timing: missing $file"
   }
-  check_row FAIL flat_timing $top_level $stage setup_wns_ss_$mode missing >=0
+  check_row FAIL flat_timing $::top_level $stage setup_wns_ss_$mode missing >=0
   finish_check flat_timing
 }
 
@@ -37,7 +37,7 @@ if {$clock_tree} {
   set top_sdc [file join $::env(FLAT_TOP_SDC_DIR) kithara_sme.$mode.sdc]
   if {![file exists $top_sdc]} {
     puts "flat timing: missing $top_sdc"
-    check_row FAIL flat_timing $top_level $stage setup_wns_ss_$mode missing >=0
+    check_row FAIL flat_timing $::top_level $stage setup_wns_ss_$mode missing >=0
     finish_check flat_timing
   }
   puts "constraints $top_sdc"
@@ -74,7 +74,7 @@ proc worst_through {first second delay corner} {
 proc slack_row {figure slack paths_file args} {
   global stage
   set verdict [expr {$slack eq "none" || $slack < 0 ? "FAIL" : "PASS"}]
-  check_row $verdict flat_timing $top_level $stage $figure $slack >=0
+  check_row $verdict flat_timing $::top_level $stage $figure $slack >=0
   if {[llength $args]} {
     set channel [open $paths_file a]
     puts $channel "\n$figure: $slack ps"
@@ -91,7 +91,7 @@ foreach {kind delay corner} {setup max ss hold min ss hold min ff} {
   set wns [format %.1f [worst_slack -$delay -scene $corner]]
   set tns [format %.1f [total_negative_slack -$delay -scene $corner]]
   slack_row ${kind}_wns_${corner}_$mode $wns $paths_file -path_delay $delay -scenes $corner
-  check_row [expr {$tns < 0 ? "FAIL" : "PASS"}] flat_timing $top_level $stage ${kind}_tns_${corner}_$mode $tns >=0
+  check_row [expr {$tns < 0 ? "FAIL" : "PASS"}] flat_timing $::top_level $stage ${kind}_tns_${corner}_$mode $tns >=0
 }
 
 # Time each hop of the peak chain, u_chain0 to u_chain2 to u_chain3 to u_chain1 and back.
@@ -239,7 +239,7 @@ foreach corner {ss ff} {
     set classes_worst [expr {[llength $lowest($delay)] ? [tcl::mathfunc::min {*}$lowest($delay)] : "none"}]
     set verdict [expr {$classes_worst ne "none" && abs($classes_worst - $overall($delay)) < 0.05 ? "PASS" : "FAIL"}]
     set value [expr {$classes_worst eq "none" ? "none" : [format %.1f $classes_worst]}]
-    check_row $verdict flat_timing $top_level $stage classes_worst_${kind}_${corner}_$mode $value \
+    check_row $verdict flat_timing $::top_level $stage classes_worst_${kind}_${corner}_$mode $value \
       =[format %.1f $overall($delay)]
   }
 }
