@@ -47,9 +47,24 @@ set reach [list [tcl::mathfunc::min {*}[lmap box $cell_boxes {lindex $box 0}]] \
   [tcl::mathfunc::min {*}[lmap box $cell_boxes {lindex $box 1}]] \
   [tcl::mathfunc::max {*}[lmap box $cell_boxes {lindex $box 2}]] \
   [tcl::mathfunc::max {*}[lmap box $cell_boxes {lindex $box 3}]]]
+# The H-tree's nets and the nets into the partitions keep their wires even where they
+# cross a new cell: the router takes the new pins around them.
+proc keeps_wires {net} {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "htree_rule"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "ksme_chain"} {
+      return 1
+    }
+  }
+  return 0
+}
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
 set crossing {}
+set kept_crossing {}
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {[$net isSpecial] || $wire eq "NULL" || [dict exists $touched [$net getName]]} {
@@ -80,13 +95,18 @@ foreach net [$block getNets] {
       }
     }
     if {$hit} {
-      lappend crossing [$net getName]
-      dict set touched [$net getName] 1
+      if {[keeps_wires $net]} {
+        lappend kept_crossing [$net getName]
+      } else {
+        lappend crossing [$net getName]
+        dict set touched [$net getName] 1
+      }
       break
     }
   }
 }
-puts "[llength $crossing] nets cross the new cells on [join $pin_layers {, }]"
+puts "[llength $crossing] nets cross the new cells on [join $pin_layers {, }], and\
+  [llength $kept_crossing] held nets keep their wires over them: [join $kept_crossing]"
 
 set touched_nets {}
 foreach name [lsort [dict keys $touched]] {
