@@ -38,10 +38,12 @@ step_done scan
 # cross a new cell, which would shut in its pins: take their wires off and let the
 # incremental session route them globally, then in detail.
 set pin_layers {M1 M2 M3}
+set halo [expr {round($crossing_halo * $dbu)}]
 set cell_boxes {}
 foreach inst $new_cells {
   set box [$inst getBBox]
-  lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend cell_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
 set reach [list [tcl::mathfunc::min {*}[lmap box $cell_boxes {lindex $box 0}]] \
   [tcl::mathfunc::min {*}[lmap box $cell_boxes {lindex $box 1}]] \

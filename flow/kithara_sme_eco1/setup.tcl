@@ -21,6 +21,11 @@ set window_room 3.0
 # patch paths came out worse than.
 set eco_setup_margin 50.0
 
+# Route again the nets whose lower wires pass this close to a new cell, in um, as well as
+# those that cross it: a held wire that ends beside a new cell's pin broke M2's
+# end-of-line rules there, and the router cannot move a held wire.
+set crossing_halo 0.1
+
 # Nets with more pins than this pull no new cell towards their pins.
 set pull_fanout 24
 
