@@ -15,7 +15,7 @@ $(ECO1_SRC)/patched: $(STAMPS)/eco1-src.md5
 	@rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC) && cp -r rtl tb $(ECO1_SRC)/
 	@for file in $(ECO1_PATCHES); do \
 	  echo "applying $$file"; \
-	  patch --batch --forward --no-backup-if-mismatch -p1 -d $(ECO1_SRC) < $$file || exit 1; \
+	  patch --batch --forward --fuzz=0 --no-backup-if-mismatch -p1 -d $(ECO1_SRC) < $$file || exit 1; \
 	done
 	@if find $(ECO1_SRC) -name '*.rej' -o -name '*.orig' | grep -q .; then echo "a patch left rejects"; exit 1; fi
 	@printf '%s\n' $(ECO1_PATCHES) > $@
@@ -72,7 +72,20 @@ logic-bad-kithara_sme_eco1: $(ECO1)/synth.v $(TOP)/final.odb
 	  tail -1 $(ECO1)/logs/logic_bad.log; echo "the logic patch stopped on the lost register, as it must"; \
 	else tail -5 $(ECO1)/logs/logic_bad.log; echo "the logic patch stopped for another reason"; exit 1; fi
 
-.PHONY: patch-kithara_sme_eco1 synth-kithara_sme_eco1 logic-kithara_sme_eco1 logic-bad-kithara_sme_eco1
+# The patch must also stop on a read patch whose map swaps the low and high capture flags
+# (tests/cases/eco1_read_patch_swapped.json), which gives the wrong next state.
+logic-front-bad-kithara_sme_eco1: $(ECO1)/synth.v $(ECO1_READ)/synth.v $(TOP)/final.odb
+	@if python3 flow/kithara_sme_eco1/logic_patch.py --frozen $(TOP)/final.v --patched $(ECO1)/synth.v \
+	    --front tests/cases/eco1_read_patch_swapped.json --front-netlist $(ECO1_READ)/synth.v \
+	    --top kithara_sme --liberty $(LIBS_SS) $(CHAIN_LIB_SS) --prefix eco1 --out $(ECO1)/logs/patch_front_bad.tcl \
+	    --report $(ECO1)/logs/patch_front_bad.txt > $(ECO1)/logs/logic_front_bad.log 2>&1; then \
+	  echo "the logic patch took a read patch with swapped capture flags"; exit 1; \
+	elif grep -q "is not the patched next state" $(ECO1)/logs/logic_front_bad.log; then \
+	  tail -1 $(ECO1)/logs/logic_front_bad.log; echo "the logic patch stopped on the wrong read patch, as it must"; \
+	else tail -5 $(ECO1)/logs/logic_front_bad.log; echo "the logic patch stopped for another reason"; exit 1; fi
+
+.PHONY: patch-kithara_sme_eco1 synth-kithara_sme_eco1 logic-kithara_sme_eco1 logic-bad-kithara_sme_eco1 \
+  logic-front-bad-kithara_sme_eco1
 
 # The ECO on the frozen top's routed database: the patch's cells, a clock leaf of their
 # own, placement in windows of freed fillers, repair on the patch, scan, and routing of
