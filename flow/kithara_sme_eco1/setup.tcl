@@ -19,7 +19,7 @@ set window_room 3.0
 
 # Setup margin of the repair on the placement's estimate, which the routed and extracted
 # patch paths came out worse than.
-set eco_setup_margin 30.0
+set eco_setup_margin 50.0
 
 # Nets with more pins than this pull no new cell towards their pins.
 set pull_fanout 24
