@@ -27,12 +27,12 @@ source [file join [file dirname [info script]] clock.tcl]
 step_done clock
 source [file join [file dirname [info script]] place.tcl]
 step_done place
+source [file join [file dirname [info script]] scan.tcl]
+step_done scan
 source [file join [file dirname [info script]] repair.tcl]
 step_done repair
 source [file join [file dirname [info script]] fill.tcl]
 step_done fill
-source [file join [file dirname [info script]] scan.tcl]
-step_done scan
 
 # Route again the nets whose pins changed, and the nets whose wires on the lower layers
 # cross a new cell, which would shut in its pins: take their wires off and let the
