@@ -123,6 +123,27 @@ equiv_lane() {
   step "equiv-$level" "equiv-$level" check_make "equiv-$level"
 }
 
+# the ECO level's bench, coverage and mutants on its patched copy of the sources
+eco_function_lane() {
+  step function-kithara_sme_eco1 patch-kithara_sme_eco1 check_make patch-kithara_sme_eco1
+  step function-kithara_sme_eco1 function-kithara_sme_eco1 signoff run signoff/kithara_sme_eco1.toml \
+    --only lock,design,bench,coverage,mutants --out "$out/kithara_sme_eco1.function"
+}
+
+# The ECO level's early sign-off on its routed DEF, its equivalence, scan and the bad
+# inputs of its patch and wire comparison. They run beside the top's own checks, so they
+# write no rows into the table of check figures.
+eco_checks_lane() {
+  local target
+  step checks-kithara_sme_eco1 early-kithara_sme_eco1 signoff run signoff/kithara_sme_eco1.toml \
+    --early build/kithara_sme_eco1/final.def --out "$out/kithara_sme_eco1.early"
+  for target in equiv-kithara_sme_eco1 check-scan-kithara_sme_eco1 logic-bad-kithara_sme_eco1 wires-bad-kithara_sme_eco1; do
+    step checks-kithara_sme_eco1 "$target" env CHECK_RECORD=0 make --no-print-directory CHECK_THREADS=$check_threads \
+      FLOW_THREADS=$check_threads -o $chain/final.odb -o $top/final.odb -o $top/final.spef -o build/kithara_sme_eco1/final.odb \
+      "$target"
+  done
+}
+
 # the flow check's bad inputs and the cheap own checks of the top
 top_checks_lane() {
   local target
@@ -151,6 +172,8 @@ layout_lane() {
   step layout layout-kithara_sme make FLOW_THREADS=$layout_threads layout-kithara_sme
   wait_lane "$chain_checks"
   start_lane checks-kithara_sme top_checks_lane
+  step layout layout-kithara_sme_eco1 make FLOW_THREADS=$layout_threads layout-kithara_sme_eco1
+  start_lane checks-kithara_sme_eco1 eco_checks_lane
   wait_lanes
   printf '%s\n' "${lanes[@]}" >"$out/layout.lanes"
 }
@@ -158,6 +181,7 @@ layout_lane() {
 rm -f "$out"/*.verdicts "$out"/*.out "$out"/layout.lanes "$out"/started
 start_lane sources sources_lane
 start_lane function function_lane
+start_lane function-kithara_sme_eco1 eco_function_lane
 start_lane layout layout_lane
 wait_lanes
 
