@@ -13,3 +13,6 @@ check-tools:
 	done; [ $$missing -eq 0 ] && echo "every required tool is installed"
 
 .PHONY: check-tools
+
+# the equivalence checker's line for a point it found unequal
+EQUIV_DIFFERENCE_LINE := Found difference
