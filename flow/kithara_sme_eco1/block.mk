@@ -179,7 +179,7 @@ equiv-bad-kithara_sme_eco1: $(ECO1)/final.odb
 	@status=0; $(TOP_EQUIV) EQUIV_RTL="$(ECO1_RTL)" EQUIV_STAGES=$(if $(wildcard $(ECO1)/stages),$(ECO1)/stages) \
 	  EQUIV_NETLIST=$(ECO1)/mutant.v EQUIV_DIR=$(ECO1)/equiv_bad $(EQUIV_RUN) > $(ECO1)/logs/equiv_bad.log 2>&1 \
 	  || status=$$?; \
-	if { [ $$status -eq 1 ] || [ $$status -eq 2 ]; } && grep -q "Found difference" $(ECO1)/logs/equiv_bad.log; then \
+	if { [ $$status -eq 1 ] || [ $$status -eq 2 ]; } && grep -q "$(EQUIV_DIFFERENCE_LINE)" $(ECO1)/logs/equiv_bad.log; then \
 	  echo "the equivalence check found the changed gate and ended with $$status, as it must"; \
 	else tail -5 $(ECO1)/logs/equiv_bad.log; echo "the equivalence check ended with $$status on a changed gate"; exit 1; fi
 
