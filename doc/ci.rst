@@ -2,9 +2,10 @@ Continuous integration
 ======================
 
 Every landing runs ``make ci`` on a clean clone. It runs the function checks of sign-off
-at both levels, builds both levels through detailed routing with the flow's own check
-of each, proves each final netlist equal to its RTL, and holds each placement to its
-floorplan and to sign-off's early checks. The steps run side by side in lanes. A step
+at every level, the ECO level included, builds the partition and the top through
+detailed routing with the flow's own check of each and then the ECO on the routed top,
+proves each final netlist equal to its RTL, and holds each placement to its floorplan
+and to sign-off's early checks. The steps run side by side in lanes. A step
 that fails is printed with the last lines of its log, the other steps still run, and
 CI fails when any step has failed, or when a step that started gave no verdict. Each
 step's log is kept in ``build/ci/STEP.log`` and each lane's output in
@@ -72,12 +73,16 @@ does not exist, a port's input delay taken out, and clk at 600 ps in copies of t
 with the timing stage run again on them. It also shows that a listed violation passes as
 open, and that a row which keeps nothing open fails.
 
-Run at ``4e52cc0`` on a copy of the release layouts, the partition passes all 17 items.
-The top passes 15 and keeps
-``unconstrained/func`` and ``unconstrained/shift`` open: ``rst_n`` and ``ring_rst_n``
-have no input delay, since the top's constraints bound them only by ``set_max_delay``,
-and so their synchronizers' first flops are unconstrained endpoints for
-``check_setup``. Each bad input failed as it must at both levels.
+Run at ``e2be281`` on the layouts of ``874b438`` (top-repeat-1), both levels pass all 17
+items, with setup +46.6 ps at SS and hold +9.2 ps at FF at the top. On the release 1.0
+layouts the top had kept ``unconstrained/func`` and ``unconstrained/shift`` open, since
+``rst_n`` and ``ring_rst_n`` had no input delay. Each bad input failed as it must at both
+levels (at ``4e52cc0``).
+
+The ECO level has no flow check of this kind. Its stage writes the router's report,
+its timing stages write the same slack tables, and its wire comparison fails on a held
+net whose wires changed (``make wires-bad-kithara_sme_eco1`` shows it failing), but the
+verdict on the router's count, the constraints and the slack is left to sign-off.
 
 Lanes
 -----
@@ -108,9 +113,15 @@ equiv-kithara_sme      equivalence of the top                                  a
 checks-kithara_sme     the flow check's bad inputs, the utilization, hold      after the top's layout and
                        buffer, SLVT, channel and scan checks, the channel      checks-ksme_chain
                        check's bad input
+function-...eco1       the ECO's patched copy, then ``--only                   at once
+                       lock,design,bench,coverage,mutants`` of the ECO level
+checks-...eco1         ``--early`` on the ECO's DEF, equivalence, scan check,  after the ECO's layout, which
+                       the bad inputs of the logic patch and of the wire       follows the top's in the
+                       comparison                                              layout lane
 =====================  ======================================================  ==============================
 
-The layouts run at 8 threads, since their stages repeat exactly only at that count. The
+The layouts run at 8 threads, as the releases build them (the repair stage repeats at 4
+threads too, top-repeat-1). The
 check lanes run at 4 threads, or at 2 for the partition's, which run beside the top's
 layout. The two function runs go one after the other, because each builds up to three
 benches side by side (4 threads each), and both levels at once would take far more
@@ -154,6 +165,10 @@ took 92 s in the release run, and its timing stages (16 s), the flow's check of 
 level (8 and 9 s) and their bad inputs (26 and 29 s) were timed at 4 threads on the
 release layouts. With the top's scan check (54 s) and the rest of its checks lane, the
 layout lane and the checks after it come to about 1,400 s. The critical path is
-therefore expected at 24 to 27 minutes, inside the 30-minute aim, where the old lanes
-took about 52 minutes. A clean-clone run of the new lanes has not been made, so these
-times are estimates.
+therefore expected at 24 to 27 minutes without the ECO level, where the old lanes took
+about 52 minutes. The ECO level adds its stage after the top's layout (the patched
+synthesis, the logic patch, the ECO stage, the GDS, extraction and timing: about 10
+minutes at 8 threads on a loaded machine, eco1) and its checks lane, which puts the
+expected critical path at about 35 minutes, above the aim. No clean-clone run of
+``.ci/run`` alone on the machine was made for these lanes, since the sign-off runs of
+the releases held the machine, so every time here is an estimate from single steps.
