@@ -7,6 +7,10 @@ inputs=${2:-final}
 build=${BUILD:-build}
 dir=$build/$level
 reports=$dir/reports
+
+# An ECO level runs the sessions of the block it changes and has timing tables of its own.
+block=${FLOW_CHECK_BLOCK:-$level}
+timing=${FLOW_CHECK_TIMING:-timing}
 pending=${FLOW_CHECK_PENDING:-signoff/pending}
 modes="func shift"
 
@@ -21,7 +25,7 @@ session() {
   local script=$1
   local log=$2
   shift 2
-  if ! env FLOW_BLOCK="$level" FLOW_CORNER=ss "$@" $FLOW_CHECK_RUN "$script" >"$log" 2>&1; then
+  if ! env FLOW_BLOCK="$block" FLOW_CORNER=ss "$@" $FLOW_CHECK_RUN "$script" >"$log" 2>&1; then
     tail -n 20 "$log" | sed 's/^/    /'
     echo "flow check: $script stopped on $level, see $log"
     return 1
@@ -37,7 +41,7 @@ sessions() {
     || status=1
   for mode in $modes; do
     session flow/check/constraints.tcl "$2/flow_check_$mode.log" FLOW_MODE=$mode CHECK_DB="$1" \
-      CHECK_SDC="$3/$level.$mode.sdc" CHECK_REPORT="$2/flow_check_$mode.txt" || status=1
+      CHECK_SDC="$3/$block.$mode.sdc" CHECK_REPORT="$2/flow_check_$mode.txt" || status=1
   done
   return $status
 }
@@ -48,7 +52,7 @@ verdict() {
   python3 flow/check/verdict.py --level "$level" --pending "$pending" --corners ss ff \
     --layout "$checked/flow_check_layout.txt" \
     --constraints func="$checked/flow_check_func.txt" shift="$checked/flow_check_shift.txt" \
-    --timing func="$reports/timing_func.txt" shift="$reports/timing_shift.txt" \
+    --timing func="$reports/${timing}_func.txt" shift="$reports/${timing}_shift.txt" \
     --drc "${drc[@]}" "$@"
 }
 

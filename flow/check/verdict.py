@@ -73,12 +73,15 @@ def read_violations(paths):
 def read_slack(path, mode, corners):
     """Give the worst setup and hold slack of each corner from a timing stage's table."""
     lines = read_lines(path)
-    if not lines or lines[0].split() != ["mode", "corner", "setup_wns", "setup_tns", "hold_wns", "hold_tns"]:
+    # A table may carry more columns after these six, as the ECO's does.
+    columns = ["mode", "corner", "setup_wns", "setup_tns", "hold_wns", "hold_tns"]
+    if not lines or lines[0].split()[:6] != columns:
         raise Unreadable(f"{path} does not begin with the slack table")
+    width = len(lines[0].split())
     slack = {}
     for line in lines[1:]:
         fields = line.split()
-        if len(fields) != 6 or fields[0] != mode:
+        if len(fields) != width or fields[0] != mode:
             break
         try:
             setup, hold = float(fields[2]), float(fields[4])
