@@ -49,7 +49,7 @@ SIGNOFF_ARGS ?=
 CHAIN_LAYOUTS := final-ksme_chain gds-ksme_chain views-ksme_chain
 UPPER_LAYOUTS := gds-kithara_sme layout-kithara_sme_eco1
 UPPER_LEVELS := kithara_sme kithara_sme_eco1
-OWN_CHECKS := flow-check-ksme_chain flow-check-kithara_sme equiv-ksme_chain equiv-kithara_sme equiv-kithara_sme_eco1 checks
+OWN_CHECKS := flow-check-ksme_chain flow-check-kithara_sme flow-check-kithara_sme_eco1 equiv-ksme_chain equiv-kithara_sme equiv-kithara_sme_eco1 checks
 
 # the own checks in the background, their verdicts in own_checks.status
 start_own_checks = for target in $(OWN_CHECKS); do \

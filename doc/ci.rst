@@ -79,10 +79,13 @@ layouts the top had kept ``unconstrained/func`` and ``unconstrained/shift`` open
 ``rst_n`` and ``ring_rst_n`` had no input delay. Each bad input failed as it must at both
 levels (at ``4e52cc0``).
 
-The ECO level has no flow check of this kind. Its stage writes the router's report,
-its timing stages write the same slack tables, and its wire comparison fails on a held
-net whose wires changed (``make wires-bad-kithara_sme_eco1`` shows it failing), but the
-verdict on the router's count, the constraints and the slack is left to sign-off.
+The ECO level's check (``make flow-check-kithara_sme_eco1``) runs the top's sessions on
+the ECO's database and judges the ECO's router report and its own slack tables, which
+carry the patch's columns after the six that the verdict reads. It has no planted bad
+inputs of its own. It failed once, on its first run, when it could not read the ECO's
+tables (``not checked``), and passes all 17 items on the ECO of ``d24cdd0``. The ECO's
+wire comparison also fails on a held net whose wires changed (``make
+wires-bad-kithara_sme_eco1``).
 
 Lanes
 -----
@@ -115,9 +118,9 @@ checks-kithara_sme     the flow check's bad inputs, the utilization, hold      a
                        check's bad input
 function-...eco1       the ECO's patched copy, then ``--only                   at once
                        lock,design,bench,coverage,mutants`` of the ECO level
-checks-...eco1         ``--early`` on the ECO's DEF, equivalence, scan check,  after the ECO's layout, which
-                       the bad inputs of the logic patch and of the wire       follows the top's in the
-                       comparison                                              layout lane
+checks-...eco1         ``--early`` on the ECO's DEF, flow check, equivalence,  after the ECO's layout, which
+                       scan check, the bad inputs of the logic patch and of    follows the top's in the
+                       the wire comparison                                     layout lane
 =====================  ======================================================  ==============================
 
 The layouts run at 8 threads, as the releases build them (the repair stage repeats at 4

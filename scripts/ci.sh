@@ -130,14 +130,15 @@ eco_function_lane() {
     --only lock,design,bench,coverage,mutants --out "$out/kithara_sme_eco1.function"
 }
 
-# The ECO level's early sign-off on its routed DEF, its equivalence, scan and the bad
+# The ECO level's early sign-off on its routed DEF, its flow check, equivalence, scan and the bad
 # inputs of its patch and wire comparison. They run beside the top's own checks, so they
 # write no rows into the table of check figures.
 eco_checks_lane() {
   local target
   step checks-kithara_sme_eco1 early-kithara_sme_eco1 signoff run signoff/kithara_sme_eco1.toml \
     --early build/kithara_sme_eco1/final.def --out "$out/kithara_sme_eco1.early"
-  for target in equiv-kithara_sme_eco1 check-scan-kithara_sme_eco1 logic-bad-kithara_sme_eco1 wires-bad-kithara_sme_eco1; do
+  for target in flow-check-kithara_sme_eco1 equiv-kithara_sme_eco1 check-scan-kithara_sme_eco1 logic-bad-kithara_sme_eco1 \
+      wires-bad-kithara_sme_eco1; do
     step checks-kithara_sme_eco1 "$target" env CHECK_RECORD=0 make --no-print-directory CHECK_THREADS=$check_threads \
       FLOW_THREADS=$check_threads -o $chain/final.odb -o $top/final.odb -o $top/final.spef -o build/kithara_sme_eco1/final.odb \
       "$target"

@@ -73,8 +73,11 @@ def read_violations(paths):
 def read_slack(path, mode, corners):
     """Give the worst setup and hold slack of each corner from a timing stage's table."""
     lines = read_lines(path)
-    # A table may carry more columns after these six, as the ECO's does.
+    # A table may follow a title line and carry more columns after these six, as the
+    # ECO's does.
     columns = ["mode", "corner", "setup_wns", "setup_tns", "hold_wns", "hold_tns"]
+    if lines and lines[0].startswith("timing of "):
+        lines = lines[1:]
     if not lines or lines[0].split()[:6] != columns:
         raise Unreadable(f"{path} does not begin with the slack table")
     width = len(lines[0].split())
