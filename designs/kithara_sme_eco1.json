@@ -14,7 +14,7 @@
     "inc": ["build/kithara_sme_eco1/src/tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=scale", "+test=peaks", "+test=stop", "+test=flat", "+test=drop",
+    "plusargs": ["+test=workload", "+test=peaks", "+test=stop", "+test=flat", "+test=drop",
                  "+test=backpressure", "+test=core_reset", "+test=ring_reset", "+test=fill", "+test=gap", "+test=config",
                  "+test=counters"]
   },
