@@ -239,8 +239,9 @@ to the testbench by the ECO's bench patch, so it runs on the ECO level alone.
        no site, and a stock filler removal and refill would replace about 470,000
        fillers, each counted as a changed cell.
      - Fillers are removed only in a window around each new cell, every other instance
-       is held fixed, the cells are legalized and the window is refilled. Those fillers
-       and the deleted gates are listed under the frozen table's exceptions.
+       is held fixed, the cells are legalized and the window is refilled. Every filler
+       that no new cell covers is put back under its own name and place, so the frozen
+       table needs no exception for them, and the patch deletes no gate.
      - ``frozen`` and ``placement``; the cells added and removed in the run record eco1
    * - E4
      - medium
