@@ -134,3 +134,4 @@ handoff-bad: $(HANDOFF_CHAIN_FILES)
 
 # The flat timing check reads the top's constraints as the top's session resolves them.
 check-flat-timing check-flat-timing-bad-cover: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/kithara_sme.$(mode).sdc)
+check-flat-timing-kithara_sme_eco1: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_ECO1)/kithara_sme.$(mode).sdc)

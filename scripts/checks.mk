@@ -205,7 +205,7 @@ check-slvt-kithara_sme_eco1:
 	scripts/layout_check.sh slvt scripts/check_slvt.tcl kithara_sme_eco1 share_pct '<=28' final
 check-clock-kithara_sme_eco1:
 	TOP_LEVEL=kithara_sme_eco1 CHECK_LATEST_STAGES=final CLOCK_WORK=$(CHECKS_DIR)/clock_eco1 scripts/clock_check.sh
-check-flat-timing-kithara_sme_eco1: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_ECO1)/kithara_sme.$(mode).sdc)
+check-flat-timing-kithara_sme_eco1:
 	TOP_LEVEL=kithara_sme_eco1 FLAT_STAGE=final FLAT_WORK=$(CHECKS_DIR)/flat_eco1/final scripts/flat_check.sh
 check-reset-kithara_sme_eco1: $(ECO1_SRC)/patched
 	@mkdir -p $(CHECKS_DIR)/reset_eco1
