@@ -35,3 +35,4 @@ chain-final-4,2026-12-21T20:50Z,ff5506e,ksme_chain,final,0.2,0,8.9,0,0,7036,4585
 top-route-11,2026-12-21T20:55Z,ff5506e,kithara_sme,route,23.7,0,8.8,0,0,8870,58296,die 372.924 x 377.19 um; M7 as VDD/VSS pairs over the partitions' feed line at 5.471 um and bump columns fitted to it; whole sign-off passed all but record and levels (the partition's run had failed record) and the two pending rows that no longer failed; drop 1.75% VDD and 1.76% VSS; sign-off setup +43.8 ps and hold +4.9 ps
 release-1,2026-12-21T22:30Z,105d198,ksme_chain,final,0.2,0,8.9,0,0,7036,45859,make release in a clean clone from an empty build folder; the layout repeats chain-final-4 exactly; whole run SIGNOFF PASS (28) and release run SIGNOFF PASS (29)
 release-1,2026-12-21T22:45Z,105d198,kithara_sme,route,23.7,0,8.8,0,0,8899,58756,make release in a clean clone from an empty build folder; same netlist and placement as top-route-11 but a final DEF of 532920 against 533231 components; sign-off setup +31.7 ps and hold +8.8 ps; release run SIGNOFF PASS (30) at d7e6af0
+eco1-1,2026-12-22T06:39Z,e129ebd,kithara_sme_eco1,eco,32.2,0,7.9,,0,,,counter-read ECO on the release layouts of release-1; 40 capture registers on their own clock leaf in chain 70 (989 flops); 224 cells added and 1147 fillers removed; 512 nets rerouted and no other net changed; own extraction and timing; sign-off frozen and placement passed, routing and slack without a verdict (out of memory)

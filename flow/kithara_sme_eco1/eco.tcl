@@ -140,6 +140,7 @@ step_done global_route
 detailed_route -output_drc [file join $reports route_drc.rpt] -droute_end_iter $route_iterations -verbose 1
 step_done detailed_route
 
+# Give every held net its own wire back.
 foreach entry $held {
   lassign $entry net wire copy
   odb::dbSWire_destroy $copy
@@ -166,6 +167,7 @@ foreach filler $dropped_fillers {
 foreach name $changed_registers {
   puts $channel "reconnected $name D"
 }
+puts $channel "reconnected [$after getName] SI"
 close $channel
 
 # the ECO's database, DEF and netlist without fillers
