@@ -121,22 +121,50 @@ while {[llength $points]} {
   set points [lreplace $points $nearest $nearest]
 }
 
-# Give each new register the scan enable of the nearest flop of the chain, and put the
-# registers into the link.
-set enable [[$before findITerm SE] getNet]
+# Give each new register the scan enable of the nearest frozen flop whose enable net has
+# taken fewer than enable_loads new pins. All 40 on the enable of the link's flop took
+# that net's slew 1.6 ps over its limit at SS.
+set frozen_enables {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && [lsearch -exact $order $inst] < 0} {
+    set net [[$inst findITerm SE] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+      lappend frozen_enables [concat [inst_centre $inst] [list $net]]
+    }
+  }
+}
+set enable_count [dict create]
+foreach inst $order {
+  lassign [inst_centre $inst] x y
+  set nearest [lsort -real -index 0 [lmap entry $frozen_enables {
+    lassign $entry fx fy net
+    list [expr {abs($fx - $x) + abs($fy - $y)}] $net
+  }]]
+  foreach entry $nearest {
+    set net [lindex $entry 1]
+    set name [$net getName]
+    if {![dict exists $enable_count $name] || [dict get $enable_count $name] < $enable_loads} {
+      dict incr enable_count $name
+      [$inst findITerm SE] connect $net
+      touch $net
+      break
+    }
+  }
+}
+puts "the new registers take the scan enable of [dict size $enable_count] nets: $enable_count"
+
+# Put the registers into the link.
 set previous [[$before findITerm QN] getNet]
 set next_input [$after findITerm SI]
 touch $previous
 touch [$next_input getNet]
 $next_input disconnect
 foreach inst $order {
-  [$inst findITerm SE] connect $enable
   [$inst findITerm SI] connect $previous
   set previous [[$inst findITerm QN] getNet]
   touch $previous
 }
 $next_input connect $previous
-touch $enable
 set length [expr {[llength $flops] + [llength $order]}]
 puts "put [llength $order] registers into chain $chain between [$before getName] and [$after getName],\
   [llength $flops] to $length flops"

@@ -26,6 +26,9 @@ set eco_setup_margin 50.0
 # end-of-line rules there, and the router cannot move a held wire.
 set crossing_halo 0.1
 
+# Each frozen scan enable net takes at most this many of the new registers.
+set enable_loads 5
+
 # Nets with more pins than this pull no new cell towards their pins.
 set pull_fanout 24
 
