@@ -46,6 +46,7 @@ source-clean:
 # build/signoff/LEVEL; the target fails on SIGNOFF FAIL or on a failed check, and prints
 # every verdict first. SIGNOFF_ARGS passes options to each run.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 4
 CHAIN_LAYOUTS := final-ksme_chain gds-ksme_chain views-ksme_chain
 UPPER_LAYOUTS := gds-kithara_sme layout-kithara_sme_eco1
 UPPER_LEVELS := kithara_sme kithara_sme_eco1
@@ -63,14 +64,14 @@ end_own_checks = wait $$own; \
 
 signoff: source-clean $(CHAIN_LAYOUTS)
 	@failed=0; \
-	signoff run signoff/ksme_chain.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ksme_chain \
+	signoff run signoff/ksme_chain.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ksme_chain \
 	  > $(BUILD)/signoff-ksme_chain.log 2>&1 & chain=$$!; \
 	$(MAKE) --no-print-directory $(UPPER_LAYOUTS) || failed=1; \
 	$(start_own_checks); \
 	wait $$chain || failed=1; \
 	echo "ksme_chain: $$(tail -n 1 $(BUILD)/signoff-ksme_chain.log)"; \
 	pids=""; for level in $(UPPER_LEVELS); do \
-	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$level > $(BUILD)/signoff-$$level.log 2>&1 & pids="$$pids $$!"; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level > $(BUILD)/signoff-$$level.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || failed=1; done; \
 	for level in $(UPPER_LEVELS); do echo "$$level: $$(tail -n 1 $(BUILD)/signoff-$$level.log)"; done; \
@@ -81,26 +82,28 @@ signoff: source-clean $(CHAIN_LAYOUTS)
 # may stay open and the figures must match the record. The partition's whole run records
 # its figures while the upper levels are laid out, and its release run then goes beside
 # theirs, in a folder of its own. Each upper level's figures are recorded by a run of the
-# checks that give them, one level after the other since both write the record, and the
-# two release runs then go side by side.
+# checks that give them, one level after the other since both write the record. A level's
+# release run goes beside the next level's recording run, and the next release run waits
+# for it, so that no more than two runs at the top's size share the machine's memory.
 RECORD_CHECKS := lock,design,bench,size,placement,routing,parasitics,power,slack,exceptions
 release: source-clean $(CHAIN_LAYOUTS)
 	@failed=0; \
-	signoff run signoff/ksme_chain.toml --record --out $(BUILD)/signoff/ksme_chain \
+	signoff run signoff/ksme_chain.toml --record -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ksme_chain \
 	  > $(BUILD)/record-ksme_chain.log 2>&1 & chain=$$!; \
 	$(MAKE) --no-print-directory $(UPPER_LAYOUTS) || failed=1; \
 	$(start_own_checks); \
 	wait $$chain || failed=1; \
 	echo "ksme_chain, recorded: $$(tail -n 1 $(BUILD)/record-ksme_chain.log)"; \
-	signoff run signoff/ksme_chain.toml --release --out $(BUILD)/signoff/release/ksme_chain \
+	signoff run signoff/ksme_chain.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/release/ksme_chain \
 	  > $(BUILD)/release-ksme_chain.log 2>&1 & pids=$$!; \
-	for level in $(UPPER_LEVELS); do \
-	  signoff run signoff/$$level.toml --only $(RECORD_CHECKS) --record --out $(BUILD)/signoff/record/$$level \
+	upper=""; for level in $(UPPER_LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(RECORD_CHECKS) --record -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/record/$$level \
 	    > $(BUILD)/record-$$level.log 2>&1 || failed=1; \
 	  echo "$$level, recorded: $$(tail -n 1 $(BUILD)/record-$$level.log)"; \
-	  signoff run signoff/$$level.toml --release --out $(BUILD)/signoff/$$level > $(BUILD)/release-$$level.log 2>&1 & pids="$$pids $$!"; \
+	  if [ -n "$$upper" ]; then wait $$upper || failed=1; fi; \
+	  signoff run signoff/$$level.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level > $(BUILD)/release-$$level.log 2>&1 & upper=$$!; \
 	done; \
-	for pid in $$pids; do wait $$pid || failed=1; done; \
+	wait $$upper || failed=1; wait $$pids || failed=1; \
 	for level in ksme_chain $(UPPER_LEVELS); do echo "$$level, release: $$(tail -n 1 $(BUILD)/release-$$level.log)"; done; \
 	$(end_own_checks); \
 	test $$failed -eq 0
