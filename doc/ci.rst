@@ -175,3 +175,9 @@ minutes at 8 threads on a loaded machine, eco1) and its checks lane, which puts 
 expected critical path at about 35 minutes, above the aim. No clean-clone run of
 ``.ci/run`` alone on the machine was made for these lanes, since the sign-off runs of
 the releases held the machine, so every time here is an estimate from single steps.
+
+A clean clone of ``ac22a18`` ran ``.ci/run`` alone on the machine, with an empty HOME
+and an empty build folder: 44 steps passed in 967 s. The ECO level's function lane was
+the longest (920 s), and the layout lane took 748 s (partition 190 s, top 321 s, ECO
+237 s). This is inside the 30-minute aim.
+

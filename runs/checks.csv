@@ -1,195 +1,369 @@
 check,level,stage,figure,value,target,verdict,commit
-utilization,ksme_chain,placed,utilization_pct,61.1,none,INFO,7ee4e2e
-utilization,ksme_chain,final,utilization_pct,62.5,62..64,PASS,7ee4e2e
-utilization,kithara_sme,placed,utilization_pct,46.8,none,INFO,7ee4e2e
-utilization,kithara_sme,final,utilization_pct,50.2,none,INFO,7ee4e2e
-hold_buffers,ksme_chain,placed,share_pct,0.00,<7,PASS,7ee4e2e
-hold_buffers,ksme_chain,placed,count,0,none,INFO,7ee4e2e
-hold_buffers,ksme_chain,final,share_pct,4.01,<7,PASS,7ee4e2e
-hold_buffers,kithara_sme,placed,share_pct,0.00,<7,PASS,7ee4e2e
-hold_buffers,kithara_sme,placed,count,0,none,INFO,7ee4e2e
-hold_buffers,kithara_sme,final,share_pct,5.67,<7,PASS,7ee4e2e
-slvt,ksme_chain,placed,share_pct,11.28,<=28,PASS,7ee4e2e
-slvt,ksme_chain,final,share_pct,8.64,<=28,PASS,7ee4e2e
-slvt,kithara_sme,placed,share_pct,5.14,<=28,PASS,7ee4e2e
-slvt,kithara_sme,final,share_pct,6.35,<=28,PASS,7ee4e2e
-channels,kithara_sme,placed,lower_width_um,10.044,<=12,PASS,7ee4e2e
-channels,kithara_sme,placed,upper_width_um,10.044,<=12,PASS,7ee4e2e
-channels,kithara_sme,final,lower_width_um,10.044,<=12,PASS,7ee4e2e
-reset_unknown,kithara_sme,rtl,unknown_outputs,0,=0,PASS,7ee4e2e
-reset_unknown,kithara_sme,rtl,assertion_errors,0,=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,setup_wns_ss_func,2.6,>=0,PASS,7ee4e2e
-hold_buffers,ksme_chain,final,count,3411,none,INFO,7ee4e2e
-hold_buffers,kithara_sme,final,count,6199,none,INFO,7ee4e2e
-channels,kithara_sme,final,upper_width_um,10.044,<=12,PASS,7ee4e2e
-clock_tree,kithara_sme,final,insertion_ps_ss,422.5,<=650,PASS,7ee4e2e
-clock_tree,kithara_sme,final,skew_ps_ss,46.8,<=120,PASS,7ee4e2e
-clock_tree,kithara_sme,final,macro_latest_ps_ss,429.4,none,INFO,7ee4e2e
-clock_tree,kithara_sme,final,tap_spread_ps_ss,0.8,<=25,PASS,7ee4e2e
-clock_tree,kithara_sme,final,insertion_ps_ff,281.1,<=650,PASS,7ee4e2e
-clock_tree,kithara_sme,final,skew_ps_ff,38.6,<=120,PASS,7ee4e2e
-clock_tree,kithara_sme,final,macro_latest_ps_ff,275.0,none,INFO,7ee4e2e
-clock_tree,kithara_sme,final,tap_spread_ps_ff,0.7,<=25,PASS,7ee4e2e
-scan_shift,ksme_chain,final,chains_traced,16,=16,PASS,7ee4e2e
-scan_shift,ksme_chain,final,chains_shifted,16,=16,PASS,7ee4e2e
-scan_shift,ksme_chain,final,chains_as_listed,16,=16,PASS,7ee4e2e
-scan_shift,ksme_chain,final,longest_chain,502,<=1000,PASS,7ee4e2e
-scan_shift,kithara_sme,final,chains_traced,78,=78,PASS,7ee4e2e
-scan_shift,kithara_sme,final,chains_shifted,78,=78,PASS,7ee4e2e
-scan_shift,kithara_sme,final,longest_chain,949,<=1000,PASS,7ee4e2e
-flat_timing,kithara_sme,final,setup_tns_ss_func,0.0,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,hold_wns_ss_func,19.8,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,hold_tns_ss_func,0.0,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,hold_wns_ff_func,8.9,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,hold_tns_ff_func,0.0,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_setup_ss_func,82.5,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_hold_ss_func,300.1,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_hold_ff_func,153.8,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_setup_ss_func,98.2,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_hold_ss_func,221.7,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_hold_ff_func,106.5,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_setup_ss_func,77.6,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_hold_ss_func,304.4,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_hold_ff_func,158.2,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_setup_ss_func,137.7,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_hold_ss_func,211.1,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_hold_ff_func,100.0,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,u_chain0_to_top_setup_ss_func,130.7,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,top_to_u_chain0_setup_ss_func,123.4,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,u_chain0_to_top_hold_ss_func,58.0,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,top_to_u_chain0_hold_ss_func,179.1,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,u_chain0_to_top_hold_ff_func,16.9,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,top_to_u_chain0_hold_ff_func,82.1,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,u_chain1_to_top_setup_ss_func,85.3,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,top_to_u_chain1_setup_ss_func,133.0,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,u_chain1_to_top_hold_ss_func,70.1,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,top_to_u_chain1_hold_ss_func,179.9,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,u_chain1_to_top_hold_ff_func,27.6,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,top_to_u_chain1_hold_ff_func,82.8,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,u_chain2_to_top_setup_ss_func,155.5,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,top_to_u_chain2_setup_ss_func,108.1,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,u_chain2_to_top_hold_ss_func,112.2,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,top_to_u_chain2_hold_ss_func,175.8,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,u_chain2_to_top_hold_ff_func,37.1,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,top_to_u_chain2_hold_ff_func,90.7,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,u_chain3_to_top_setup_ss_func,138.1,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,top_to_u_chain3_setup_ss_func,125.6,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,u_chain3_to_top_hold_ss_func,92.8,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,top_to_u_chain3_hold_ss_func,190.4,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,u_chain3_to_top_hold_ff_func,29.8,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,top_to_u_chain3_hold_ff_func,85.6,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,setup_wns_ss_shift,2431.0,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,setup_tns_ss_shift,0.0,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,hold_wns_ss_shift,19.8,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,hold_tns_ss_shift,0.0,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,hold_wns_ff_shift,8.9,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,hold_tns_ff_shift,0.0,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_setup_ss_shift,4341.8,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_hold_ss_shift,300.1,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_hold_ff_shift,153.8,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_setup_ss_shift,4357.5,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_hold_ss_shift,221.7,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_hold_ff_shift,106.5,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_setup_ss_shift,4336.9,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_hold_ss_shift,304.4,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_hold_ff_shift,158.2,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_setup_ss_shift,4397.0,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_hold_ss_shift,211.1,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_hold_ff_shift,100.0,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,u_chain0_to_top_setup_ss_shift,4390.0,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,top_to_u_chain0_setup_ss_shift,4382.7,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,u_chain0_to_top_hold_ss_shift,58.0,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,top_to_u_chain0_hold_ss_shift,179.1,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,u_chain0_to_top_hold_ff_shift,16.9,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,top_to_u_chain0_hold_ff_shift,82.1,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,u_chain1_to_top_setup_ss_shift,4344.6,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,top_to_u_chain1_setup_ss_shift,4392.3,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,u_chain1_to_top_hold_ss_shift,70.1,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,top_to_u_chain1_hold_ss_shift,179.9,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,u_chain1_to_top_hold_ff_shift,27.6,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,top_to_u_chain1_hold_ff_shift,82.8,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,u_chain2_to_top_setup_ss_shift,4414.8,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,top_to_u_chain2_setup_ss_shift,4367.4,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,u_chain2_to_top_hold_ss_shift,112.2,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,top_to_u_chain2_hold_ss_shift,175.8,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,u_chain2_to_top_hold_ff_shift,37.1,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,top_to_u_chain2_hold_ff_shift,90.7,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,u_chain3_to_top_setup_ss_shift,4397.4,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,top_to_u_chain3_setup_ss_shift,4384.9,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,u_chain3_to_top_hold_ss_shift,92.8,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,top_to_u_chain3_hold_ss_shift,190.4,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,u_chain3_to_top_hold_ff_shift,29.8,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,top_to_u_chain3_hold_ff_shift,85.6,>=0,PASS,7ee4e2e
-scan_shift,kithara_sme,final,chains_as_listed,14,=14,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_peak_hops_setup_ss_func,77.6,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_peak_hops_hold_ss_func,211.1,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_partition_to_top_setup_ss_func,85.3,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_partition_to_top_hold_ss_func,58.0,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_top_to_partition_setup_ss_func,97.6,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_top_to_partition_hold_ss_func,169.4,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rxbus_stage1_setup_ss_func,71.4,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rxbus_stage1_hold_ss_func,19.8,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rxbus_stage2_setup_ss_func,399.0,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rxbus_stage2_hold_ss_func,43.0,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rxbus_stage3_setup_ss_func,62.5,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rxbus_stage3_hold_ss_func,52.9,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rxbus_output_setup_ss_func,15.3,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rxbus_output_hold_ss_func,89.7,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rest_setup_ss_func,2.6,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rest_hold_ss_func,25.8,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,classes_worst_setup_ss_func,2.6,=2.6,PASS,7ee4e2e
-flat_timing,kithara_sme,final,classes_worst_hold_ss_func,19.8,=19.8,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_peak_hops_setup_ff_func,360.1,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_peak_hops_hold_ff_func,100.0,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_partition_to_top_setup_ff_func,358.8,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_partition_to_top_hold_ff_func,16.9,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_top_to_partition_setup_ff_func,327.7,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_top_to_partition_hold_ff_func,82.1,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rxbus_stage1_setup_ff_func,199.0,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rxbus_stage1_hold_ff_func,10.0,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rxbus_stage2_setup_ff_func,555.9,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rxbus_stage2_hold_ff_func,16.4,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rxbus_stage3_setup_ff_func,401.2,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rxbus_stage3_hold_ff_func,19.2,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rxbus_output_setup_ff_func,170.0,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rxbus_output_hold_ff_func,38.0,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rest_setup_ff_func,162.2,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rest_hold_ff_func,8.9,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,classes_worst_setup_ff_func,162.2,=162.2,PASS,7ee4e2e
-flat_timing,kithara_sme,final,classes_worst_hold_ff_func,8.9,=8.9,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_peak_hops_setup_ss_shift,4336.9,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_peak_hops_hold_ss_shift,211.1,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_partition_to_top_setup_ss_shift,2461.4,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_partition_to_top_hold_ss_shift,58.0,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_top_to_partition_setup_ss_shift,2431.0,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_top_to_partition_hold_ss_shift,169.4,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rxbus_stage1_setup_ss_shift,4330.7,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rxbus_stage1_hold_ss_shift,19.8,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rxbus_stage2_setup_ss_shift,4658.3,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rxbus_stage2_hold_ss_shift,43.0,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rxbus_stage3_setup_ss_shift,4321.8,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rxbus_stage3_hold_ss_shift,52.9,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rxbus_output_setup_ss_shift,4274.6,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rxbus_output_hold_ss_shift,89.7,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rest_setup_ss_shift,2503.0,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rest_hold_ss_shift,25.8,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,classes_worst_setup_ss_shift,2431.0,=2431.0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,classes_worst_hold_ss_shift,19.8,=19.8,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_peak_hops_setup_ff_shift,4619.4,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_peak_hops_hold_ff_shift,100.0,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_partition_to_top_setup_ff_shift,2692.2,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_partition_to_top_hold_ff_shift,16.9,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_top_to_partition_setup_ff_shift,2661.1,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_top_to_partition_hold_ff_shift,82.1,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rxbus_stage1_setup_ff_shift,4458.3,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rxbus_stage1_hold_ff_shift,10.0,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rxbus_stage2_setup_ff_shift,4815.2,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rxbus_stage2_hold_ff_shift,16.4,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rxbus_stage3_setup_ff_shift,4660.5,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rxbus_stage3_hold_ff_shift,19.2,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rxbus_output_setup_ff_shift,4429.3,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rxbus_output_hold_ff_shift,38.0,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rest_setup_ff_shift,2737.8,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,class_rest_hold_ff_shift,8.9,>=0,PASS,7ee4e2e
-flat_timing,kithara_sme,final,classes_worst_setup_ff_shift,2661.1,=2661.1,PASS,7ee4e2e
-flat_timing,kithara_sme,final,classes_worst_hold_ff_shift,8.9,=8.9,PASS,7ee4e2e
+utilization,ksme_chain,placed,utilization_pct,61.1,none,INFO,504b4af
+utilization,ksme_chain,final,utilization_pct,62.5,62..64,PASS,504b4af
+utilization,kithara_sme,placed,utilization_pct,46.8,none,INFO,504b4af
+utilization,kithara_sme,final,utilization_pct,50.2,none,INFO,504b4af
+hold_buffers,ksme_chain,placed,share_pct,0.00,<7,PASS,504b4af
+hold_buffers,ksme_chain,placed,count,0,none,INFO,504b4af
+hold_buffers,ksme_chain,final,share_pct,4.01,<7,PASS,504b4af
+hold_buffers,ksme_chain,final,count,3411,none,INFO,504b4af
+hold_buffers,kithara_sme,placed,share_pct,0.00,<7,PASS,504b4af
+hold_buffers,kithara_sme,placed,count,0,none,INFO,504b4af
+hold_buffers,kithara_sme,final,share_pct,5.72,<7,PASS,504b4af
+hold_buffers,kithara_sme,final,count,6262,none,INFO,504b4af
+slvt,ksme_chain,placed,share_pct,11.28,<=28,PASS,504b4af
+slvt,ksme_chain,final,share_pct,8.64,<=28,PASS,504b4af
+slvt,kithara_sme,placed,share_pct,5.14,<=28,PASS,504b4af
+slvt,kithara_sme,final,share_pct,6.84,<=28,PASS,504b4af
+channels,kithara_sme,placed,lower_width_um,10.044,<=12,PASS,504b4af
+channels,kithara_sme,placed,upper_width_um,10.044,<=12,PASS,504b4af
+channels,kithara_sme,final,lower_width_um,10.044,<=12,PASS,504b4af
+channels,kithara_sme,final,upper_width_um,10.044,<=12,PASS,504b4af
+clock_tree,kithara_sme,final,insertion_ps_ss,423.4,<=650,PASS,504b4af
+clock_tree,kithara_sme,final,skew_ps_ss,45.2,<=120,PASS,504b4af
+clock_tree,kithara_sme,final,macro_latest_ps_ss,431.8,none,INFO,504b4af
+clock_tree,kithara_sme,final,tap_spread_ps_ss,0.8,<=25,PASS,504b4af
+clock_tree,kithara_sme,final,insertion_ps_ff,282.7,<=650,PASS,504b4af
+clock_tree,kithara_sme,final,skew_ps_ff,38.5,<=120,PASS,504b4af
+clock_tree,kithara_sme,final,macro_latest_ps_ff,276.8,none,INFO,504b4af
+clock_tree,kithara_sme,final,tap_spread_ps_ff,0.8,<=25,PASS,504b4af
+scan_shift,ksme_chain,final,chains_traced,16,=16,PASS,504b4af
+scan_shift,ksme_chain,final,chains_shifted,16,=16,PASS,504b4af
+scan_shift,ksme_chain,final,chains_as_listed,16,=16,PASS,504b4af
+scan_shift,ksme_chain,final,longest_chain,502,<=1000,PASS,504b4af
+scan_shift,kithara_sme,final,chains_traced,78,=78,PASS,504b4af
+scan_shift,kithara_sme,final,chains_shifted,78,=78,PASS,504b4af
+scan_shift,kithara_sme,final,chains_as_listed,14,=14,PASS,504b4af
+scan_shift,kithara_sme,final,longest_chain,949,<=1000,PASS,504b4af
+reset_unknown,kithara_sme,rtl,unknown_outputs,0,=0,PASS,504b4af
+reset_unknown,kithara_sme,rtl,assertion_errors,0,=0,PASS,504b4af
+flat_timing,kithara_sme,final,setup_wns_ss_func,2.6,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,setup_tns_ss_func,0.0,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,hold_wns_ss_func,14.9,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,hold_tns_ss_func,0.0,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,hold_wns_ff_func,3.0,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,hold_tns_ff_func,0.0,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_setup_ss_func,79.2,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_hold_ss_func,285.1,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_hold_ff_func,148.7,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_setup_ss_func,124.7,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_hold_ss_func,223.1,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_hold_ff_func,105.9,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_setup_ss_func,84.4,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_hold_ss_func,296.3,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_hold_ff_func,152.0,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_setup_ss_func,138.3,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_hold_ss_func,214.3,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_hold_ff_func,104.9,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,u_chain0_to_top_setup_ss_func,124.3,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,top_to_u_chain0_setup_ss_func,164.4,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,u_chain0_to_top_hold_ss_func,51.3,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,top_to_u_chain0_hold_ss_func,181.6,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,u_chain0_to_top_hold_ff_func,16.4,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,top_to_u_chain0_hold_ff_func,83.9,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,u_chain1_to_top_setup_ss_func,87.5,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,top_to_u_chain1_setup_ss_func,157.3,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,u_chain1_to_top_hold_ss_func,74.8,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,top_to_u_chain1_hold_ss_func,168.0,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,u_chain1_to_top_hold_ff_func,31.1,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,top_to_u_chain1_hold_ff_func,84.1,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,u_chain2_to_top_setup_ss_func,208.1,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,top_to_u_chain2_setup_ss_func,123.0,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,u_chain2_to_top_hold_ss_func,113.9,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,top_to_u_chain2_hold_ss_func,171.5,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,u_chain2_to_top_hold_ff_func,38.3,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,top_to_u_chain2_hold_ff_func,89.7,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,u_chain3_to_top_setup_ss_func,114.0,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,top_to_u_chain3_setup_ss_func,108.2,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,u_chain3_to_top_hold_ss_func,78.0,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,top_to_u_chain3_hold_ss_func,191.6,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,u_chain3_to_top_hold_ff_func,20.3,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,top_to_u_chain3_hold_ff_func,86.5,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_peak_hops_setup_ss_func,79.2,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_peak_hops_hold_ss_func,214.3,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_partition_to_top_setup_ss_func,87.5,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_partition_to_top_hold_ss_func,51.3,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_top_to_partition_setup_ss_func,105.8,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_top_to_partition_hold_ss_func,165.4,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rxbus_stage1_setup_ss_func,85.9,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rxbus_stage1_hold_ss_func,14.9,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rxbus_stage2_setup_ss_func,407.3,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rxbus_stage2_hold_ss_func,43.4,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rxbus_stage3_setup_ss_func,119.1,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rxbus_stage3_hold_ss_func,53.4,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rxbus_output_setup_ss_func,34.7,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rxbus_output_hold_ss_func,101.9,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rest_setup_ss_func,2.6,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rest_hold_ss_func,25.8,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,classes_worst_setup_ss_func,2.6,=2.6,PASS,504b4af
+flat_timing,kithara_sme,final,classes_worst_hold_ss_func,14.9,=14.9,PASS,504b4af
+flat_timing,kithara_sme,final,class_peak_hops_setup_ff_func,356.4,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_peak_hops_hold_ff_func,104.9,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_partition_to_top_setup_ff_func,380.8,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_partition_to_top_hold_ff_func,16.4,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_top_to_partition_setup_ff_func,339.0,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_top_to_partition_hold_ff_func,83.9,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rxbus_stage1_setup_ff_func,207.5,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rxbus_stage1_hold_ff_func,3.0,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rxbus_stage2_setup_ff_func,558.8,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rxbus_stage2_hold_ff_func,15.6,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rxbus_stage3_setup_ff_func,410.7,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rxbus_stage3_hold_ff_func,16.6,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rxbus_output_setup_ff_func,177.3,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rxbus_output_hold_ff_func,46.0,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rest_setup_ff_func,160.8,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rest_hold_ff_func,8.6,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,classes_worst_setup_ff_func,160.8,=160.8,PASS,504b4af
+flat_timing,kithara_sme,final,classes_worst_hold_ff_func,3.0,=3.0,PASS,504b4af
+flat_timing,kithara_sme,final,setup_wns_ss_shift,2439.2,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,setup_tns_ss_shift,0.0,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,hold_wns_ss_shift,14.9,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,hold_tns_ss_shift,0.0,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,hold_wns_ff_shift,3.0,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,hold_tns_ff_shift,0.0,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_setup_ss_shift,4338.5,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_hold_ss_shift,285.1,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,hop_u_chain0_u_chain2_hold_ff_shift,148.7,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_setup_ss_shift,4384.0,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_hold_ss_shift,223.1,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,hop_u_chain2_u_chain3_hold_ff_shift,105.9,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_setup_ss_shift,4343.7,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_hold_ss_shift,296.3,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,hop_u_chain3_u_chain1_hold_ff_shift,152.0,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_setup_ss_shift,4397.6,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_hold_ss_shift,214.3,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,hop_u_chain1_u_chain0_hold_ff_shift,104.9,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,u_chain0_to_top_setup_ss_shift,4383.6,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,top_to_u_chain0_setup_ss_shift,4423.7,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,u_chain0_to_top_hold_ss_shift,51.3,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,top_to_u_chain0_hold_ss_shift,181.6,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,u_chain0_to_top_hold_ff_shift,16.4,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,top_to_u_chain0_hold_ff_shift,83.9,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,u_chain1_to_top_setup_ss_shift,4346.8,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,top_to_u_chain1_setup_ss_shift,4416.6,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,u_chain1_to_top_hold_ss_shift,74.8,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,top_to_u_chain1_hold_ss_shift,168.0,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,u_chain1_to_top_hold_ff_shift,31.1,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,top_to_u_chain1_hold_ff_shift,84.1,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,u_chain2_to_top_setup_ss_shift,4467.4,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,top_to_u_chain2_setup_ss_shift,4382.3,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,u_chain2_to_top_hold_ss_shift,113.9,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,top_to_u_chain2_hold_ss_shift,171.5,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,u_chain2_to_top_hold_ff_shift,38.3,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,top_to_u_chain2_hold_ff_shift,89.7,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,u_chain3_to_top_setup_ss_shift,4373.3,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,top_to_u_chain3_setup_ss_shift,4367.5,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,u_chain3_to_top_hold_ss_shift,78.0,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,top_to_u_chain3_hold_ss_shift,191.6,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,u_chain3_to_top_hold_ff_shift,20.3,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,top_to_u_chain3_hold_ff_shift,86.5,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_peak_hops_setup_ss_shift,4338.5,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_peak_hops_hold_ss_shift,214.3,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_partition_to_top_setup_ss_shift,2475.2,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_partition_to_top_hold_ss_shift,51.3,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_top_to_partition_setup_ss_shift,2439.2,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_top_to_partition_hold_ss_shift,165.4,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rxbus_stage1_setup_ss_shift,4345.2,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rxbus_stage1_hold_ss_shift,14.9,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rxbus_stage2_setup_ss_shift,4666.6,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rxbus_stage2_hold_ss_shift,43.4,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rxbus_stage3_setup_ss_shift,4378.4,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rxbus_stage3_hold_ss_shift,53.4,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rxbus_output_setup_ss_shift,4294.0,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rxbus_output_hold_ss_shift,101.9,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rest_setup_ss_shift,2512.0,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rest_hold_ss_shift,25.8,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,classes_worst_setup_ss_shift,2439.2,=2439.2,PASS,504b4af
+flat_timing,kithara_sme,final,classes_worst_hold_ss_shift,14.9,=14.9,PASS,504b4af
+flat_timing,kithara_sme,final,class_peak_hops_setup_ff_shift,4615.7,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_peak_hops_hold_ff_shift,104.9,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_partition_to_top_setup_ff_shift,2714.2,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_partition_to_top_hold_ff_shift,16.4,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_top_to_partition_setup_ff_shift,2672.4,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_top_to_partition_hold_ff_shift,83.9,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rxbus_stage1_setup_ff_shift,4466.8,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rxbus_stage1_hold_ff_shift,3.0,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rxbus_stage2_setup_ff_shift,4818.1,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rxbus_stage2_hold_ff_shift,15.6,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rxbus_stage3_setup_ff_shift,4670.0,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rxbus_stage3_hold_ff_shift,16.6,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rxbus_output_setup_ff_shift,4436.6,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rxbus_output_hold_ff_shift,46.0,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rest_setup_ff_shift,2745.3,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,class_rest_hold_ff_shift,8.6,>=0,PASS,504b4af
+flat_timing,kithara_sme,final,classes_worst_setup_ff_shift,2672.4,=2672.4,PASS,504b4af
+flat_timing,kithara_sme,final,classes_worst_hold_ff_shift,3.0,=3.0,PASS,504b4af
+utilization,kithara_sme_eco1,final,utilization_pct,50.3,none,INFO,504b4af
+hold_buffers,kithara_sme_eco1,final,share_pct,5.70,<7,PASS,504b4af
+hold_buffers,kithara_sme_eco1,final,count,6262,none,INFO,504b4af
+slvt,kithara_sme_eco1,final,share_pct,6.88,<=28,PASS,504b4af
+clock_tree,kithara_sme_eco1,final,insertion_ps_ss,433.4,<=650,PASS,504b4af
+clock_tree,kithara_sme_eco1,final,skew_ps_ss,55.0,<=120,PASS,504b4af
+clock_tree,kithara_sme_eco1,final,macro_latest_ps_ss,432.1,none,INFO,504b4af
+clock_tree,kithara_sme_eco1,final,tap_spread_ps_ss,0.9,<=25,PASS,504b4af
+clock_tree,kithara_sme_eco1,final,insertion_ps_ff,285.2,<=650,PASS,504b4af
+clock_tree,kithara_sme_eco1,final,skew_ps_ff,40.8,<=120,PASS,504b4af
+clock_tree,kithara_sme_eco1,final,macro_latest_ps_ff,277.1,none,INFO,504b4af
+clock_tree,kithara_sme_eco1,final,tap_spread_ps_ff,0.8,<=25,PASS,504b4af
+scan_shift,kithara_sme_eco1,final,chains_traced,78,=78,PASS,504b4af
+scan_shift,kithara_sme_eco1,final,chains_shifted,78,=78,PASS,504b4af
+scan_shift,kithara_sme_eco1,final,chains_as_listed,14,=14,PASS,504b4af
+scan_shift,kithara_sme_eco1,final,longest_chain,989,<=1000,PASS,504b4af
+reset_unknown,kithara_sme_eco1,rtl,unknown_outputs,0,=0,PASS,504b4af
+reset_unknown,kithara_sme_eco1,rtl,assertion_errors,0,=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,setup_wns_ss_func,2.6,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,setup_tns_ss_func,0.0,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,hold_wns_ss_func,15.6,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,hold_tns_ss_func,0.0,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,hold_wns_ff_func,5.2,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,hold_tns_ff_func,0.0,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,hop_u_chain0_u_chain2_setup_ss_func,79.2,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,hop_u_chain0_u_chain2_hold_ss_func,285.1,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,hop_u_chain0_u_chain2_hold_ff_func,148.7,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,hop_u_chain2_u_chain3_setup_ss_func,124.8,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,hop_u_chain2_u_chain3_hold_ss_func,223.1,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,hop_u_chain2_u_chain3_hold_ff_func,105.8,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,hop_u_chain3_u_chain1_setup_ss_func,84.4,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,hop_u_chain3_u_chain1_hold_ss_func,296.3,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,hop_u_chain3_u_chain1_hold_ff_func,152.0,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,hop_u_chain1_u_chain0_setup_ss_func,138.3,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,hop_u_chain1_u_chain0_hold_ss_func,214.3,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,hop_u_chain1_u_chain0_hold_ff_func,105.0,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,u_chain0_to_top_setup_ss_func,128.1,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,top_to_u_chain0_setup_ss_func,161.7,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,u_chain0_to_top_hold_ss_func,48.1,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,top_to_u_chain0_hold_ss_func,184.1,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,u_chain0_to_top_hold_ff_func,14.9,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,top_to_u_chain0_hold_ff_func,85.1,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,u_chain1_to_top_setup_ss_func,91.4,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,top_to_u_chain1_setup_ss_func,154.7,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,u_chain1_to_top_hold_ss_func,71.1,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,top_to_u_chain1_hold_ss_func,170.4,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,u_chain1_to_top_hold_ff_func,27.9,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,top_to_u_chain1_hold_ff_func,85.2,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,u_chain2_to_top_setup_ss_func,214.0,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,top_to_u_chain2_setup_ss_func,119.8,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,u_chain2_to_top_hold_ss_func,111.3,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,top_to_u_chain2_hold_ss_func,174.5,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,u_chain2_to_top_hold_ff_func,37.0,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,top_to_u_chain2_hold_ff_func,91.1,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,u_chain3_to_top_setup_ss_func,116.4,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,top_to_u_chain3_setup_ss_func,105.5,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,u_chain3_to_top_hold_ss_func,75.4,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,top_to_u_chain3_hold_ss_func,197.1,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,u_chain3_to_top_hold_ff_func,19.0,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,top_to_u_chain3_hold_ff_func,89.6,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_peak_hops_setup_ss_func,79.2,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_peak_hops_hold_ss_func,214.3,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_partition_to_top_setup_ss_func,91.4,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_partition_to_top_hold_ss_func,48.1,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_top_to_partition_setup_ss_func,101.5,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_top_to_partition_hold_ss_func,170.4,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rxbus_stage1_setup_ss_func,85.0,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rxbus_stage1_hold_ss_func,15.6,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rxbus_stage2_setup_ss_func,407.8,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rxbus_stage2_hold_ss_func,42.8,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rxbus_stage3_setup_ss_func,119.2,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rxbus_stage3_hold_ss_func,51.3,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rxbus_output_setup_ss_func,36.7,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rxbus_output_hold_ss_func,100.2,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rest_setup_ss_func,2.6,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rest_hold_ss_func,25.8,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,classes_worst_setup_ss_func,2.6,=2.6,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,classes_worst_hold_ss_func,15.6,=15.6,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_peak_hops_setup_ff_func,356.4,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_peak_hops_hold_ff_func,105.0,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_partition_to_top_setup_ff_func,384.5,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_partition_to_top_hold_ff_func,14.9,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_top_to_partition_setup_ff_func,335.3,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_top_to_partition_hold_ff_func,85.1,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rxbus_stage1_setup_ff_func,206.1,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rxbus_stage1_hold_ff_func,5.2,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rxbus_stage2_setup_ff_func,559.0,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rxbus_stage2_hold_ff_func,15.6,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rxbus_stage3_setup_ff_func,410.7,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rxbus_stage3_hold_ff_func,16.8,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rxbus_output_setup_ff_func,179.7,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rxbus_output_hold_ff_func,43.6,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rest_setup_ff_func,158.3,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rest_hold_ff_func,8.6,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,classes_worst_setup_ff_func,158.3,=158.3,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,classes_worst_hold_ff_func,5.2,=5.2,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,setup_wns_ss_shift,2434.8,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,setup_tns_ss_shift,0.0,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,hold_wns_ss_shift,15.6,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,hold_tns_ss_shift,0.0,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,hold_wns_ff_shift,5.2,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,hold_tns_ff_shift,0.0,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,hop_u_chain0_u_chain2_setup_ss_shift,4338.5,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,hop_u_chain0_u_chain2_hold_ss_shift,285.1,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,hop_u_chain0_u_chain2_hold_ff_shift,148.7,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,hop_u_chain2_u_chain3_setup_ss_shift,4384.1,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,hop_u_chain2_u_chain3_hold_ss_shift,223.1,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,hop_u_chain2_u_chain3_hold_ff_shift,105.8,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,hop_u_chain3_u_chain1_setup_ss_shift,4343.7,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,hop_u_chain3_u_chain1_hold_ss_shift,296.3,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,hop_u_chain3_u_chain1_hold_ff_shift,152.0,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,hop_u_chain1_u_chain0_setup_ss_shift,4397.6,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,hop_u_chain1_u_chain0_hold_ss_shift,214.3,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,hop_u_chain1_u_chain0_hold_ff_shift,105.0,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,u_chain0_to_top_setup_ss_shift,4387.4,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,top_to_u_chain0_setup_ss_shift,4421.0,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,u_chain0_to_top_hold_ss_shift,48.1,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,top_to_u_chain0_hold_ss_shift,184.1,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,u_chain0_to_top_hold_ff_shift,14.9,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,top_to_u_chain0_hold_ff_shift,85.1,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,u_chain1_to_top_setup_ss_shift,4350.7,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,top_to_u_chain1_setup_ss_shift,4414.0,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,u_chain1_to_top_hold_ss_shift,71.1,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,top_to_u_chain1_hold_ss_shift,170.4,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,u_chain1_to_top_hold_ff_shift,27.9,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,top_to_u_chain1_hold_ff_shift,85.2,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,u_chain2_to_top_setup_ss_shift,4473.3,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,top_to_u_chain2_setup_ss_shift,4379.1,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,u_chain2_to_top_hold_ss_shift,111.3,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,top_to_u_chain2_hold_ss_shift,174.5,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,u_chain2_to_top_hold_ff_shift,37.0,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,top_to_u_chain2_hold_ff_shift,91.1,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,u_chain3_to_top_setup_ss_shift,4375.7,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,top_to_u_chain3_setup_ss_shift,4364.8,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,u_chain3_to_top_hold_ss_shift,75.4,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,top_to_u_chain3_hold_ss_shift,197.1,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,u_chain3_to_top_hold_ff_shift,19.0,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,top_to_u_chain3_hold_ff_shift,89.6,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_peak_hops_setup_ss_shift,4338.5,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_peak_hops_hold_ss_shift,214.3,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_partition_to_top_setup_ss_shift,2480.4,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_partition_to_top_hold_ss_shift,48.1,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_top_to_partition_setup_ss_shift,2434.8,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_top_to_partition_hold_ss_shift,170.4,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rxbus_stage1_setup_ss_shift,4344.3,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rxbus_stage1_hold_ss_shift,15.6,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rxbus_stage2_setup_ss_shift,4667.1,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rxbus_stage2_hold_ss_shift,42.8,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rxbus_stage3_setup_ss_shift,4378.5,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rxbus_stage3_hold_ss_shift,51.3,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rxbus_output_setup_ss_shift,4296.0,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rxbus_output_hold_ss_shift,100.2,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rest_setup_ss_shift,2511.8,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rest_hold_ss_shift,25.8,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,classes_worst_setup_ss_shift,2434.8,=2434.8,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,classes_worst_hold_ss_shift,15.6,=15.6,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_peak_hops_setup_ff_shift,4615.7,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_peak_hops_hold_ff_shift,105.0,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_partition_to_top_setup_ff_shift,2717.9,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_partition_to_top_hold_ff_shift,14.9,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_top_to_partition_setup_ff_shift,2668.7,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_top_to_partition_hold_ff_shift,85.1,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rxbus_stage1_setup_ff_shift,4465.4,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rxbus_stage1_hold_ff_shift,5.2,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rxbus_stage2_setup_ff_shift,4818.3,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rxbus_stage2_hold_ff_shift,15.6,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rxbus_stage3_setup_ff_shift,4670.0,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rxbus_stage3_hold_ff_shift,16.8,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rxbus_output_setup_ff_shift,4439.0,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rxbus_output_hold_ff_shift,43.6,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rest_setup_ff_shift,2745.3,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,class_rest_hold_ff_shift,8.6,>=0,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,classes_worst_setup_ff_shift,2668.7,=2668.7,PASS,504b4af
+flat_timing,kithara_sme_eco1,final,classes_worst_hold_ff_shift,5.2,=5.2,PASS,504b4af

@@ -1,19 +1,19 @@
 name,figure,value
 kithara_sme,bench_ndp_latency_cycles,2790
 kithara_sme,bench_ndp_period_cycles,18108
-kithara_sme,cell_area_um2,8898.83
+kithara_sme,cell_area_um2,8870.09
 kithara_sme,core_area_um2,29099.3
 kithara_sme,die_area_um2,140663
 kithara_sme,excepted_endpoints,156
 kithara_sme,exceptions,8
-kithara_sme,hold_slack_ns,0.008822
+kithara_sme,hold_slack_ns,0.004871
 kithara_sme,max_delays_ns,5.7407
 kithara_sme,period_ns,0.7407
-kithara_sme,power_mw,511.091
-kithara_sme,setup_slack_ns,0.031697
+kithara_sme,power_mw,70.3962
+kithara_sme,setup_slack_ns,0.043831
 kithara_sme,synth_cells,43508
 kithara_sme,timed_endpoints,53530
-kithara_sme,wire_length_um,693283
+kithara_sme,wire_length_um,693153
 ksme_chain,bench_ndp_latency_cycles,2790
 ksme_chain,bench_ndp_period_cycles,18108
 ksme_chain,cell_area_um2,7035.55

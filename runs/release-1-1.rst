@@ -1,0 +1,95 @@
+release-1.1: the frozen design rebuilt, with the raw resets constrained
+======================================================================
+
+Release 1.1 changes no RTL and no target. It gives the raw resets ``rst_n`` and
+``ring_rst_n`` an input delay at the clock of the synchronizer that each enters, so
+that every timing tool times their one-period bound, and it makes every build of one
+commit give the same databases, DEF and GDS (top-repeat-1). The bench drives the ring
+as it drives the core reset, CI leaves sign-off's layout checks to ``make signoff``
+and stops on the flow's own reports, and the table of own-check figures keeps only the
+current run's rows.
+
+Layouts
+-------
+
+The layouts were built at ``874b438`` in clean clones from empty build folders at 8
+threads (A and B of top-repeat-1), and the later commits change no stage script or
+input of the layouts. The partition's layout is release 1.0's (final DEF
+``66fbd9a8``). The top's final DEF is top-route-11's (``20f0b072``, 533,231
+components), since that run had been built with the same input delays on the raw
+resets.
+
+The flow's own check passes every item at both levels, and the hand-off read-back
+(``make handoff`` at ``e2be281``) reports no unconstrained endpoint:
+
+.. code-block:: text
+
+   ok    sdc_func               kithara_sme.func.sdc read: clocks 2, unconstrained endpoints 0
+   ok    sdc_shift              kithara_sme.shift.sdc read: clocks 2, unconstrained endpoints 0
+   0 failed
+
+Sign-off
+--------
+
+A clean clone of ``ac22a18`` ran ``.ci/run`` alone on the machine with an empty HOME
+and an empty build folder: 44 steps passed, 0 failed, in 967 s (16 minutes 7 s wall
+clock, 2.9 GB largest process). The longest lane was the ECO level's function lane
+(920 s). Its layouts repeat top-repeat-1 (chain final DEF ``66fbd9a8``, top
+``20f0b072``) and the ECO's final DEF is ``4ca9d89d``.
+
+The clone was then moved to ``504b4af`` (the Makefile's sign-off cores only) and
+``make release`` started in the same build folder, which redid no layout stage. It was
+stopped after the partition's recording run had started, since the session's time
+would not have held the serial release runs of the upper levels, and the three whole
+runs were started by hand, each with ``--record``:
+
+.. code-block:: text
+
+   ksme_chain: SIGNOFF PASS ksme_chain: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   kithara_sme: SIGNOFF FAIL kithara_sme (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+           fail ksme_chain: no run of its own has judged this GDS
+   kithara_sme --only levels (afterwards): PASS levels 1 of 1 items passed
+
+The top's ``levels`` check ran while the partition's run was not yet complete, and the
+same check passes on its own once it was. The top's figures: setup +43.8 ps, hold
++4.9 ps (top-route-11's), 53,530 timed endpoints. Its power figure is 70.4 mW against
+release-1's 511.1 mW, and the cause was not looked into, so the recorded row is not to be
+trusted until a whole run after the partition's gives it again.
+
+The ECO level's whole run had passed 28 checks when the session ended (lock, size,
+structure, placement, design, frozen 11 of 11, crossings, grid, lvs, equiv, parasitics,
+electrical 13 of 13 with the scan enables spread, slack 36 of 36, corners, power, rtl,
+macros, bench, coverage, ir, routing, exceptions, clocks, constrained, sdc, gatesim,
+mutants), with drc, goals and levels not yet judged. Its mutant survivors:
+
+.. code-block:: text
+
+   survivor 8 (all): ksme_fft_engine.sv:368 'pipe_valid[3] && pipe_stage[3] == 3'd0' stuck at 1 (shift_stage)
+   survivor 26 (all): ksme_regfile_128x64.sv:14 ren stuck at 1 at pin ren_in of a bank macro
+   survivor 94 (control): ksme_tap_extract.sv:144 'final_delay[3] && largest != '0' stuck at 1 (peak_value)
+   survivor 98 (control): ksme_schedule.sv:153 pending_changed_1 stuck at 0
+   survivor 105 (control): ksme_packer.sv:382 start_report stuck at 0 (out_slot)
+
+No release run (``--release``) was made at 1.1 or 1.2, so neither is signed off under the
+release bars.
+
+The partition's runs were made in a clean clone of ``39bc79e`` with ``make release``
+(the upper levels left out on the command line), on the
+layouts of A copied into its build folder:
+
+.. code-block:: text
+
+   ksme_chain, recorded: SIGNOFF PASS ksme_chain: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   ksme_chain, release: SIGNOFF PASS ksme_chain: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The machine ran out of memory twice during these runs, with a sign-off run of the ECO
+level beside them, and the kernel ended the top's recording run and then its first
+whole run (``openroad exited with -9`` in the routing check, then the run itself).
+
+Own checks
+----------
+
+``make release`` at ``504b4af`` ran the own checks in the background before it was
+stopped, and they ran to their end: flow check of each level, equivalence of each level
+(the ECO's netlist against the patched RTL included) and ``make checks``, 19 passed,
+0 failed. Their figures are the rows of ``504b4af`` in ``runs/checks.csv``.

@@ -10,36 +10,40 @@ top level `kithara_sme`, with 60 SRAM macros.
 
 ![kithara_sme, merged GDS](doc/images/kithara_sme_gds.png)
 
-The picture is the merged GDS of top-route-11: the four partitions with their LTF and
-twiddle SRAMs (red, south or north of each partition) and engine banks (red, in a column
-at each side edge), the spine's eight CSI banks (green) and the 10 um channels between
-the partition columns. The SRAMs have no layout in the kit, so they are drawn from
-their LEF outlines; the routing layers are left out.
+The picture is the merged GDS of the frozen top (release 1.1, whose layout is byte for byte
+that of top-route-11): the four partitions with their LTF and twiddle SRAMs (red, south
+or north of each partition) and engine banks (red, in a column at each side edge), the
+spine's eight CSI banks (green) and the 10 um channels between the partition columns.
+The SRAMs have no layout in the kit, so they are drawn from their LEF outlines; the
+routing layers are left out.
 
-Both levels are signed off: `ksme_chain` and `kithara_sme` give SIGNOFF PASS under the
-release bars, on layouts built from an empty build folder, and every own check passes
-on those layouts (release 1.0, below).
+Chip integration takes the ECO level `kithara_sme_eco1` of release 1.2 (`make handoff`,
+folder `build/handoff/kithara_sme_eco1`): the frozen top of release 1.1 with the
+counter-read ECO, which makes byte reads of the four event counters coherent (interface
+specification, section Counter reads). Release 1.1 stays buildable: its RTL and scripts
+are those of the frozen design, and the ECO is a patch and a scripted stage on its
+routed database.
 
-## Release 1.0
+Sign-off status (runs at commit `504b4af`, in a clean clone whose build folder `.ci/run`
+had filled from empty, `runs/release-1-1.rst`): the partition's whole run with its
+figures recorded gives SIGNOFF PASS (28 passed). The top's whole run passes 28 checks
+and failed `levels` only because the partition's run had not finished when it was
+judged; `--only levels` afterwards passes. The ECO level's whole run had passed 28
+checks (frozen, equivalence, slack, electrical, IR drop, routing and mutants among them)
+when the session ended, with the rule deck, goals and levels not yet judged. The release
+bars (`make release`) were not run to their end at 1.1 or 1.2, so neither release is
+signed off. The top and the ECO level are not signed off.
 
-Release 1.0 is tagged `v1.0`. Its layouts were built in a clean clone of commit
-`105d198` from an empty build folder. `make release` (commit `9910229`, which adds only
-that target) signed off the partition and recorded both levels' figures, and the top's
-release run followed (from `7ee4e2e` to `d7e6af0`); the changes since `105d198` are
-records, documents, the Makefile target, the CI script and the own flat timing check,
-none of which the layouts read. The machine ran out of memory during the first pass of
-`make release`, so its last three sign-off runs were rerun by hand with the same
-commands (see the run record). The own checks ran on the same
-layouts at `7ee4e2e`, whose only change that matters to them is the flat timing check's
-fix. The run is recorded in `runs/release-1.rst`, its sign-off figures in
-`runs/signoff.csv` and its own checks in `runs/checks.csv`. `make handoff` wrote the
-views for chip integration from these layouts (the integration notes).
+## Releases
 
-| Level | Whole run, figures recorded | Release bars |
+| Release | Commit | What it is |
 | --- | --- | --- |
-| `ksme_chain` | whole run: SIGNOFF PASS, 28 checks passed, 14 figures recorded | SIGNOFF PASS, 29 checks passed |
-| `kithara_sme` | the 10 checks that give its figures: all passed, figures recorded | SIGNOFF PASS, 30 checks passed |
+| 1.0 | `e33dd17` (layouts of `105d198`) | both levels at the frozen outline, SIGNOFF PASS under the release bars (`runs/release-1.rst`) |
+| 1.1 | `504b4af` | release 1.0's design with input delays on the raw resets, builds that repeat exactly (`runs/top-repeat-1.rst`), CI inside 30 minutes (`runs/release-1-1.rst`) |
+| 1.2 | `504b4af` | the counter-read ECO level `kithara_sme_eco1` on release 1.1's routed top (`runs/eco1.rst`) |
 
+No tag is in the repository. A release is named by its commit here, and a tag exists
+only where the repository holds one.
 
 ## Targets and results
 
@@ -94,9 +98,6 @@ Closed:
 
 Open:
 
-* the top's layout does not repeat exactly between builds from the same netlist and
-  placement (532,920 against 533,231 components, sign-off setup +31.7 against
-  +43.8 ps); the stage that varies was not found;
 * the rule deck runs, as the sign-off command draws them, on a fifth of each level's
   10 um windows (289 of the top's 1,444 and 57 of the partition's 285 in release-1), and
   the other windows were not checked;
@@ -111,16 +112,19 @@ Open:
 * mutant survivors at both levels above the bars (partition 4 of 30 and 5 of 20 in
   control logic, top 2 of 30 and 3 of 20), such as a clock gate's enable held at 1,
   which no functional test can see;
-* the raw resets `rst_n` and `ring_rst_n` are timed by their one-period
-  `set_max_delay` alone, as sign-off notes; OpenSTA's own setup check counts their two
-  synchronizer inputs as unconstrained in the hand-off read-back;
-* the bench still drives `ring_in` and `ring_rst_n` with delayed nonblocking writes,
-  which Verilator resumes a cycle late; no run fails on it, and the core reset's writes,
-  which did make `fill` fail in the four-state simulator, were changed;
-* CI's steps add up to about 52 minutes on its critical path (the continuous
-  integration guide), against the aim of 30; a clean-clone run at `7ee4e2e` passed every
-  step that it finished and was stopped at 52 minutes, before the top's layout checks
-  of sign-off ended, to free memory for the release run.
+* the release bars of 1.1 and 1.2 (`make release`) were not run to their end, and the
+  ECO level's whole run ended before its rule deck, goals and levels were judged;
+* in the top's whole run at `504b4af` the power figure is 70.4 mW against release-1's
+  511.1 mW, and the cause (most likely the partitions' power left out while their own
+  run was still going) was not looked into;
+* further seeds of the rule deck (more windows of each die) were not run;
+* new tests for the mutant survivors were not finished, and the survivors stand as at
+  release 1.0 (the ECO level's run lists five, in `runs/release-1-1.rst`).
+
+Closed at 1.1: every build of one commit, from empty or restarted, gives the same DEF and
+GDS (`runs/top-repeat-1.rst`); the raw resets have input delays, so the hand-off
+read-back counts no unconstrained endpoint; the bench drives the ring as it drives the
+core reset; a clean-clone `.ci/run` took 967 s (16 minutes) alone on the machine.
 
 
 ## Layout of the repository
