@@ -56,11 +56,19 @@ same check passes on its own once it was. The top's figures: setup +43.8 ps, hol
 release-1's 511.1 mW, and the cause was not looked into, so the recorded row is not to be
 trusted until a whole run after the partition's gives it again.
 
-The ECO level's whole run had passed 28 checks when the session ended (lock, size,
-structure, placement, design, frozen 11 of 11, crossings, grid, lvs, equiv, parasitics,
-electrical 13 of 13 with the scan enables spread, slack 36 of 36, corners, power, rtl,
-macros, bench, coverage, ir, routing, exceptions, clocks, constrained, sdc, gatesim,
-mutants), with drc, goals and levels not yet judged. Its mutant survivors:
+The ECO level's whole run ended in SIGNOFF FAIL with 29 checks passed (frozen 11 of 11,
+equiv, electrical 13 of 13 with the scan enables spread, slack 36 of 36, ir, routing,
+drc, levels, mutants among them) and one goal missed:
+
+.. code-block:: text
+
+   FAIL  goals        13 of 14 items passed
+           fail setup_slack_ns: 0.04064 (at least 0.0428)
+   figures: synth_cells=43015 power_mw=510.98 setup_slack_ns=0.04064 hold_slack_ns=0.007308 timed_endpoints=53690
+
+The ECO loses 3.2 ps of setup at SS against the frozen top (+43.8 ps), 2.2 ps beyond what
+its goal allows. The path was not read, and the miss is listed in the pending list. Its
+mutant survivors:
 
 .. code-block:: text
 

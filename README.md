@@ -28,9 +28,10 @@ Sign-off status (runs at commit `504b4af`, in a clean clone whose build folder `
 had filled from empty, `runs/release-1-1.rst`): the partition's whole run with its
 figures recorded gives SIGNOFF PASS (28 passed). The top's whole run passes 28 checks
 and failed `levels` only because the partition's run had not finished when it was
-judged; `--only levels` afterwards passes. The ECO level's whole run had passed 28
-checks (frozen, equivalence, slack, electrical, IR drop, routing and mutants among them)
-when the session ended, with the rule deck, goals and levels not yet judged. The release
+judged; `--only levels` afterwards passes. The ECO level's whole run passes 29
+checks (frozen, equivalence, slack, electrical, IR drop, routing, the rule deck and
+mutants among them) and fails one goal: setup +40.6 ps at SS against its goal of
++42.8 ps (hold +7.3 ps), listed in `signoff/pending`. The release
 bars (`make release`) were not run to their end at 1.1 or 1.2, so neither release is
 signed off. The top and the ECO level are not signed off.
 
@@ -112,8 +113,8 @@ Open:
 * mutant survivors at both levels above the bars (partition 4 of 30 and 5 of 20 in
   control logic, top 2 of 30 and 3 of 20), such as a clock gate's enable held at 1,
   which no functional test can see;
-* the release bars of 1.1 and 1.2 (`make release`) were not run to their end, and the
-  ECO level's whole run ended before its rule deck, goals and levels were judged;
+* the release bars of 1.1 and 1.2 (`make release`) were not run to their end;
+* the ECO level's setup goal (+40.6 against +42.8 ps), whose path was not read yet;
 * in the top's whole run at `504b4af` the power figure is 70.4 mW against release-1's
   511.1 mW, and the cause (most likely the partitions' power left out while their own
   run was still going) was not looked into;
