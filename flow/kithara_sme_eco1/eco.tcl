@@ -155,10 +155,46 @@ foreach net [$block getNets] {
   lappend held [list $net $wire $copy]
 }
 puts "holding the wires of [llength $held] nets"
+
+# Keep the routed nets off the tracks beside the clock tree's wires on M4 to M7 in a
+# first pass, then take the blockages away and let a second pass mend what they left.
+# On the next track, rerouted nets had added up to 4 fF to the tree's upper nets, and
+# so moved every register's clock arrival, and the port budgets that count from their
+# mean, by 2.5 to 7 ps at SS.
+proc is_clock_net {net} {
+  if {[$net getSigType] eq "CLOCK" || [regexp {^(clk|clknet_|htree_)} [$net getName]]} {
+    return 1
+  }
+  set driver [net_driver $net]
+  return [expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]}]
+}
+set keepout_layers {M4 M5 M6 M7}
+set keepouts {}
+foreach entry $held {
+  lassign $entry net wire copy
+  if {![is_clock_net $net]} {
+    continue
+  }
+  foreach box [$copy getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ni $keepout_layers} {
+      continue
+    }
+    set layer [$box getTechLayer]
+    set pitch [$layer getPitch]
+    lappend keepouts [odb::dbObstruction_create $block $layer [expr {[$box xMin] - $pitch}] \
+      [expr {[$box yMin] - $pitch}] [expr {[$box xMax] + $pitch}] [expr {[$box yMax] + $pitch}]]
+  }
+}
+puts "keeping routes off the clock tree's wires with [llength $keepouts] blockages"
 step_done hold
 
 global_route -end_incremental
 step_done global_route
+detailed_route -output_drc [file join $reports route_drc_keepout.rpt] -droute_end_iter $route_iterations -verbose 1
+step_done detailed_route_keepout
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 detailed_route -output_drc [file join $reports route_drc.rpt] -droute_end_iter $route_iterations -verbose 1
 step_done detailed_route
 
