@@ -80,12 +80,13 @@ signoff: source-clean $(CHAIN_LAYOUTS)
 
 # A release: record each level's figures, then run the release bars, under which nothing
 # may stay open and the figures must match the record. The partition's whole run records
-# its figures while the upper levels are laid out, and its release run then goes beside
-# theirs, in a folder of its own. Each upper level's figures are recorded by a run of the
-# checks that give them, one level after the other since both write the record. A level's
-# release run goes beside the next level's recording run, and the next release run waits
-# for it, so that no more than two runs at the top's size share the machine's memory.
+# its figures while the upper levels are laid out. Each upper level's figures are then
+# recorded by a run of the checks that give them, one level after the other since both
+# write the record, while the partition's release run goes beside them. The two upper
+# release runs then go side by side, each on RELEASE_JOBS cores, which keeps two runs at
+# the top's size on the machine at most.
 RECORD_CHECKS := lock,design,bench,size,placement,routing,parasitics,power,slack,exceptions
+RELEASE_JOBS ?= 6
 release: source-clean $(CHAIN_LAYOUTS)
 	@failed=0; \
 	signoff run signoff/ksme_chain.toml --record -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ksme_chain \
@@ -94,16 +95,17 @@ release: source-clean $(CHAIN_LAYOUTS)
 	$(start_own_checks); \
 	wait $$chain || failed=1; \
 	echo "ksme_chain, recorded: $$(tail -n 1 $(BUILD)/record-ksme_chain.log)"; \
-	signoff run signoff/ksme_chain.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/release/ksme_chain \
+	signoff run signoff/ksme_chain.toml --release -j 3 --out $(BUILD)/signoff/release/ksme_chain \
 	  > $(BUILD)/release-ksme_chain.log 2>&1 & pids=$$!; \
-	upper=""; for level in $(UPPER_LEVELS); do \
+	for level in $(UPPER_LEVELS); do \
 	  signoff run signoff/$$level.toml --only $(RECORD_CHECKS) --record -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/record/$$level \
 	    > $(BUILD)/record-$$level.log 2>&1 || failed=1; \
 	  echo "$$level, recorded: $$(tail -n 1 $(BUILD)/record-$$level.log)"; \
-	  if [ -n "$$upper" ]; then wait $$upper || failed=1; fi; \
-	  signoff run signoff/$$level.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level > $(BUILD)/release-$$level.log 2>&1 & upper=$$!; \
 	done; \
-	wait $$upper || failed=1; wait $$pids || failed=1; \
+	for level in $(UPPER_LEVELS); do \
+	  signoff run signoff/$$level.toml --release -j $(RELEASE_JOBS) --out $(BUILD)/signoff/$$level > $(BUILD)/release-$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
 	for level in ksme_chain $(UPPER_LEVELS); do echo "$$level, release: $$(tail -n 1 $(BUILD)/release-$$level.log)"; done; \
 	$(end_own_checks); \
 	test $$failed -eq 0
