@@ -76,7 +76,7 @@
  
    // Descriptor window
    bit window_open;
-@@ -83,6 +84,7 @@
+@@ -84,6 +85,7 @@
  
    task automatic mac_init();
      schedule = new();
@@ -84,7 +84,7 @@
      reset_register_copies();
      desc_ready_mode = 0;
      rpt_ready_mode = 0;
-@@ -119,6 +121,7 @@
+@@ -120,6 +122,7 @@
      no_ndp_count = 0;
      missing_count = 0;
      report_count = 0;
@@ -92,7 +92,7 @@
      window_open = 1'b0;
      window_opened = 0;
      window_closes = 0;
-@@ -181,13 +184,63 @@
+@@ -183,13 +186,63 @@
      end
    endtask
  
@@ -164,7 +164,7 @@
      end
 --- a/tb/ksme_tb_tests.svh
 +++ b/tb/ksme_tb_tests.svh
-@@ -743,6 +743,209 @@
+@@ -787,6 +787,209 @@
      check_counters("after the configuration change");
    endtask
  
@@ -374,7 +374,7 @@
    task automatic run_test();
      case (test_name)
        "workload": begin watchdog_cycles = 90000; test_workload(); end
-@@ -757,6 +960,7 @@
+@@ -801,6 +1004,7 @@
        "fill": begin watchdog_cycles = 70000; test_fill(); end
        "gap": begin watchdog_cycles = 70000; test_gap(); end
        "config": begin watchdog_cycles = 200000; test_config(); end

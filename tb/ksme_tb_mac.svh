@@ -34,6 +34,7 @@
   int slots_in_use;
   longint slot_freed_at;
   bit descriptor_missed;
+  int offered_entries [$];
 
   // Expected reports, in end order
   class expected_report;
@@ -130,6 +131,7 @@
     slots_in_use = 0;
     slot_freed_at = -1000000;
     descriptor_missed = 1'b0;
+    offered_entries.delete();
     reports.delete();
     current = null;
     current_beats.delete();
@@ -493,6 +495,7 @@
       fail($sformatf("desc_data is unknown: %h", data));
       return;
     end
+    offered_entries.push_back(entry);
     if (window_open && at - window_opened > EDGE_MARGIN && window_closes - at > EDGE_MARGIN) begin
       fail($sformatf("entry %0d is offered while the window of entry %0d is open", entry, window_entry));
     end

@@ -395,9 +395,13 @@
     rpt_ready_mode = 1;
     wait_quiet(8000);
 
-    // Use a freed slot
+    // Use two freed slots, holding NDP 6's report until NDP 7 has taken the second
     wait_window(2000);
+    rpt_hold_low = 1'b1;
     rec = launch(short_plan(40), cycle + 300, "NDP 6", ACCEPT);
+    rec = launch(short_plan(40), rec.end_cycle + G_MIN + 400, "NDP 7", ACCEPT);
+    wait_until(rec.end_cycle + 400);
+    rpt_hold_low = 1'b0;
     wait_quiet(8000);
     check_counters("after the back-pressure");
   endtask
@@ -718,6 +722,45 @@
     $display("bench: register test done after %0d ring accesses", ring_accesses);
   endtask
 
+  // Entry 1 falls due a few cycles before the window of entry 60 runs out, after entry 3
+  // has waited through that window. The encoder sees the pending bits two cycles late, so
+  // an issue in those cycles would present entry 3 first. Index 60 puts the close between
+  // the two edges of that case. With 59 entry 1 still goes first, and with 61 a stale
+  // pick would no longer show.
+  localparam int ORDER_LOW = 1;
+  localparam int ORDER_HIGH = 3;
+  localparam int ORDER_FIRST = 60;
+
+  task automatic check_issue_order();
+    int first_offer;
+    longint first_close;
+    $display("bench: issue order as the window of entry %0d runs out", ORDER_FIRST);
+    program_entry(ORDER_HIGH, 1, 3, 80, random_payload());
+    program_entry(ORDER_LOW, 1, 4, 80, random_payload());
+    program_entry(ORDER_FIRST, 1, 1, 128, random_payload());
+    start_schedule();
+    wait_window(1000);
+    if (window_entry != ORDER_FIRST) bench_error($sformatf("entry %0d opened the first window", window_entry));
+    first_offer = offered_entries.size();
+    first_close = window_closes;
+    wait_until(first_close + 300);
+    if (offered_entries.size() != first_offer + 2) begin
+      fail($sformatf("%0d entries were offered after the window of entry %0d, expected 2",
+                     offered_entries.size() - first_offer, ORDER_FIRST));
+    end else if (offered_entries[first_offer] != ORDER_LOW) begin
+      fail($sformatf("entry %0d was offered before entry %0d after the window of entry %0d",
+                     offered_entries[first_offer], ORDER_LOW, ORDER_FIRST));
+    end else begin
+      $display("bench: entry %0d was offered before entry %0d", ORDER_LOW, ORDER_HIGH);
+    end
+
+    // Stop the timer and clear the three enables
+    write_register(ADDR_CTRL, 0);
+    write_register(ADDR_ENTRY + 16 * ORDER_LOW, 0);
+    write_register(ADDR_ENTRY + 16 * ORDER_HIGH, 0);
+    write_register(ADDR_ENTRY + 16 * ORDER_FIRST, 0);
+  endtask
+
   // Change CHAIN_EN and WIN_START between two NDPs
   task automatic test_config();
     ksme_ndp_plan plan;
@@ -725,6 +768,7 @@
     longint finish;
     bring_up(1'b1);
     check_registers();
+    check_issue_order();
     write_wide(ADDR_FRAME, 63, 3);
     program_entry(2, 4, 8, 16000, random_payload());
     start_schedule();
