@@ -7,12 +7,9 @@ database of the frozen top of release 1.1 (``build/kithara_sme/final.odb``, fina
 ``20f0b072``). The frozen RTL and scripts are unchanged. ``eco/rtl.patch`` and
 ``eco/bench.patch`` are applied to a copy of ``rtl/`` and ``tb/``, and
 ``make layout-kithara_sme_eco1`` builds the ECO from that copy. The figures below are
-those of the ECO built at ``d24cdd0`` in a clone whose frozen levels are the builds of
-``874b438`` (top-repeat-1). The ECO was built again at ``ac22a18`` by a clean-clone
-``.ci/run``, after the new registers' scan enables were spread over the nearest frozen
-enable nets (at most five on each), since all forty on one net had taken its slew to
-0.3216 ns at SS against the 0.32 ns limit. That build's final DEF is ``4ca9d89d``, and its
-figures below were not taken again, apart from the sign-off run in release-1-1.
+those of the ECO built at ``a65dc92`` on the frozen levels of this session's build,
+whose final DEFs repeat top-repeat-1 (chain ``66fbd9a8``, top ``20f0b072``). The ECO's
+final DEF is ``8573175c``.
 
 The change
 ----------
@@ -61,7 +58,9 @@ instance held:
 * It routes only the touched nets, incrementally. Every other net's wires are held as
   special copies while the router runs. A touched net is one whose pins changed or whose
   M1 to M3 wires pass within 0.1 um of a new cell. The H-tree's nets and the nets into
-  the partitions keep their wires even where they cross a new cell.
+  the partitions keep their wires even where they cross a new cell. A first pass keeps
+  the touched nets off the tracks beside the clock tree's wires on M4 to M7, and a
+  second pass without those blockages mends what they left (below, Clock tree loads).
 
 Two faults were found on the release 1.1 database that the release 1.0 database had not
 shown, and each was fixed in the stage:
@@ -90,14 +89,48 @@ frozen and the ECO's DEF:
 
    wires: nets before 60201, after 60417
    wires: nets added 216, removed 0
-   wires: nets the change touches 883
-   wires: nets whose wires changed 610: touched 610, untouched 0
-   wires: of these, nets that only cross a new cell 529
+   wires: nets the change touches 884
+   wires: nets whose wires changed 607: touched 607, untouched 0
+   wires: of these, nets that only cross a new cell 514
    wires: held nets 1087 (rules htree_rule, masters ksme_chain), changed 0
    wires: special nets unchanged
    wires: PASS
 
-The router left no violation, and no antenna violation was found.
+The first routing pass ends with 78,769 violations, nearly all of them between the
+blockages and held wires that lie inside them. The second pass leaves no violation, and
+no antenna violation was found.
+
+Clock tree loads
+----------------
+
+The ECO's first whole sign-off run (release-1-1) missed its setup goal at SS, +40.6
+against +42.8 ps, on ``rpt_tready`` into ``u_packer.rpt_tdata[6]``. The path's data
+delays were the frozen top's. Every register's clock arrived 2.5 to 7 ps later than on
+the frozen top, and the mean clock arrival at SS, which the port budgets count from,
+had moved by +4.5 ps (382.9 to 387.5 ps, 12,377 sinks). The trunk's nets kept their
+wires, but their capacitance in sign-off's SPEF had grown: ``clknet_0_clk_gates`` by
+4.1 fF of coupling to ``net7072`` alone (to 27.6 fF), and the trunk's delay-line nets
+``clk_delay0_net`` to ``clk_delay2_net`` and ``clk_top`` by 0.2 to 0.5 fF each, from new
+ECO nets and from long nets that cross a new cell and had been routed again on the track
+beside them. The fix keeps the touched nets off those tracks in a first routing pass.
+
+========================================  ============  ============  ============
+Figure at SS (sign-off ``slack``)          frozen top    ECO, before   ECO, after
+========================================  ============  ============  ============
+mean clock arrival of ``clk``              382.9 ps      387.5 ps      382.8 ps
+late arrival at the budgets' reference     410.7 ps      416.6 ps      412.5 ps
+setup WNS                                  +43.8 ps      +40.6 ps      +41.6 ps
+hold WNS                                   +4.9 ps       +7.3 ps       +6.7 ps
+========================================  ============  ============  ============
+
+The reference registers were ``u_rxbus.entry_q[239]`` on the frozen top,
+``u_tone_dist.u_sign_table.g_group[11].u_group.codes[18]`` before the fix and
+``u_schedule.g_entry[6].u_entry.payload[7]`` after it.
+The mean is now the frozen top's within 0.1 ps, but the input budgets' reference, the
+register nearest the mean, is another one whose late arrival is 1.8 ps later, and the
+worst path (``rpt_tready`` into ``u_packer.skid_data[64]``) ends 2.2 ps short of the
+frozen top's. Its data and capture clock differ from the frozen top's by under 1 ps. The
+goal allows 1 ps, so the miss stays in the pending list.
 
 Clock leaf
 ----------
@@ -105,11 +138,11 @@ Clock leaf
 ==========================================  ============  ============
 Figure (``make clock-report-kithara_sme_eco1``)  SS            FF
 ==========================================  ============  ============
-counters' leaf, mean arrival (30 sinks)      381.0 ps      236.9 ps
-new leaf, mean arrival (40 sinks)            387.6 ps      240.1 ps
-new leaf after the counters' leaf            6.6 ps        3.2 ps
-skew over both leaves                        8.0 ps        4.7 ps
-new leaf's largest clock slew                48.2 ps       27.5 ps
+counters' leaf, mean arrival (30 sinks)      376.1 ps      234.1 ps
+new leaf, mean arrival (40 sinks)            382.9 ps      237.4 ps
+new leaf after the counters' leaf            6.8 ps        3.3 ps
+skew over both leaves                        8.0 ps        4.6 ps
+new leaf's largest clock slew                47.7 ps       27.2 ps
 ==========================================  ============  ============
 
 Timing
@@ -122,20 +155,20 @@ columns are the worst paths into the new and changed registers.
 =====================  ============  ============  ============  ============
 Figure (ps)            frozen SS     ECO SS        frozen FF     ECO FF
 =====================  ============  ============  ============  ============
-setup WNS, ``func``    +46.6         +46.4         +162.0        +161.9
-hold WNS, ``func``     +20.5         +18.2         +9.2          +7.5
-patch setup            +154.9        +89.3         +437.4        +375.2
-patch hold             +83.8         +70.7         +35.7         +30.9
-setup WNS, ``shift``   +2,431.8      +2,429.9      +2,674.9      +2,674.1
+setup WNS, ``func``    +46.6         +46.7         +162.0        +162.0
+hold WNS, ``func``     +20.5         +20.6         +9.2          +9.0
+patch setup            +154.9        +94.1         +437.4        +385.2
+patch hold             +83.8         +70.0         +35.7         +30.4
+setup WNS, ``shift``   +2,431.8      +2,432.1      +2,674.9      +2,675.1
 =====================  ============  ============  ============  ============
 
 The worst patch path at SS runs from ``u_regs.dec_addr[0]`` through the read patch into
-``u_regs.resp_rdata[2]`` (+89.3 ps; before the ECO, ``dec_addr[5]`` into
+``u_regs.resp_rdata[2]`` (+94.1 ps; before the ECO, ``dec_addr[5]`` into
 ``resp_rdata[2]`` at +154.9 ps). The worst capture path at FF for hold is
-``u_regs.skip_count[14]`` into ``u_regs.held_byte[0][6]`` (+30.9 ps), so no hold buffer
+``u_regs.skip_count[14]`` into ``u_regs.held_byte[0][6]`` (+30.4 ps), so no hold buffer
 was needed.
 
-The design's hold WNS at FF fell from +9.2 to +7.5 ps at a CSI bank's write-data input
+In the build of ``d24cdd0`` the design's hold WNS at FF fell from +9.2 to +7.5 ps at a CSI bank's write-data input
 (``u_csi_store.g_chain[2].g_bank[0]``). That bank's clock buffer ``clkbuf_bank_4`` hangs
 on the same net as ``clkbuf_eco1``, whose input adds to that net's load, so the bank is
 clocked slightly later. This is the cost of the new leaf that the review asked for (E2).
