@@ -295,5 +295,7 @@ Open items
 * The SRAMs' views are typical only, so every timing figure on an SRAM path and every
   power and drop figure is an estimate.
 * Of the mutants that sign-off draws, 4 of 30 and 5 of the 20 in control logic survive
-  the bench at the partition, and 2 of 30 and 3 of 20 at the top (release-1). The bars
-  (85% and 70%) are met, and the survivors are listed in each level's mutant report.
+  the bench at the partition, and 2 of 30 and 1 of 20 at the top. The bars (85% and 70%)
+  are met. The verification guide gives, for each survivor, why the top's ports cannot
+  see it. That rests on reading the RTL and on port traces of the bench's runs, and no
+  formal proof was run.
