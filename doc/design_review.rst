@@ -196,6 +196,72 @@ rather than in the plan.
        integration guide gives them.
      - the clean-clone CI run of the release commit
 
+Reading of release 1.0
+----------------------
+
+A reading of release 1.0 (commit ``e33dd17``, layouts of ``105d198``) listed what stood
+between it and a block that chip integration can take. Each item is settled in release
+1.1 by the change and the run named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 25
+
+   * - ID
+     - Finding
+     - Fix
+     - Covered by
+   * - V1
+     - A clean-checkout ``make signoff`` repeated release 1.0, but rewrote the table of
+       own-check figures, which still held FAIL rows of an earlier outline beside the
+       release's figures.
+     - The table keeps only the rows of the run that the README cites, and earlier rows
+       move to a history table.
+     - the run record release-1-1
+   * - V2
+     - The top's layout did not repeat top-route-11 from the same netlist, views and
+       placement, and the stage that varied was not found.
+     - The repair stage had run on an uncommitted constraint. Layout stages record
+       their commit, sign-off starts only from committed sources, the GDS carries no
+       date and the flow's scripts are sourced in sorted order.
+     - the run record top-repeat-1 (two builds from empty and one restarted give the
+       same DEF and GDS)
+   * - V3
+     - CI's critical path was about 52 minutes against its 30-minute aim, mostly the
+       top's layout checks of sign-off.
+     - The flow's final stage of each level stops on its own reports, and sign-off's
+       layout checks run in ``make signoff`` and ``make release`` only.
+     - the continuous integration guide (a clean-clone run in 967 s)
+   * - V4
+     - The raw resets were bound by their ``set_max_delay`` alone, so a timing tool's own
+       setup check counted their synchronizer inputs as unconstrained.
+     - Each raw reset has an input delay at the clock of its synchronizer, with the
+       bound kept.
+     - ``make handoff`` read-back (no unconstrained endpoint in either mode)
+   * - V5
+     - The bench drove ``ring_in`` and ``ring_rst_n`` with delayed nonblocking writes,
+       which Verilator resumes a ring cycle late.
+     - Both are driven as the core reset is, and the ring's returned frames are taken
+       100 ps after each edge.
+     - every bench run prints its ring access count and round trips, which agree in
+       both simulators
+   * - V6
+     - Mutants survived above the bars at both levels.
+     - Two of the top's survivors now fail a run (``config`` and ``backpressure``). For
+       each of the others the verification guide gives why the top's ports cannot see
+       it, from the RTL and from port traces, and why the bench holds no assertion on a
+       clock gate's enable.
+     - the mutant check of each level
+   * - V7
+     - The rule deck ran on a fifth of each die's windows.
+     - The ``drc`` check ran under further seeds on the release layouts.
+     - the run record release-1-1, which gives the windows checked
+   * - V8
+     - The repository as cloned held no tag for release 1.0.
+     - The README names each release by its commit and says that no tag is in the
+       repository.
+     - the README's table of releases
+
 Review of the counter-read ECO
 ------------------------------
 
