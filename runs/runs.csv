@@ -36,3 +36,4 @@ top-route-11,2026-12-21T20:55Z,ff5506e,kithara_sme,route,23.7,0,8.8,0,0,8870,582
 release-1,2026-12-21T22:30Z,105d198,ksme_chain,final,0.2,0,8.9,0,0,7036,45859,make release in a clean clone from an empty build folder; the layout repeats chain-final-4 exactly; whole run SIGNOFF PASS (28) and release run SIGNOFF PASS (29)
 release-1,2026-12-21T22:45Z,105d198,kithara_sme,route,23.7,0,8.8,0,0,8899,58756,make release in a clean clone from an empty build folder; same netlist and placement as top-route-11 but a final DEF of 532920 against 533231 components; sign-off setup +31.7 ps and hold +8.8 ps; release run SIGNOFF PASS (30) at d7e6af0
 eco1-1,2026-12-22T06:39Z,e129ebd,kithara_sme_eco1,eco,32.2,0,7.9,,0,,,counter-read ECO on the release layouts of release-1; 40 capture registers on their own clock leaf in chain 70 (989 flops); 224 cells added and 1147 fillers removed; 512 nets rerouted and no other net changed; own extraction and timing; sign-off frozen and placement passed, routing and slack without a verdict (out of memory)
+eco1-2,2026-12-22T20:30Z,a65dc92,kithara_sme_eco1,eco,46.7,0,20.6,,0,8901,,counter-read ECO on the release 1.1 top with its routes kept off the tracks beside the clock tree on M4 to M7 in a first routing pass; 607 nets rerouted and no other net changed; own timing; sign-off setup +41.6 ps at SS (+40.6 before the fix) and hold +6.7 ps; mean clock arrival at SS within 0.1 ps of the frozen top's (+4.5 ps before)
