@@ -9,6 +9,105 @@ as it drives the core reset, CI leaves sign-off's layout checks to ``make signof
 and stops on the flow's own reports, and the table of own-check figures keeps only the
 current run's rows.
 
+Release run at ``13e31b8``
+-------------------------
+
+A clean clone of ``13e31b8`` ran ``make release`` with an empty build folder. Its
+layouts repeat those of top-repeat-1 and of this session's own build, the ECO's
+included:
+
+=============================  ==============
+Final DEF                      MD5
+=============================  ==============
+``ksme_chain``                 ``66fbd9a8``
+``kithara_sme``                ``20f0b072``
+``kithara_sme_eco1``           ``8573175c``
+=============================  ==============
+
+The partition's whole run recorded its figures while the upper levels were laid out,
+and each upper level's figures were then recorded one after the other:
+
+.. code-block:: text
+
+   ksme_chain, recorded: SIGNOFF PASS ksme_chain: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   kithara_sme, recorded: 10 passed (the checks that give the figures)
+   kithara_sme_eco1, recorded: 10 passed (the checks that give the figures)
+   ksme_chain, release: SIGNOFF PASS ksme_chain: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's power figure is 510.84 mW with the partition's run complete, against 511.09 mW
+at release-1. The 70.4 mW of the earlier whole run at ``504b4af`` had been judged while
+the partition's run was still going, so the four partitions' 440 mW were left out.
+
+The two upper release runs then went side by side, six cores each:
+
+.. code-block:: text
+
+   ksme_chain, release: SIGNOFF PASS ksme_chain: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   kithara_sme, release: SIGNOFF PASS kithara_sme: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   kithara_sme: drop/VDD 1.7527 % (at most 2), drop/VSS 1.765 % (at most 2)
+   kithara_sme: mutants all 93.333 %, control 95 %; coverage lines 99.655 %, branches 99.303 %
+
+The ECO level's release run was stopped after 18 checks had passed (lock, size,
+structure, crossings, design, frozen 11 of 11, grid, equiv, lvs, placement, rtl,
+parasitics, electrical 13 of 13, slack 36 of 36, corners, power, bench 16 of 16 and
+coverage), to leave the machine to the top's run before the session ended. Its
+figures (setup +41.6 ps at SS, hold +6.7 ps at FF) leave its setup goal open, so it
+could not have passed the release bars, under which a listed item fails. Its rule deck,
+mutants, gate-level simulation, IR drop, routing and the other layout checks were not
+run at this commit. They passed in its whole run at ``504b4af``, whose layout differs
+from this one in the routes of the touched nets only.
+
+The own checks ran beside the sign-off runs, on these layouts: the flow's check of each
+level, the equivalence of each level's final netlist (the ECO's against the patched RTL)
+and ``make checks``, 19 passed and 0 failed. Their figures are the rows of ``13e31b8`` in
+``runs/checks.csv``. The ECO's new registers lengthen chain 70 from 949 to 989 flops,
+and every one of the 78 chains shifts.
+
+Mutant survivors
+----------------
+
+The bench now catches two of the top's survivors, both in control logic: the
+schedule's ``pending_changed_1`` held at 0 (``config``) and the packer's
+``start_report`` held at 0 (``backpressure``). Each was seen to fail its run with the
+mutant selected, and to pass without it. The top's control score rose from 85% to 95%.
+For every other survivor the verification guide gives why the top's ports cannot see
+it. That is read from the RTL and borne out by traces of every output port over all
+twelve runs, equal to the unmutated netlist's, and no formal proof was run.
+
+==============  =====================  =====================
+Level           all (at least 85%)     control (at least 70%)
+==============  =====================  =====================
+``ksme_chain``  86.7%, 26 of 30        75%, 15 of 20
+``kithara_sme`` 93.3%, 28 of 30        95%, 19 of 20
+==============  =====================  =====================
+
+The figures are those of ``signoff run ... --only bench,mutants`` at each level on the
+new bench. A check on a clock gate's enable, which would catch the partition's survivors
+10 and 99, cannot be written in the bench, since in the mutated netlist neither the
+enable nor the engine's busy state has a name that every level shares.
+
+The rule deck over more of each die
+-----------------------------------
+
+The ``drc`` check ran on the release layouts under further seeds, each in its own
+output folder. No run found a violation outside the rules that stock blocks break too.
+The report gives only the number of windows drawn, so each window was told apart by
+the centre of the shapes in its clipped GDS, on the die's grid of windows (the top's 38
+by 38, the partition's 19 by 15). A few windows with few shapes may fall in a
+neighbour's place, so the counts are close, not exact.
+
+==============================  ================  ==================  ===============
+Level                           draws             windows checked     of the die's
+==============================  ================  ==================  ===============
+``ksme_chain``                  8 (default, 2-8)  157 of 285          55%
+``kithara_sme``                 5 (default, 2-5)  581 of 1,444        40%
+==============================  ================  ==================  ===============
+
+The draws are not uniform: 159 of the top's windows were in each of three draws, so
+every further draw adds fewer new windows. The top stays short of half of its windows,
+and the rest were not checked. A sixth draw (seed 6) was stopped unfinished when the
+session ended.
+
 Layouts
 -------
 

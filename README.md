@@ -24,37 +24,37 @@ specification, section Counter reads). Release 1.1 stays buildable: its RTL and 
 are those of the frozen design, and the ECO is a patch and a scripted stage on its
 routed database.
 
-Sign-off status (runs at commit `504b4af`, in a clean clone whose build folder `.ci/run`
-had filled from empty, `runs/release-1-1.rst`): the partition's whole run with its
-figures recorded gives SIGNOFF PASS (28 passed). The top's whole run passes 28 checks
-and failed `levels` only because the partition's run had not finished when it was
-judged; `--only levels` afterwards passes. The ECO level's whole run passes 29
-checks (frozen, equivalence, slack, electrical, IR drop, routing, the rule deck and
-mutants among them) and fails one goal: setup +40.6 ps at SS against its goal of
-+42.8 ps (hold +7.3 ps), listed in `signoff/pending`. The release
-bars (`make release`) were not run to their end at 1.1 or 1.2, so neither release is
-signed off. The top and the ECO level are not signed off.
+Sign-off status (`make release` in a clean clone of commit `13e31b8` with an empty
+build folder, `runs/release-1-1.rst`): the partition gives SIGNOFF PASS under the
+release bars (29 passed) and in its whole run with its figures recorded (28 passed).
+The top gives SIGNOFF PASS under the release bars (30 passed), with setup +43.8 ps at SS,
+hold +4.9 ps at FF and 510.8 mW. The ECO level misses one of its own goals, setup +41.6 ps at SS against
++42.8 ps (the frozen top's +43.8 ps less 1 ps), listed in `signoff/pending`, so it is
+not signed off. Its release run was stopped after 18 checks had passed (frozen, equiv,
+slack, electrical and bench among them), so that run gave no verdict, and `make
+release` ended in an error for it. Every own check passes on all three layouts (19 of
+19). The commits after `13e31b8` change only documents and records.
 
 ## Releases
 
 | Release | Commit | What it is |
 | --- | --- | --- |
 | 1.0 | `e33dd17` (layouts of `105d198`) | both levels at the frozen outline, SIGNOFF PASS under the release bars (`runs/release-1.rst`) |
-| 1.1 | `504b4af` | release 1.0's design with input delays on the raw resets, builds that repeat exactly (`runs/top-repeat-1.rst`), CI inside 30 minutes (`runs/release-1-1.rst`) |
-| 1.2 | `504b4af` | the counter-read ECO level `kithara_sme_eco1` on release 1.1's routed top (`runs/eco1.rst`) |
+| 1.1 | `13e31b8` | release 1.0's design with input delays on the raw resets, builds that repeat exactly (`runs/top-repeat-1.rst`), CI inside 30 minutes, new bench checks for two mutant survivors (`runs/release-1-1.rst`) |
+| 1.2 | `13e31b8` | the counter-read ECO level `kithara_sme_eco1` on release 1.1's routed top, its routes kept off the clock tree's tracks (`runs/eco1.rst`) |
 
 No tag is in the repository. A release is named by its commit here, and a tag exists
 only where the repository holds one.
 
 ## Targets and results
 
-Figures come from the release run (release-1, layouts of `105d198`) unless the last
-column names another run. Every figure that rests on an SRAM path or SRAM power is an estimate,
+Figures come from the release run at `13e31b8` (release-1-1) unless the last column names
+another run. Every figure that rests on an SRAM path or SRAM power is an estimate,
 because the kit's SRAM views are typical only.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 740.7 ps at SS, 5% OCV, 22 ps setup uncertainty | partition: setup +7.1 ps, hold +8.7 ps (sign-off); top: setup +31.7 ps at SS, hold +8.8 ps at FF (sign-off) | release-1 |
+| Core clock | 740.7 ps at SS, 5% OCV, 22 ps setup uncertainty | partition: setup +7.1 ps, hold +8.7 ps; top: setup +43.8 ps at SS, hold +4.9 ps at FF; ECO level: setup +41.6 ps, hold +6.7 ps (sign-off) | release-1-1 |
 | NDP latency, last tone to report header | at most 6,144 cycles | 2,790 cycles | bench `workload` |
 | NDP period at the shortest gap | at most 22,528 cycles | 18,108 cycles (gap 1,728) | bench `workload`, `gap` |
 | Whole design, placed | about 292,000 cells and 60 SRAMs, with the H-tree | 242,192 placed cells (4 x 45,859 + 58,756) and 60 SRAMs | release-1 |
@@ -62,19 +62,19 @@ because the kit's SRAM views are typical only.
 | Top's own logic | about 32,000 cells | 43,508 synthesized, 58,756 placed | release-1 |
 | Partition outline | 63% utilization of a 179.28 x 146.34 um core; die 25,974 to 27,213 um2 | 62.5% (own check, final layout); die 181.44 x 148.50 um, 26,944 um2 | release-1 |
 | Top outline | die 136,066 to 142,070 um2 | 372.924 x 377.19 um, 140,663 um2 | release-1 |
-| Clock insertion delay, SS and FF | 650 ps | 422.5 ps and 281.1 ps (flat, own check) | release-1 |
-| Clock skew, SS and FF | 120 ps | 46.8 ps and 38.6 ps (flat, own check) | release-1 |
-| Tap-to-tap spread, SS and FF | 25 ps | 0.8 ps and 0.7 ps | release-1 |
-| Hold buffers | under 7% of cell area | partition 4.01%, top 5.67% | release-1 |
-| SLVT cells | at most 28% | partition 8.64%, top 6.35% | release-1 |
+| Clock insertion delay, SS and FF | 650 ps | 423.4 ps and 282.7 ps (flat, own check) | release-1-1 |
+| Clock skew, SS and FF | 120 ps | 45.2 ps and 38.5 ps (flat, own check) | release-1-1 |
+| Tap-to-tap spread, SS and FF | 25 ps | 0.8 ps and 0.8 ps | release-1-1 |
+| Hold buffers | under 7% of cell area | partition 4.01%, top 5.72% | release-1-1 |
+| SLVT cells | at most 28% | partition 8.64%, top 6.84% | release-1-1 |
 | Plain channels | at most 12 um | 10.044 um | release-1 |
-| Flat timing across both levels, extracted | no negative slack | setup +2.6 ps at SS and hold +8.9 ps at FF in `func`, `shift` setup +2,431.0 ps; by class in `runs/flat-timing.rst` | release-1 |
-| Scan chains | every chain shifts, about 1,000 flops at most | partition 16 of 16 (longest 502); top 78 of 78 (longest 949) | release-1 |
+| Flat timing across both levels, extracted | no negative slack | setup +2.6 ps at SS and hold +3.0 ps at FF in `func`; by class in `runs/checks.csv` | release-1-1 |
+| Scan chains | every chain shifts, about 1,000 flops at most | partition 16 of 16 (longest 502); top 78 of 78 (longest 949); ECO level 78 of 78 (longest 989) | release-1-1 |
 | Static IR drop, partition | 1.0% | 0.45% (estimate) | release-1 |
-| Static IR drop, top | 2.0% | 1.75% on VDD and 1.76% on VSS (estimate), with each partition at its own run's 110.1 mW | release-1 |
+| Static IR drop, top | 2.0% | 1.75% on VDD and 1.77% on VSS (estimate), with each partition at its own run's 110.1 mW | release-1-1 |
 | Routing, both levels | no router violation | 0 violations, 0 overflow | release-1 |
-| Bench coverage, lines and branches | 90% | partition 99.6% and 99.4%; top 99.7% and 99.3% | release-1 |
-| Mutants caught, all and control | 85% and 70% | partition 86.7% and 75%; top 93.3% and 85% | release-1 |
+| Bench coverage, lines and branches | 90% | partition 99.6% and 99.4% (release-1); top 99.7% and 99.3% | release-1-1 |
+| Mutants caught, all and control | 85% and 70% | partition 86.7% and 75%; top 93.3% and 95% | release-1-1 |
 
 
 ## What is closed and what is open
@@ -99,9 +99,13 @@ Closed:
 
 Open:
 
+* the ECO level's setup goal: +41.6 ps at SS against +42.8 ps. With the clock tree's
+  loads kept, the mean clock arrival is the frozen top's within 0.1 ps, and the rest is
+  the port budgets' reference register, which moved to one whose clock arrives 1.8 ps
+  later (`runs/eco1.rst`, Clock tree loads);
 * the rule deck runs, as the sign-off command draws them, on a fifth of each level's
-  10 um windows (289 of the top's 1,444 and 57 of the partition's 285 in release-1), and
-  the other windows were not checked;
+  windows. Further seeds took the partition to 157 of its 285 windows and the top to
+  581 of its 1,444, and the other windows were not checked;
 * every timing figure on an SRAM path and every power and drop figure rests on the
   kit's typical-only SRAM views, and is an estimate;
 * the top's drop analysis feeds each partition's current into the middle of each of its
@@ -110,22 +114,18 @@ Open:
 * the whole design holds 242,192 placed cells against the requirement's 292,000, the
   partition 40% under its estimate and the top's own logic 36% over it; nothing was
   padded or cut;
-* mutant survivors at both levels above the bars (partition 4 of 30 and 5 of 20 in
-  control logic, top 2 of 30 and 3 of 20), such as a clock gate's enable held at 1,
-  which no functional test can see;
-* the release bars of 1.1 and 1.2 (`make release`) were not run to their end;
-* the ECO level's setup goal (+40.6 against +42.8 ps), whose path was not read yet;
-* in the top's whole run at `504b4af` the power figure is 70.4 mW against release-1's
-  511.1 mW, and the cause (most likely the partitions' power left out while their own
-  run was still going) was not looked into;
-* further seeds of the rule deck (more windows of each die) were not run;
-* new tests for the mutant survivors were not finished, and the survivors stand as at
-  release 1.0 (the ECO level's run lists five, in `runs/release-1-1.rst`).
+* mutant survivors that the top's ports cannot see (partition 4 of 30 and 5 of 20 in
+  control logic, top 2 of 30 and 1 of 20), such as a clock gate's enable held at 1. The
+  verification guide gives the reason for each from the RTL and from port traces, and
+  no formal proof of their equivalence was run;
+* the clean-clone CI time (967 s) was measured at `ac22a18`, before the ECO's second
+  routing pass and the new bench checks, and not again.
 
 Closed at 1.1: every build of one commit, from empty or restarted, gives the same DEF and
-GDS (`runs/top-repeat-1.rst`); the raw resets have input delays, so the hand-off
-read-back counts no unconstrained endpoint; the bench drives the ring as it drives the
-core reset; a clean-clone `.ci/run` took 967 s (16 minutes) alone on the machine.
+GDS (`runs/top-repeat-1.rst`), the ECO's included; the raw resets have input delays, so
+the hand-off read-back counts no unconstrained endpoint at any level; the bench drives
+the ring as it drives the core reset; two more of the top's mutants are caught; the
+top's power figure, 510.8 mW once the partition's run is complete.
 
 
 ## Layout of the repository
@@ -157,9 +157,9 @@ Python 3, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: lock, function, coverage and mutant checks at both levels, the model and reset checks, both levels from synthesis to GDS with early sign-off and the layout checks of sign-off (all but the rule deck), the floorplan checks, both equivalence checks and the own checks, each also on its bad input |
-| `make signoff` | both levels from synthesis to GDS, the whole sign-off of each level, both equivalence checks and the own checks |
-| `make release` | both levels from synthesis to GDS, the partition's whole sign-off with its figures recorded, the top's figures recorded, then the release bars at both levels, with both equivalence checks and the own checks beside them; follow it with `make handoff` |
+| `make ci` | the test command: lock, function, coverage and mutant checks at every level, the model and reset checks, every level from synthesis to GDS with early sign-off and the flow's own check of each, the floorplan checks and the equivalence checks, each also on its bad input (see `doc/ci.rst`) |
+| `make signoff` | every level from synthesis to GDS, the ECO level included, the whole sign-off of each level, the equivalence checks and the own checks |
+| `make release` | every level from synthesis to GDS, the partition's whole sign-off with its figures recorded, the upper levels' figures recorded, then the release bars at every level, the two upper levels side by side, with the equivalence checks and the own checks beside them; follow it with `make handoff` |
 | `make sim TEST=NAME` | one bench run in the simulator (`make bench` for all twelve) |
 | `make model-check` | the reference model against a double-precision inverse DFT |
 | `make layout-ksme_chain` | the partition from synthesis through clock tree, routing and ECO to GDS, with its hand-off views |
