@@ -37,3 +37,6 @@ release-1,2026-12-21T22:30Z,105d198,ksme_chain,final,0.2,0,8.9,0,0,7036,45859,ma
 release-1,2026-12-21T22:45Z,105d198,kithara_sme,route,23.7,0,8.8,0,0,8899,58756,make release in a clean clone from an empty build folder; same netlist and placement as top-route-11 but a final DEF of 532920 against 533231 components; sign-off setup +31.7 ps and hold +8.8 ps; release run SIGNOFF PASS (30) at d7e6af0
 eco1-1,2026-12-22T06:39Z,e129ebd,kithara_sme_eco1,eco,32.2,0,7.9,,0,,,counter-read ECO on the release layouts of release-1; 40 capture registers on their own clock leaf in chain 70 (989 flops); 224 cells added and 1147 fillers removed; 512 nets rerouted and no other net changed; own extraction and timing; sign-off frozen and placement passed, routing and slack without a verdict (out of memory)
 eco1-2,2026-12-22T20:30Z,a65dc92,kithara_sme_eco1,eco,46.7,0,20.6,,0,8901,,counter-read ECO on the release 1.1 top with its routes kept off the tracks beside the clock tree on M4 to M7 in a first routing pass; 607 nets rerouted and no other net changed; own timing; sign-off setup +41.6 ps at SS (+40.6 before the fix) and hold +6.7 ps; mean clock arrival at SS within 0.1 ps of the frozen top's (+4.5 ps before)
+release-1-1,2026-12-22T23:00Z,13e31b8,ksme_chain,final,0.2,0,8.9,0,0,7036,45859,make release in a clean clone from an empty build folder; final DEF 66fbd9a8 as top-repeat-1; whole run with record SIGNOFF PASS (28) and release run SIGNOFF PASS (29)
+release-1-1,2026-12-23T00:00Z,13e31b8,kithara_sme,route,23.7,0,8.8,0,0,8870,58296,make release in a clean clone; final DEF 20f0b072 as top-repeat-1; release run SIGNOFF PASS (30); sign-off setup +43.8 ps and hold +4.9 ps; 510.8 mW; drop 1.75% VDD and 1.77% VSS
+release-1-1,2026-12-22T23:40Z,13e31b8,kithara_sme_eco1,eco,46.7,0,20.6,,0,8901,,make release in a clean clone; final DEF 8573175c as eco1-2; release run stopped after 18 passing checks; sign-off setup +41.6 ps against the goal of +42.8 ps (listed) and hold +6.7 ps
