@@ -132,7 +132,7 @@ top's power figure, 510.8 mW once the partition's run is complete.
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | the specification, the interface specification, timing budgets, the integration notes, the CI guide and the design review |
+| `doc/` | the specification, the interface specification, timing budgets, the integration notes, the CI guide, the verification guide and the design review |
 | `rtl/` | SystemVerilog of the partition (`chain/`), the top (`top/`) and the wrappers (`common/`) |
 | `models/` | behavioural models of the SRAM macros, with the kit macros' pins |
 | `tb/` | the top-level testbench and its bit-exact reference model |
