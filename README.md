@@ -82,8 +82,9 @@ because the kit's SRAM views are typical only.
 Closed:
 
 * the specification, interface specification, timing budgets, integration notes and
-  design review (R1 to R11 of the first review, five cases of a second one and three
-  findings of a reading of the landed work);
+  design review (R1 to R11 of the first review, five cases of a second one, three
+  findings of a reading of the landed work, V1 to V8 of a reading of release 1.0 and E1
+  to E7 of the ECO's review), and the verification guide;
 * the full RTL of both levels with `ENGINES` = 2, frozen from commit `824382e` without
   dead logic, and the bit-exact reference model, checked against a double-precision
   inverse DFT;
@@ -91,10 +92,11 @@ Closed:
   the four-state simulator, and covers every review finding;
 * both levels at the frozen outline from synthesis to GDS, with the scripted H-tree,
   full scan in 78 chains, repair and routing without violations;
-* the sign-off of both levels: SIGNOFF PASS under the release bars (and the
-  partition's whole run);
+* the sign-off of the partition and the top at release 1.1: SIGNOFF PASS under the
+  release bars at `13e31b8` (and the partition's whole run);
 * the static IR drop of the top, from 3.43% to 1.75% (runs `top-route-11.rst`);
-* the hand-off views of both levels (`make handoff`), read back in a layout session;
+* the hand-off views of all three levels, the ECO level's included (`make handoff`),
+  read back in a layout session with no unconstrained endpoint;
 * the project's own checks, each also seen to fail on a bad input (`make checks-bad`).
 
 Open:
