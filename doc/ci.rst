@@ -181,3 +181,8 @@ and an empty build folder: 44 steps passed in 967 s. The ECO level's function la
 the longest (920 s), and the layout lane took 748 s (partition 190 s, top 321 s, ECO
 237 s). This is inside the 30-minute aim.
 
+A clean clone of ``c342c02``, with the ECO's second routing pass and the new bench
+checks, ran ``.ci/run`` the same way: 44 steps passed, 0 failed, in 1,098 s. The ECO
+level's function lane was again the longest (918 s), and its layout took 391 s, with
+nothing else running on the machine.
+

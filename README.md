@@ -120,14 +120,13 @@ Open:
   control logic, top 2 of 30 and 1 of 20), such as a clock gate's enable held at 1. The
   verification guide gives the reason for each from the RTL and from port traces, and
   no formal proof of their equivalence was run;
-* the clean-clone CI time (967 s) was measured at `ac22a18`, before the ECO's second
-  routing pass and the new bench checks, and not again.
 
 Closed at 1.1: every build of one commit, from empty or restarted, gives the same DEF and
 GDS (`runs/top-repeat-1.rst`), the ECO's included; the raw resets have input delays, so
 the hand-off read-back counts no unconstrained endpoint at any level; the bench drives
 the ring as it drives the core reset; two more of the top's mutants are caught; the
-top's power figure, 510.8 mW once the partition's run is complete.
+top's power figure, 510.8 mW once the partition's run is complete; a clean-clone
+`.ci/run` of `c342c02` passed all 44 steps in 1,098 s (18 minutes).
 
 
 ## Layout of the repository
