@@ -14,10 +14,43 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
-# port budgets against the mean clock arrival
+# Port budgets count from the register nearest the mean clock arrival, which each timing
+# session picks on the layout that it reads. A level that must keep another layout's
+# budgets, as the ECO keeps the frozen top's, names that layout's picks in a file of
+# reference registers by clock and corner (PORT_REFERENCES, absolute or from the project's root;
+# scripts/port_references.py writes it). The corner is the sign-off session's, or the
+# flow's, or 'all' where several corners are loaded.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
-set ring_outside [at_mean_arrival ring_clk]
+set port_root [file dirname [file dirname [file normalize [info script]]]]
+# The mean is measured in every case, since that also times the clocks propagated once
+# the tree is built.
+proc port_budget_clock {clock} {
+  set measured [at_mean_arrival $clock]
+  if {![info exists ::env(PORT_REFERENCES)] || $::env(PORT_REFERENCES) eq ""
+      || ![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return $measured
+  }
+  uplevel #0 [list source [file join $::port_root $::env(PORT_REFERENCES)]]
+  if {[info exists ::env(SIGNOFF_CORNER)] && $::env(SIGNOFF_CORNER) ne ""} {
+    set corner [string toupper $::env(SIGNOFF_CORNER)]
+  } elseif {[info exists ::env(FLOW_CORNERS)] && [llength $::env(FLOW_CORNERS)] > 1} {
+    set corner all
+  } elseif {[info exists ::env(FLOW_CORNER)] && $::env(FLOW_CORNER) ne ""} {
+    set corner [string toupper $::env(FLOW_CORNER)]
+  } else {
+    set corner all
+  }
+  if {![dict exists $::port_references $clock $corner]} {
+    error "$::env(PORT_REFERENCES) names no reference register for $clock at $corner"
+  }
+  set pin [get_pins -quiet [dict get $::port_references $clock $corner]]
+  if {[llength $pin] != 1} {
+    error "the reference register [dict get $::port_references $clock $corner] of $clock is not in the layout"
+  }
+  return [list -clock $clock -reference_pin $pin]
+}
+set outside [port_budget_clock clk]
+set ring_outside [port_budget_clock ring_clk]
 
 # tone ports
 set_input_delay {*}$outside -max 300 [get_ports tone_*]

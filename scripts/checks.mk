@@ -216,6 +216,24 @@ check-reset-kithara_sme_eco1: $(ECO1_SRC)/patched
 .PHONY: check-utilization-kithara_sme_eco1 check-hold-buffers-kithara_sme_eco1 check-slvt-kithara_sme_eco1 \
   check-clock-kithara_sme_eco1 check-flat-timing-kithara_sme_eco1 check-reset-kithara_sme_eco1
 
+# The ECO's port budgets must count from the registers that the frozen top's layout
+# picked: its file of reference registers against the frozen top's sign-off run
+# (PORT_REFERENCE_RUN, one session a corner). make handoff checks the pick with every
+# corner loaded against the frozen top's hand-off constraints.
+PORT_REFERENCE_RUN ?= $(BUILD)/signoff/kithara_sme
+check-port-references:
+	python3 scripts/port_references.py --signoff $(PORT_REFERENCE_RUN) --check $(ECO1_REFERENCES)
+
+# The check must fail on a file that names another register than the sessions in
+# tests/cases/port_references count from, and pass on one that names theirs.
+check-port-references-bad: | $(CHECK_BAD)
+	python3 scripts/port_references.py --signoff tests/cases/port_references --check tests/cases/port_references_good.tcl
+	python3 scripts/port_references.py --signoff tests/cases/port_references --check tests/cases/port_references_bad.tcl \
+	  > $(CHECK_BAD)/port_references.log 2>&1; \
+	$(call expect_failure,port reference,$(CHECK_BAD)/port_references.log,port_references: MISS)
+
+.PHONY: check-port-references check-port-references-bad
+
 # every check, and every check on its bad input, each with a summary line
 CHECK_TARGETS := check-utilization-ksme_chain check-utilization-kithara_sme check-hold-buffers-ksme_chain \
   check-hold-buffers-kithara_sme check-slvt-ksme_chain check-slvt-kithara_sme check-channels check-clock \
@@ -223,7 +241,8 @@ CHECK_TARGETS := check-utilization-ksme_chain check-utilization-kithara_sme chec
   check-utilization-kithara_sme_eco1 check-hold-buffers-kithara_sme_eco1 check-slvt-kithara_sme_eco1 \
   check-clock-kithara_sme_eco1 check-scan-kithara_sme_eco1 check-reset-kithara_sme_eco1 check-flat-timing-kithara_sme_eco1
 CHECK_BAD_TARGETS := check-utilization-bad check-hold-buffers-bad check-slvt-bad check-channels-bad \
-  check-clock-bad check-scan-bad check-reset-bad check-flat-timing-bad check-flat-timing-bad-cover
+  check-clock-bad check-scan-bad check-reset-bad check-flat-timing-bad check-flat-timing-bad-cover \
+  check-port-references-bad
 
 checks checks-bad: checks%:
 	@mkdir -p $(CHECKS_DIR)/logs
