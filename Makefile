@@ -75,6 +75,7 @@ signoff: source-clean $(CHAIN_LAYOUTS)
 	done; \
 	for pid in $$pids; do wait $$pid || failed=1; done; \
 	for level in $(UPPER_LEVELS); do echo "$$level: $$(tail -n 1 $(BUILD)/signoff-$$level.log)"; done; \
+	$(MAKE) --no-print-directory check-port-references PORT_REFERENCE_RUN=$(BUILD)/signoff/kithara_sme || failed=1; \
 	$(end_own_checks); \
 	test $$failed -eq 0
 
@@ -102,6 +103,7 @@ release: source-clean $(CHAIN_LAYOUTS)
 	    > $(BUILD)/record-$$level.log 2>&1 || failed=1; \
 	  echo "$$level, recorded: $$(tail -n 1 $(BUILD)/record-$$level.log)"; \
 	done; \
+	$(MAKE) --no-print-directory check-port-references PORT_REFERENCE_RUN=$(BUILD)/signoff/record/kithara_sme || failed=1; \
 	for level in $(UPPER_LEVELS); do \
 	  signoff run signoff/$$level.toml --release -j $(RELEASE_JOBS) --out $(BUILD)/signoff/$$level > $(BUILD)/release-$$level.log 2>&1 & pids="$$pids $$!"; \
 	done; \

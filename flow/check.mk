@@ -22,8 +22,8 @@ flow-check-bad-kithara_sme: $(TOP)/final.odb $(TOP_TIMING_REPORTS)
 	$(call flow_check,kithara_sme,$(TOP_CORNERS),desc_ready,bad)
 
 # the ECO level: the top's sessions on the ECO's database, and its own timing tables
-flow-check-kithara_sme_eco1: $(ECO1)/final.odb $(ECO1_TIMING)
-	FLOW_CHECK_BLOCK=kithara_sme FLOW_CHECK_TIMING=timing_eco1 $(call flow_check,kithara_sme_eco1,$(TOP_CORNERS),desc_ready)
+flow-check-kithara_sme_eco1: $(ECO1)/final.odb $(ECO1_TIMING) $(ECO1_REFERENCES)
+	$(ECO1_PORTS) FLOW_CHECK_BLOCK=kithara_sme FLOW_CHECK_TIMING=timing_eco1 $(call flow_check,kithara_sme_eco1,$(TOP_CORNERS),desc_ready)
 
 .PHONY: flow-check-kithara_sme_eco1
 .PHONY: flow-check-ksme_chain flow-check-bad-ksme_chain flow-check-kithara_sme flow-check-bad-kithara_sme

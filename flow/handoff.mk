@@ -70,12 +70,12 @@ $(HANDOFF_ECO1_COPIES) &: $(ECO1)/final.gds $(ECO1)/final.spef
 	for corner in $(HANDOFF_CORNERS); do cp $(ECO1)/final.spef $(HANDOFF_ECO1)/kithara_sme_$$corner.spef; done
 
 $(HANDOFF_ECO1_WRITTEN) &: $(ECO1)/final.odb $(ECO1)/final.spef $(CHAIN_FINAL_VIEWS) flow/handoff/views.tcl flow/handoff/sdc.tcl \
-    $(wildcard constraints/kithara_sme.*.sdc) tools/hooks/abstract_lef.tcl
-	$(call handoff_session,views,kithara_sme,$(HANDOFF_ECO1),views_ss,FLOW_CORNER=ss,$(ECO1))
-	$(call handoff_session,views,kithara_sme,$(HANDOFF_ECO1),views_tt,FLOW_CORNER=tt,$(ECO1))
-	$(call handoff_session,views,kithara_sme,$(HANDOFF_ECO1),views_ff,FLOW_CORNER=ff,$(ECO1))
-	$(call handoff_session,sdc,kithara_sme,$(HANDOFF_ECO1),func,FLOW_MODE=func FLOW_CORNER=ss FLOW_CORNERS="$(HANDOFF_CORNERS)",$(ECO1))
-	$(call handoff_session,sdc,kithara_sme,$(HANDOFF_ECO1),shift,FLOW_MODE=shift FLOW_CORNER=ss FLOW_CORNERS="$(HANDOFF_CORNERS)",$(ECO1))
+    $(wildcard constraints/kithara_sme.*.sdc) tools/hooks/abstract_lef.tcl $(ECO1_REFERENCES)
+	$(call handoff_session,views,kithara_sme,$(HANDOFF_ECO1),views_ss,FLOW_CORNER=ss $(ECO1_PORTS),$(ECO1))
+	$(call handoff_session,views,kithara_sme,$(HANDOFF_ECO1),views_tt,FLOW_CORNER=tt $(ECO1_PORTS),$(ECO1))
+	$(call handoff_session,views,kithara_sme,$(HANDOFF_ECO1),views_ff,FLOW_CORNER=ff $(ECO1_PORTS),$(ECO1))
+	$(call handoff_session,sdc,kithara_sme,$(HANDOFF_ECO1),func,FLOW_MODE=func FLOW_CORNER=ss FLOW_CORNERS="$(HANDOFF_CORNERS)" $(ECO1_PORTS),$(ECO1))
+	$(call handoff_session,sdc,kithara_sme,$(HANDOFF_ECO1),shift,FLOW_MODE=shift FLOW_CORNER=ss FLOW_CORNERS="$(HANDOFF_CORNERS)" $(ECO1_PORTS),$(ECO1))
 
 HANDOFF_CHAIN_FILES := $(HANDOFF_CHAIN_COPIES) $(HANDOFF_CHAIN_WRITTEN)
 HANDOFF_ECO1_FILES := $(HANDOFF_ECO1_COPIES) $(HANDOFF_ECO1_WRITTEN)
@@ -95,7 +95,7 @@ $(HANDOFF_TOP)/readback.txt: $(HANDOFF_TOP_FILES) $(HANDOFF_CHAIN_FILES) flow/ha
 	@tail -n 1 $@
 
 $(HANDOFF_ECO1)/readback.txt: $(HANDOFF_ECO1_FILES) $(HANDOFF_CHAIN_FILES) flow/handoff/readback.tcl flow/handoff/gds_check.py
-	$(call handoff_session,readback,kithara_sme,$(HANDOFF_ECO1),readback,HANDOFF_PARTITION_DIR=$(HANDOFF_CHAIN),$(ECO1))
+	$(call handoff_session,readback,kithara_sme,$(HANDOFF_ECO1),readback,HANDOFF_PARTITION_DIR=$(HANDOFF_CHAIN) $(ECO1_PORTS),$(ECO1))
 	@tail -n 1 $@
 
 # The manifest is written on every call, so that it names the commit of the call.
@@ -103,8 +103,11 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_CHAIN)/readback.txt $(HANDOFF_TOP)/readback.txt $
     flow/handoff/manifest.py FORCE
 	python3 flow/handoff/manifest.py --folder $(HANDOFF) --levels ksme_chain kithara_sme kithara_sme_eco1 --out $@
 
+# The ECO's hand-off constraints count the port budgets from the frozen top's picks
+# with every corner loaded, as the frozen top's hand-off constraints name them.
 handoff: $(HANDOFF)/MANIFEST
 	@cat $(HANDOFF_CHAIN)/readback.txt $(HANDOFF_TOP)/readback.txt $(HANDOFF_ECO1)/readback.txt
+	python3 scripts/port_references.py --handoff $(HANDOFF_TOP) --check $(ECO1_REFERENCES)
 
 # The read-back must fail on a partition whose func constraints source a file and on one
 # whose SS parasitics lack a driven net; each copy links the other views.

@@ -7,13 +7,18 @@ synth = "build/kithara_sme_eco1/synth.v"
 def = "build/kithara_sme_eco1/final.def"
 gds = "build/kithara_sme_eco1/final.gds"
 
+# The ECO keeps the frozen top's port budgets: they count from the registers that the
+# frozen top's layout picked at each corner (the file that PORT_REFERENCES names, which
+# scripts/port_references.py writes from the frozen top's sign-off and hand-off).
 [[mode]]
 name = "func"
 sdc = ["constraints/kithara_sme.func.sdc"]
+vars = { PORT_REFERENCES = "constraints/kithara_sme_eco1.references.tcl" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/kithara_sme.shift.sdc"]
+vars = { PORT_REFERENCES = "constraints/kithara_sme_eco1.references.tcl" }
 
 [[macro]]
 name = "ksme_chain"

@@ -90,7 +90,14 @@ logic-front-bad-kithara_sme_eco1: $(ECO1)/synth.v $(ECO1_READ)/synth.v $(TOP)/fi
 # The ECO on the frozen top's routed database: the patch's cells, a clock leaf of their
 # own, placement in windows of freed fillers, repair on the patch, scan, and routing of
 # the touched nets with every other net's wires held.
+# The ECO keeps the frozen top's port budgets: its timing reports, its flow check and
+# its hand-off views count them from the registers that the frozen top's layout picked,
+# which the constraints read from ECO1_REFERENCES (written by scripts/port_references.py).
+# The ECO stage itself keeps the top's own pick on its placement estimate: its repair
+# changes only the patch, whose paths run between registers.
 ECO1_SCRIPTS := $(addprefix flow/kithara_sme_eco1/,setup.tcl eco.tcl logic.tcl clock.tcl place.tcl repair.tcl fill.tcl scan.tcl)
+ECO1_REFERENCES := constraints/kithara_sme_eco1.references.tcl
+ECO1_PORTS := PORT_REFERENCES=$(CURDIR)/$(ECO1_REFERENCES)
 eco-kithara_sme_eco1: $(ECO1)/final.odb
 $(eval $(call content_stamp,eco1-eco,$(ECO1_SCRIPTS) $(TOP_STAGE_DEPS)))
 $(ECO1)/final.odb: $(ECO1)/patch.tcl $(TOP)/final.odb $(STAMPS)/eco1-eco.md5
@@ -130,19 +137,19 @@ $(ECO1)/final.spef: $(ECO1)/final.odb flow/kithara_sme/extract.tcl
 
 ECO1_TIMING := $(foreach mode,func shift,$(ECO1)/reports/timing_eco1_$(mode).txt)
 timing-kithara_sme_eco1: $(ECO1_TIMING)
-$(ECO1_TIMING) &: $(ECO1)/final.spef flow/kithara_sme_eco1/timing.tcl
-	$(call pnr_stage,timing,kithara_sme_eco1,,$(TOP_CORNERS),func,FLOW_MODE=func TIMING_DIR=$(ECO1) TIMING_TAG=eco1 ECO_FROZEN_DIR=$(TOP))
-	$(call pnr_stage,timing,kithara_sme_eco1,,$(TOP_CORNERS),shift,FLOW_MODE=shift TIMING_DIR=$(ECO1) TIMING_TAG=eco1 ECO_FROZEN_DIR=$(TOP))
+$(ECO1_TIMING) &: $(ECO1)/final.spef flow/kithara_sme_eco1/timing.tcl $(ECO1_REFERENCES)
+	$(call pnr_stage,timing,kithara_sme_eco1,,$(TOP_CORNERS),func,FLOW_MODE=func TIMING_DIR=$(ECO1) TIMING_TAG=eco1 $(ECO1_PORTS) ECO_FROZEN_DIR=$(TOP))
+	$(call pnr_stage,timing,kithara_sme_eco1,,$(TOP_CORNERS),shift,FLOW_MODE=shift TIMING_DIR=$(ECO1) TIMING_TAG=eco1 $(ECO1_PORTS) ECO_FROZEN_DIR=$(TOP))
 
 # the same figures on the frozen layout, for the record
-timing-frozen-kithara_sme_eco1: $(ECO1)/patch.tcl $(TOP)/final.spef
-	$(call pnr_stage,timing,kithara_sme_eco1,,$(TOP_CORNERS),frozen_func,FLOW_MODE=func TIMING_DIR=$(TOP) TIMING_TAG=frozen ECO_FROZEN_DIR=$(TOP))
-	$(call pnr_stage,timing,kithara_sme_eco1,,$(TOP_CORNERS),frozen_shift,FLOW_MODE=shift TIMING_DIR=$(TOP) TIMING_TAG=frozen ECO_FROZEN_DIR=$(TOP))
+timing-frozen-kithara_sme_eco1: $(ECO1)/patch.tcl $(TOP)/final.spef $(ECO1_REFERENCES)
+	$(call pnr_stage,timing,kithara_sme_eco1,,$(TOP_CORNERS),frozen_func,FLOW_MODE=func TIMING_DIR=$(TOP) TIMING_TAG=frozen $(ECO1_PORTS) ECO_FROZEN_DIR=$(TOP))
+	$(call pnr_stage,timing,kithara_sme_eco1,,$(TOP_CORNERS),frozen_shift,FLOW_MODE=shift TIMING_DIR=$(TOP) TIMING_TAG=frozen $(ECO1_PORTS) ECO_FROZEN_DIR=$(TOP))
 
 # the new clock leaf against the counters' leaf, each corner in a session of its own
-clock-report-kithara_sme_eco1: $(ECO1)/final.spef flow/kithara_sme_eco1/clock_report.tcl
-	$(call pnr_stage,clock_report,kithara_sme_eco1,ss,,,ECO_FROZEN_DIR=$(TOP))
-	$(call pnr_stage,clock_report,kithara_sme_eco1,ff,,,ECO_FROZEN_DIR=$(TOP))
+clock-report-kithara_sme_eco1: $(ECO1)/final.spef flow/kithara_sme_eco1/clock_report.tcl $(ECO1_REFERENCES)
+	$(call pnr_stage,clock_report,kithara_sme_eco1,ss,,,$(ECO1_PORTS) ECO_FROZEN_DIR=$(TOP))
+	$(call pnr_stage,clock_report,kithara_sme_eco1,ff,,,$(ECO1_PORTS) ECO_FROZEN_DIR=$(TOP))
 	@cat $(ECO1)/reports/clock_leaf_ss.txt $(ECO1)/reports/clock_leaf_ff.txt
 
 # GDS of the ECO layout, merged as the top's
