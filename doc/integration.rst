@@ -106,6 +106,12 @@ your registers on the other side of a port must be clocked with that mean. The b
 of both levels and their derivation are in Timing budgets, sections Top-level ports and
 Per-partition budgets.
 
+The hand-off constraints name the register whose clock arrival stands for that mean
+(``-reference_pin``). The ECO level's constraints name the frozen top's registers
+(``u_rxbus.entry_q[78]`` for ``clk`` and ``u_ring.u_station.req_addr[15]`` for
+``ring_clk``, picked with every corner loaded). An integration that closed its timing
+on the frozen top's budgets therefore keeps them when it takes the ECO level.
+
 Clocks
 ------
 

@@ -130,7 +130,53 @@ The mean is now the frozen top's within 0.1 ps, but the input budgets' reference
 register nearest the mean, is another one whose late arrival is 1.8 ps later, and the
 worst path (``rpt_tready`` into ``u_packer.skid_data[64]``) ends 2.2 ps short of the
 frozen top's. Its data and capture clock differ from the frozen top's by under 1 ps. The
-goal allows 1 ps, so the miss stays in the pending list.
+goal allows 1 ps. The next section gives how the ECO keeps the frozen top's budgets.
+
+Port budgets
+------------
+
+The port budgets count from a reference register, the one nearest the mean clock
+arrival, which each timing session picks on the layout it reads. The ECO's sessions
+picked other registers than the frozen top's at every corner (at SS
+``u_schedule.g_entry[6].u_entry.payload[7]`` for ``u_rxbus.entry_q[239]``), and so did
+its hand-off constraints (``u_schedule.g_entry[6].u_entry.window_length[4]`` for
+``u_rxbus.entry_q[78]``). An ECO would thus hand chip integration changed budgets for
+unchanged paths, and sign-off measured the unchanged path from ``rpt_tready`` 2 ps
+short.
+
+The ECO level now keeps the frozen top's budgets. ``scripts/port_references.py`` reads
+the reference registers of the frozen top's sign-off run (one session a corner) and of
+its hand-off constraints (every corner loaded) into
+``constraints/kithara_sme_eco1.references.tcl``. The constraints count the budgets from
+those registers where ``PORT_REFERENCES`` names the file: the ECO's sign-off modes, its
+timing reports, its flow check and its hand-off sessions. The ECO stage keeps the top's
+own pick on its placement estimate. A first try that gave the ECO stage the frozen picks
+too changed the stage's repair of the patch, and its fill stopped on a resized cell. The
+ECO's layout therefore stays ``8573175c``. ``make release`` and ``make signoff`` check the
+file against the frozen top's run. ``make handoff`` checks the every-corner pick against the
+frozen top's hand-off constraints. The check fails on a file that names another register
+(``make check-port-references-bad``).
+Without the variable the constraints pick as before, and the top rebuilt to the same
+final DEF (``20f0b072``).
+
+Sign-off's ``slack``, ``sdc``, ``clocks``, ``constrained``, ``exceptions`` and
+``electrical`` checks passed on ``8573175c`` with the frozen picks (run eco-ref2, at
+``a1b57da``):
+
+========================================  ============  ============  ============
+Figure (sign-off)                          frozen top    ECO, own      ECO, frozen
+                                                         pick          picks
+========================================  ============  ============  ============
+late arrival at the SS reference           410.7 ps      412.5 ps      410.4 ps
+setup WNS (SS, ``rpt_tready`` paths)       +43.8 ps      +41.6 ps      +43.6 ps
+hold WNS (FF)                              +4.9 ps       +6.7 ps       +4.4 ps
+========================================  ============  ============  ============
+
+Setup is now 0.2 ps under the frozen top's, inside the goal's 1 ps. No patch path is among
+the five worst paths of ``clk`` that the SS report lists; the fifth is at +48.3 ps. Hold
+at FF is now measured from the frozen top's FF reference register. Its worst path is the
+frozen top's (``rxbus_in[199]`` into ``u_rxbus.entry_q[199]``), 0.5 ps under it and above
+the goal of +2.9 ps.
 
 Clock leaf
 ----------
