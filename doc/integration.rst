@@ -296,8 +296,11 @@ Open items
 ----------
 
 * The rule deck runs, as the sign-off command draws them, on a fifth of each level's
-  10 um windows (289 of the top's 1,444 in release-1), and the other windows were not
-  checked.
+  10 um windows (289 of the top's 1,444 in one run). Runs under further seeds reached at
+  least 157 of the partition's 285 windows (8 draws) and 781 of the top's 1,444 (9
+  draws) with no violation outside the stock blocks' rules; the windows that no draw
+  reached were not checked (release record 1.1, section The rule deck over more of each
+  die).
 * The SRAMs' views are typical only, so every timing figure on an SRAM path and every
   power and drop figure is an estimate.
 * Of the mutants that sign-off draws, 4 of 30 and 5 of the 20 in control logic survive

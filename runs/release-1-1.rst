@@ -90,23 +90,26 @@ The rule deck over more of each die
 -----------------------------------
 
 The ``drc`` check ran on the release layouts under further seeds, each in its own
-output folder. No run found a violation outside the rules that stock blocks break too.
-The report gives only the number of windows drawn, so each window was told apart by
-the centre of the shapes in its clipped GDS, on the die's grid of windows (the top's 38
-by 38, the partition's 19 by 15). A few windows with few shapes may fall in a
-neighbour's place, so the counts are close, not exact.
+output folder (``signoff run signoff/LEVEL.toml --only drc --seed N -j 5 --out DIR``;
+the default draw is that of the release run). No run found a violation outside the
+rules that stock blocks break too. The report gives only the number of windows drawn, so
+``scripts/drc_windows.py`` places each window by the centre of the small shapes in its
+clipped GDS, on the die's grid of windows (the top's 38 by 38, the partition's 19 by
+15). One window always lands in one place, but two windows can share one (each draw of
+289 windows fell on 281 to 286 places), so the counts are lower bounds.
 
 ==============================  ================  ==================  ===============
 Level                           draws             windows checked     of the die's
 ==============================  ================  ==================  ===============
 ``ksme_chain``                  8 (default, 2-8)  157 of 285          55%
-``kithara_sme``                 5 (default, 2-5)  581 of 1,444        40%
+``kithara_sme``                 9 (default, 2-9)  781 of 1,444        54%
 ==============================  ================  ==================  ===============
 
-The draws are not uniform: 159 of the top's windows were in each of three draws, so
-every further draw adds fewer new windows. The top stays short of half of its windows,
-and the rest were not checked. A sixth draw (seed 6) was stopped unfinished when the
-session ended.
+The draws are not uniform: 130 of the top's windows were in all nine draws, and each of
+the last four draws added about 50 new windows. The top's runs under seeds 6 to 9 (on
+its release layout, final DEF ``20f0b072``) took 44 to 50 minutes each at 5 cores, three side by side, and found 0 violations (672,477
+to 688,338 markers in the stock blocks' rules, which are not judged). The windows that
+no draw reached, 663 of the top's and 128 of the partition's, were not checked.
 
 Layouts
 -------

@@ -106,8 +106,10 @@ Open:
   the port budgets' reference register, which moved to one whose clock arrives 1.8 ps
   later (`runs/eco1.rst`, Clock tree loads);
 * the rule deck runs, as the sign-off command draws them, on a fifth of each level's
-  windows. Further seeds took the partition to 157 of its 285 windows and the top to
-  581 of its 1,444, and the other windows were not checked;
+  windows. Further seeds took the partition to at least 157 of its 285 windows (8
+  draws) and the top to at least 781 of its 1,444 (9 draws), over half of each, with no
+  violation outside the stock blocks' rules (`runs/release-1-1.rst`); the other windows
+  were not checked;
 * every timing figure on an SRAM path and every power and drop figure rests on the
   kit's typical-only SRAM views, and is an estimate;
 * the top's drop analysis feeds each partition's current into the middle of each of its
