@@ -85,8 +85,9 @@ signoff: source-clean $(CHAIN_LAYOUTS)
 # recorded by a run of the checks that give them, one level after the other since both
 # write the record, while the partition's release run goes beside them. The two upper
 # release runs then go side by side, each on RELEASE_JOBS cores, which keeps two runs at
-# the top's size on the machine at most.
-RECORD_CHECKS := lock,design,bench,size,placement,routing,parasitics,power,slack,exceptions
+# the top's size on the machine at most. The recorded checks are those that give the
+# figures that the release bars compare, the count of timed endpoints (constrained) among them.
+RECORD_CHECKS := lock,design,bench,size,placement,routing,parasitics,power,slack,exceptions,constrained
 RELEASE_JOBS ?= 6
 release: source-clean $(CHAIN_LAYOUTS)
 	@failed=0; \
