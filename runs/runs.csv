@@ -40,3 +40,7 @@ eco1-2,2026-12-22T20:30Z,a65dc92,kithara_sme_eco1,eco,46.7,0,20.6,,0,8901,,count
 release-1-1,2026-12-22T23:00Z,13e31b8,ksme_chain,final,0.2,0,8.9,0,0,7036,45859,make release in a clean clone from an empty build folder; final DEF 66fbd9a8 as top-repeat-1; whole run with record SIGNOFF PASS (28) and release run SIGNOFF PASS (29)
 release-1-1,2026-12-23T00:00Z,13e31b8,kithara_sme,route,23.7,0,8.8,0,0,8870,58296,make release in a clean clone; final DEF 20f0b072 as top-repeat-1; release run SIGNOFF PASS (30); sign-off setup +43.8 ps and hold +4.9 ps; 510.8 mW; drop 1.75% VDD and 1.77% VSS
 release-1-1,2026-12-22T23:40Z,13e31b8,kithara_sme_eco1,eco,46.7,0,20.6,,0,8901,,make release in a clean clone; final DEF 8573175c as eco1-2; release run stopped after 18 passing checks; sign-off setup +41.6 ps against the goal of +42.8 ps (listed) and hold +6.7 ps
+drc-seeds-top,2026-12-23T02:45Z,77b025a,kithara_sme,drc,,,,,0,,,rule deck under seeds 6 to 9 on the release 1.1 top (final DEF 20f0b072) with -j 5 each; 0 violations; with the default draw and seeds 2 to 5 at least 781 of 1444 windows checked (scripts/drc_windows.py)
+eco-ref2,2026-12-23T02:15Z,a1b57da,kithara_sme_eco1,eco,43.6,0,4.4,,,8901,,sign-off slack sdc clocks constrained exceptions electrical on the unchanged ECO layout 8573175c with port budgets counted from the frozen top's reference registers; setup +43.6 ps at SS (+41.6 with the ECO's own pick)
+release-1-2,2026-12-23T04:40Z,7878cbb,kithara_sme,route,,,,0,0,8870,,make release in a clean clone from an empty build folder; final DEF 20f0b072; release run SIGNOFF PASS (30); sign-off setup +43.8 ps and hold +4.9 ps; 510.8 mW; partition release SIGNOFF PASS (29) on 66fbd9a8
+release-1-2,2026-12-23T05:50Z,7878cbb,kithara_sme_eco1,eco,,,,,0,8901,,make release in a clean clone; final DEF 8573175c; release run 30 passed and failed record only (timed_endpoints never recorded for this level); goals 14 of 14; sign-off setup +43.6 ps and hold +4.4 ps; 823 nets rerouted

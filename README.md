@@ -24,16 +24,17 @@ specification, section Counter reads). Release 1.1 stays buildable: its RTL and 
 are those of the frozen design, and the ECO is a patch and a scripted stage on its
 routed database.
 
-Sign-off status (`make release` in a clean clone of commit `13e31b8` with an empty
-build folder, `runs/release-1-1.rst`): the partition gives SIGNOFF PASS under the
+Sign-off status (`make release` in a clean clone of commit `7878cbb` with an empty
+build folder, `runs/release-1-2.rst`): the partition gives SIGNOFF PASS under the
 release bars (29 passed) and in its whole run with its figures recorded (28 passed).
 The top gives SIGNOFF PASS under the release bars (30 passed), with setup +43.8 ps at SS,
-hold +4.9 ps at FF and 510.8 mW. The ECO level misses one of its own goals, setup +41.6 ps at SS against
-+42.8 ps (the frozen top's +43.8 ps less 1 ps), listed in `signoff/pending`, so it is
-not signed off. Its release run was stopped after 18 checks had passed (frozen, equiv,
-slack, electrical and bench among them), so that run gave no verdict, and `make
-release` ended in an error for it. Every own check passes on all three layouts (19 of
-19). The commits after `13e31b8` change only documents and records.
+hold +4.9 ps at FF and 510.8 mW. The ECO level passes 30 checks under the release bars,
+its goals among them (setup +43.6 ps against +42.8 ps, hold +4.4 ps), and fails only
+`record`: no recorded run had written its count of timed endpoints. `55df6d6` records
+that count in `make release`, and the figure is now in `runs/signoff.csv`, but no release
+run has been made since, so the ECO level is not signed off yet. Every own check passes
+on all three layouts (19 of 19, and the flow check and equivalence of each level).
+The commits after `55df6d6` change only documents and records.
 
 ## Releases
 
@@ -41,20 +42,21 @@ release` ended in an error for it. Every own check passes on all three layouts (
 | --- | --- | --- |
 | 1.0 | `e33dd17` (layouts of `105d198`) | both levels at the frozen outline, SIGNOFF PASS under the release bars (`runs/release-1.rst`) |
 | 1.1 | `13e31b8` | release 1.0's design with input delays on the raw resets, builds that repeat exactly (`runs/top-repeat-1.rst`), CI inside 30 minutes, new bench checks for two mutant survivors (`runs/release-1-1.rst`) |
-| 1.2 | `13e31b8` | the counter-read ECO level `kithara_sme_eco1` on release 1.1's routed top, its routes kept off the clock tree's tracks (`runs/eco1.rst`) |
+| 1.2 | `55df6d6` (layouts of `7878cbb`) | the counter-read ECO level `kithara_sme_eco1` on release 1.1's routed top, its routes kept off the clock tree's tracks and its port budgets counted from the frozen top's registers (`runs/eco1.rst`, `runs/release-1-2.rst`); its release run still to be made |
 
 No tag is in the repository. A release is named by its commit here, and a tag exists
 only where the repository holds one.
 
 ## Targets and results
 
-Figures come from the release run at `13e31b8` (release-1-1) unless the last column names
+Figures come from the release run at `7878cbb` (release-1-2), whose layouts are those of
+`13e31b8` (release-1-1) for the partition and the top, unless the last column names
 another run. Every figure that rests on an SRAM path or SRAM power is an estimate,
 because the kit's SRAM views are typical only.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 740.7 ps at SS, 5% OCV, 22 ps setup uncertainty | partition: setup +7.1 ps, hold +8.7 ps; top: setup +43.8 ps at SS, hold +4.9 ps at FF; ECO level: setup +41.6 ps, hold +6.7 ps (sign-off) | release-1-1 |
+| Core clock | 740.7 ps at SS, 5% OCV, 22 ps setup uncertainty | partition: setup +7.1 ps, hold +8.7 ps; top: setup +43.8 ps at SS, hold +4.9 ps at FF; ECO level: setup +43.6 ps, hold +4.4 ps (sign-off) | release-1-2 |
 | NDP latency, last tone to report header | at most 6,144 cycles | 2,790 cycles | bench `workload` |
 | NDP period at the shortest gap | at most 22,528 cycles | 18,108 cycles (gap 1,728) | bench `workload`, `gap` |
 | Whole design, placed | about 292,000 cells and 60 SRAMs, with the H-tree | 242,192 placed cells (4 x 45,859 + 58,756) and 60 SRAMs | release-1 |
@@ -92,8 +94,11 @@ Closed:
   the four-state simulator, and covers every review finding;
 * both levels at the frozen outline from synthesis to GDS, with the scripted H-tree,
   full scan in 78 chains, repair and routing without violations;
-* the sign-off of the partition and the top at release 1.1: SIGNOFF PASS under the
-  release bars at `13e31b8` (and the partition's whole run);
+* the sign-off of the partition and the top: SIGNOFF PASS under the release bars at
+  `13e31b8` and again at `7878cbb` (and the partition's whole run);
+* the ECO level's goals: setup +43.6 ps at SS against +42.8 ps, once its port budgets
+  count from the frozen top's reference registers as its hand-off constraints do
+  (`runs/eco1.rst`, Port budgets), with 216 cells added and 823 nets rerouted;
 * the static IR drop of the top, from 3.43% to 1.75% (runs `top-route-11.rst`);
 * the hand-off views of all three levels, the ECO level's included (`make handoff`),
   read back in a layout session with no unconstrained endpoint;
@@ -101,10 +106,10 @@ Closed:
 
 Open:
 
-* the ECO level's setup goal: +41.6 ps at SS against +42.8 ps. With the clock tree's
-  loads kept, the mean clock arrival is the frozen top's within 0.1 ps, and the rest is
-  the port budgets' reference register, which moved to one whose clock arrives 1.8 ps
-  later (`runs/eco1.rst`, Clock tree loads);
+* the ECO level's sign-off under the release bars: its run at `7878cbb` passed 30
+  checks and failed `record` on a figure that no recorded run had written
+  (`runs/release-1-2.rst`). The cause is fixed at `55df6d6` and the figure recorded, but
+  no `make release` has run since;
 * the rule deck runs, as the sign-off command draws them, on a fifth of each level's
   windows. Further seeds took the partition to at least 157 of its 285 windows (8
   draws) and the top to at least 781 of its 1,444 (9 draws), over half of each, with no
