@@ -21,12 +21,13 @@ kithara_sme_eco1,core_area_um2,29099.3
 kithara_sme_eco1,die_area_um2,140663
 kithara_sme_eco1,excepted_endpoints,156
 kithara_sme_eco1,exceptions,8
-kithara_sme_eco1,hold_slack_ns,0.006736
+kithara_sme_eco1,hold_slack_ns,0.004405
 kithara_sme_eco1,max_delays_ns,5.7407
 kithara_sme_eco1,period_ns,0.7407
 kithara_sme_eco1,power_mw,510.964
-kithara_sme_eco1,setup_slack_ns,0.041594
+kithara_sme_eco1,setup_slack_ns,0.043648
 kithara_sme_eco1,synth_cells,43015
+kithara_sme_eco1,timed_endpoints,53690
 kithara_sme_eco1,wire_length_um,696127
 ksme_chain,bench_ndp_latency_cycles,2790
 ksme_chain,bench_ndp_period_cycles,18108
