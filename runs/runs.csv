@@ -44,3 +44,6 @@ drc-seeds-top,2026-12-23T02:45Z,77b025a,kithara_sme,drc,,,,,0,,,rule deck under 
 eco-ref2,2026-12-23T02:15Z,a1b57da,kithara_sme_eco1,eco,43.6,0,4.4,,,8901,,sign-off slack sdc clocks constrained exceptions electrical on the unchanged ECO layout 8573175c with port budgets counted from the frozen top's reference registers; setup +43.6 ps at SS (+41.6 with the ECO's own pick)
 release-1-2,2026-12-23T04:40Z,7878cbb,kithara_sme,route,,,,0,0,8870,,make release in a clean clone from an empty build folder; final DEF 20f0b072; release run SIGNOFF PASS (30); sign-off setup +43.8 ps and hold +4.9 ps; 510.8 mW; partition release SIGNOFF PASS (29) on 66fbd9a8
 release-1-2,2026-12-23T05:50Z,7878cbb,kithara_sme_eco1,eco,,,,,0,8901,,make release in a clean clone; final DEF 8573175c; release run 30 passed and failed record only (timed_endpoints never recorded for this level); goals 14 of 14; sign-off setup +43.6 ps and hold +4.4 ps; 823 nets rerouted
+release-1-2,2026-12-23T11:02Z,2de18d8,ksme_chain,route,,,,0,0,7035.5,,make release in a clean clone from an empty build folder; final DEF 66fbd9a8; recorded run SIGNOFF PASS (28) and release run SIGNOFF PASS (29); sign-off setup +7.1 ps and hold +8.7 ps; 110.1 mW
+release-1-2,2026-12-23T11:02Z,2de18d8,kithara_sme,route,,,,0,0,8870,,make release in a clean clone from an empty build folder; final DEF 20f0b072; release run SIGNOFF PASS (30); sign-off setup +43.8 ps and hold +4.9 ps; 510.8 mW
+release-1-2,2026-12-23T11:02Z,2de18d8,kithara_sme_eco1,eco,,,,,0,8901,,make release in a clean clone from an empty build folder; final DEF 8573175c; release run SIGNOFF PASS (31); goals 14 of 14; sign-off setup +43.6 ps and hold +4.4 ps; 823 nets rerouted; own checks 19 of 19

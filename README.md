@@ -24,17 +24,14 @@ specification, section Counter reads). Release 1.1 stays buildable: its RTL and 
 are those of the frozen design, and the ECO is a patch and a scripted stage on its
 routed database.
 
-Sign-off status (`make release` in a clean clone of commit `7878cbb` with an empty
-build folder, `runs/release-1-2.rst`): the partition gives SIGNOFF PASS under the
-release bars (29 passed) and in its whole run with its figures recorded (28 passed).
-The top gives SIGNOFF PASS under the release bars (30 passed), with setup +43.8 ps at SS,
-hold +4.9 ps at FF and 510.8 mW. The ECO level passes 30 checks under the release bars,
-its goals among them (setup +43.6 ps against +42.8 ps, hold +4.4 ps), and fails only
-`record`: no recorded run had written its count of timed endpoints. `55df6d6` records
-that count in `make release`, and the figure is now in `runs/signoff.csv`, but no release
-run has been made since, so the ECO level is not signed off yet. Every own check passes
-on all three layouts (19 of 19, and the flow check and equivalence of each level).
-The commits after `55df6d6` change only documents and records.
+Sign-off status (`make release` in a clean clone of commit `2de18d8` with an empty
+build folder, `runs/release-1-2.rst`): all three levels give SIGNOFF PASS under the
+release bars. The partition passes 29 checks (and 28 in its whole run with its figures
+recorded), the top 30, with setup +43.8 ps at SS, hold +4.9 ps at FF and 510.8 mW, and
+the ECO level 31, its goals among them (216 cells added, 823 nets rerouted, setup of
++43.6 ps against +42.8 ps, hold +4.4 ps). Every own check passes on all three layouts
+(19 of 19, and the flow check and equivalence of each level). The commits after
+`2de18d8` change only documents and records.
 
 ## Releases
 
@@ -42,14 +39,14 @@ The commits after `55df6d6` change only documents and records.
 | --- | --- | --- |
 | 1.0 | `e33dd17` (layouts of `105d198`) | both levels at the frozen outline, SIGNOFF PASS under the release bars (`runs/release-1.rst`) |
 | 1.1 | `13e31b8` | release 1.0's design with input delays on the raw resets, builds that repeat exactly (`runs/top-repeat-1.rst`), CI inside 30 minutes, new bench checks for two mutant survivors (`runs/release-1-1.rst`) |
-| 1.2 | `55df6d6` (layouts of `7878cbb`) | the counter-read ECO level `kithara_sme_eco1` on release 1.1's routed top, its routes kept off the clock tree's tracks and its port budgets counted from the frozen top's registers (`runs/eco1.rst`, `runs/release-1-2.rst`); its release run still to be made |
+| 1.2 | `2de18d8` | the counter-read ECO level `kithara_sme_eco1` on release 1.1's routed top, its routes kept off the clock tree's tracks and its port budgets counted from the frozen top's registers; SIGNOFF PASS under the release bars at all three levels (`runs/eco1.rst`, `runs/release-1-2.rst`) |
 
 No tag is in the repository. A release is named by its commit here, and a tag exists
 only where the repository holds one.
 
 ## Targets and results
 
-Figures come from the release run at `7878cbb` (release-1-2), whose layouts are those of
+Figures come from the release run at `2de18d8` (release-1-2), whose layouts are those of
 `13e31b8` (release-1-1) for the partition and the top, unless the last column names
 another run. Every figure that rests on an SRAM path or SRAM power is an estimate,
 because the kit's SRAM views are typical only.
@@ -95,7 +92,10 @@ Closed:
 * both levels at the frozen outline from synthesis to GDS, with the scripted H-tree,
   full scan in 78 chains, repair and routing without violations;
 * the sign-off of the partition and the top: SIGNOFF PASS under the release bars at
-  `13e31b8` and again at `7878cbb` (and the partition's whole run);
+  `13e31b8`, `7878cbb` and `2de18d8` (and the partition's whole run);
+* the ECO level's sign-off: SIGNOFF PASS under the release bars in `make release` at
+  `2de18d8` (31 passed), with the frozen table, the rule deck and the mutants among
+  its checks;
 * the ECO level's goals: setup +43.6 ps at SS against +42.8 ps, once its port budgets
   count from the frozen top's reference registers as its hand-off constraints do
   (`runs/eco1.rst`, Port budgets), with 216 cells added and 823 nets rerouted;
@@ -106,10 +106,6 @@ Closed:
 
 Open:
 
-* the ECO level's sign-off under the release bars: its run at `7878cbb` passed 30
-  checks and failed `record` on a figure that no recorded run had written
-  (`runs/release-1-2.rst`). The cause is fixed at `55df6d6` and the figure recorded, but
-  no `make release` has run since;
 * the rule deck runs, as the sign-off command draws them, on a fifth of each level's
   windows. Further seeds took the partition to at least 157 of its 285 windows (8
   draws) and the top to at least 781 of its 1,444 (9 draws), over half of each, with no
