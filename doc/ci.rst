@@ -186,3 +186,7 @@ checks, ran ``.ci/run`` the same way: 44 steps passed, 0 failed, in 1,098 s. The
 level's function lane was again the longest (918 s), and its layout took 391 s, with
 nothing else running on the machine.
 
+A clean clone of ``7fb4a7a`` (release 1.2's records) ran ``.ci/run`` the same way, alone
+on the machine: 44 steps passed, 0 failed, in 915 s. The ECO level's function lane was
+the longest (813 s), and the ECO's layout took 302 s.
+

@@ -129,7 +129,8 @@ GDS (`runs/top-repeat-1.rst`), the ECO's included; the raw resets have input del
 the hand-off read-back counts no unconstrained endpoint at any level; the bench drives
 the ring as it drives the core reset; two more of the top's mutants are caught; the
 top's power figure, 510.8 mW once the partition's run is complete; a clean-clone
-`.ci/run` of `c342c02` passed all 44 steps in 1,098 s (18 minutes).
+`.ci/run` of `c342c02` passed all 44 steps in 1,098 s (18 minutes). At release 1.2's records
+(`7fb4a7a`), a clean-clone `.ci/run` alone on the machine passed all 44 in 915 s.
 
 
 ## Layout of the repository
