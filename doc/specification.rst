@@ -721,6 +721,75 @@ on M1 to M6 and bring power out on M6 straps. The top routes signals on M1 to M7
 horizontal top wiring only in the spine and M7 used vertically over the partitions. M8
 and M9 hold the top's power mesh, fed from a bump array modeled as power sources on M9.
 
+Power
+-----
+
+Sign-off takes power at the typical corner, at the clock's period, with the activity of
+the bench's workload run (three NDPs in 60,604 cycles), and counts each partition at the
+top with the partition run's own figure. The kit's SRAM views are typical only, so every
+figure that holds SRAM power is an estimate. Release 1.2 measured 110.11 mW for the
+partition and 510.84 mW for the top, and its breakdown (power-1) shows where it goes. From
+release 1.3 on, the top must take 459.8 mW or less, at ``kithara_sme`` and at
+``kithara_sme_eco1``, with the function, the outline, the pins and every other target of
+release 1.2 unchanged.
+
+Each line of the breakdown that could call for a change is given below with the decision
+taken for release 1.3. All figures are those of power-1 over the whole design (four
+partitions and the top).
+
+==========================================  ==========  =========================================
+Line of the breakdown                       mW          Release 1.3
+==========================================  ==========  =========================================
+SRAM clock pins, charged on every edge      334.4       clock gate on every SRAM clock (P1)
+of which in cycles with no access           298.3       moved by P1
+SRAM fixed estimates                        96.0        none: they follow no activity
+registers clocked while their data holds    19.7        none (P2)
+clock trees and clock gates                 17.4        none: the H-tree stands
+registers clocked while their unit idles    12.0        none (P2), overlaps the 19.7
+hold buffers                                1.1         none
+leakage, all cells                          8.2         none
+==========================================  ==========  =========================================
+
+P1, SRAM clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM wrapper clocks its macro through ``ksme_clock_gate``. A single-port SRAM
+(``ksme_sram_256x128``, ``ksme_sram_256x64``) has one gate, opened by ``ce``. The register
+file (``ksme_regfile_128x64``) has one gate for each port, ``u_read_gate`` opened by
+``ren`` for ``rclk`` and ``u_write_gate`` opened by ``wen`` for ``wclk``. The test enable
+of every gate is ``scan_en``, so in ``shift`` every macro is clocked as before. The LTF
+accumulator, the twiddle table and the CSI store take ``scan_en`` for this.
+
+A macro acts on a rising edge only when its enable is high and otherwise holds its
+contents and its read data, so the gate removes only edges on which the macro would do
+nothing. The gate's latch is open while the clock is low, so it holds the enable as the
+macro would have sampled it at the edge, and every edge on which the macro would act
+reaches it. Read data stays on the macro's outputs until the next access, as it did with
+the free clock, so a register that takes it later (the engine's ``bank_data`` behind its
+own gated clock, the LTF store's ``rd_data``) sees the same word. The macros have no
+reset, and their enables come from registers that are reset, so no macro is clocked
+during a reset.
+
+In the layout the gate of a partition macro is a sink of the register tree, and its
+output drives the macro's clock pin, where release 1.2 had a buffer of its own beside each
+macro. The top's CSI bank gates hang on the branch of the top's clock gates. Each enable
+path now ends at the gate's enable pin, half a gate ahead of the macro's clock, and the
+macros' clocks come a gate's delay after the leaf. Hold at the macros' inputs is repaired
+as before.
+
+The breakdown gives 67.3 mW per partition and 28.9 mW at the top that P1 can move,
+before the gates' own power, which brings the partition to about 43 mW and the top to
+about 213 mW (estimates).
+
+P2, register clock gates, not taken
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers of the tap extractor (6.4 mW over the four partitions) and the LTF
+accumulator (3.1 mW) are clocked in cycles in which their unit has no work. Gating them
+would move at most 12 mW, would add gated branches to the partition's tree and new
+boundaries for hold at the peak chain and the tap port, and is not needed to meet the
+target once P1 is in. It is left for a later release.
+
 RTL freeze
 ----------
 
