@@ -339,3 +339,184 @@ to the testbench by the ECO's bench patch, so it runs on the ECO level alone.
        sees ``RING_STATUS[0]`` set rereads the pair.
      - ``counters`` (a core reset between the reads of a pair in both orders, reads in
        the reset and in the first access after it)
+
+Review of the SRAM clock gates (release 1.3)
+--------------------------------------------
+
+The plan P1 of the specification's section Power puts ``ksme_clock_gate`` in front of
+every SRAM clock pin: one gate on ``ce`` for each single-port macro, one on ``ren`` and
+one on ``wen`` for each register file, with ``scan_en`` as the test enable. The plan, the
+RTL of the three wrappers and of the LTF accumulator, twiddle table, engine and CSI store,
+and the flow's handling of gated macro clocks were worked through the cases below. The
+layouts read are the partition's of 12:54 and the top's of 13:45 on the day of the review
+(the top's second route; its first route is G9). Release 1.2's figures are those of its
+release run at ``2de18d8``. Every slack on an SRAM path, and every power figure, rests
+on the kit's typical-only SRAM views and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 33 25
+
+   * - ID
+     - Severity
+     - Case worked
+     - Outcome
+     - Covered by
+   * - G1
+     - none
+     - An enable falls while a pipeline still holds data: the LTF store's read and its
+       write three cycles later, the engine's bank reads taken into ``bank_data`` behind
+       the engine's own gate, the twiddle fill and reads, the packer's reads through
+       ``read_bank``. The macro holds its array and read data on an edge with its
+       enable low, so a gate that removes exactly those edges changes no read data.
+     - No issue. Each wrapper, driven beside a free-clocked macro with random enables,
+       addresses, data, long idle runs and LTF-style read-then-write, gave the same
+       read data in all of 200,002 cycles (106,900 reads, 97,988 writes), and every
+       edge with the enable high, and no other, reached the macro. The engine's last
+       bank write comes before the peak exchange, so ``read_en`` and ``write_en`` are
+       low when ``busy`` stops its clock and leave no gate open, as the partition's
+       power in G10 bears out.
+     - ``tests/cases/sram_gate_tb.sv`` by ``tests/cases/sram_gate_check.sh``; it fails
+       as it must on a 256x128 gate opened by ``we``, a read gate opened by ``wen``, a
+       256x64 gate tied open (edge count) and a gate without its latch
+   * - G2
+     - none
+     - The whole design with the gates: NDPs at the shortest gap, backpressure, core and
+       ring resets in the middle of an NDP and of a report, the twiddle fill.
+     - No issue. All 12 bench runs pass in Verilator and in four states. The workload
+       gives ``ndp_latency_cycles`` 2,790 and ``ndp_period_cycles`` 18,108.
+     - ``make bench-verilator SIM_THREADS=2`` and ``make bench SIM_THREADS=2``
+   * - G3
+     - none
+     - A core reset while a gate is shut, and the first cycles after it, in four
+       states: are the 92 gates' enables and clocks known, and is any macro clocked
+       while the reset is held?
+     - No issue. From the edge after the first reset edge every enable and gated clock
+       is known, and from the second reset edge every enable is 0. After the release
+       each table takes exactly 256 gated edges, the other 20 gates of each partition
+       and the CSI banks none, and the partitions are ready 792 cycles after the
+       release. A reset in the middle of the fill, with the table's gate shut two cycles
+       in three, refills all 1,024 table words to the first fill's values.
+     - ``tests/cases/sram_gate_reset_tb.sv`` by
+       ``tests/cases/sram_gate_reset_check.sh``; it fails as it must on a table whose
+       write enable keeps no reset
+   * - G4
+     - low
+     - The specification's section on resets says that every clock gate is enabled
+       while its domain's reset is asserted, and P1 says that no macro is clocked
+       during a reset. The SRAM gates are not enabled by the reset, and an access issued
+       in the cycle before the first reset edge still lands on that edge (G3 saw the
+       four tables' fill writes do so).
+     - Both sentences need a change in the specification: the rule on reset holds for
+       the gates in front of registers, and a macro is clocked on no edge after the
+       first edge that samples the reset. The late access is harmless, because the
+       fill restarts and an NDP cut by a reset is lost.
+     - the reset run of G3, which counts the enables high at a reset's first edge
+   * - G5
+     - none
+     - Scan shift through the gates: the test enable is ``scan_en``, 1 in ``shift``
+       (case analysis) and 0 in ``func``. In shift every macro is clocked as before, in
+       capture the gate follows the macro's own enable. The gates are latches, in no
+       chain.
+     - No issue. Shift phases with the test enable high passed every edge to the macros
+       (30,167 cycles in G1). The chains are those of release 1.2: 16 of 501 or 502
+       flops in the partition, 78 at the top with the longest at 949. The scan enable's
+       buffer tree now meets clock inverters and counts them as inverters. The macros
+       were the only observers of their enables before and still are, so no fault
+       becomes unobservable.
+     - G1's shift phases; ``make check-scan-ksme_chain`` and
+       ``make check-scan-kithara_sme`` on the new layouts
+   * - G6
+     - none
+     - A glitch on a gated clock when an enable changes while the clock is high, and
+       the gate latch's own timing.
+     - No issue. Every gated clock rose half a period after the clock's fall and fell
+       with the clock, with 6,028 enables changed in the high phase. In the layouts the
+       enable setup at SS is at least +102.6 ps at the partition's 84 gates and +97.4
+       ps at the eight CSI gates, where repair upsized the gate (91.9 ps of library
+       setup) and its clock pin comes 74 ps before the launching register's. Enable hold
+       at FF is at least +97.5 ps.
+     - G1's pulse checks; flat timing of the new layouts (ICG enable pins)
+   * - G7
+     - none
+     - The hold-critical boundaries at FF, setup at SS, and the macros' clocks, which
+       now come through a gate and the tree buffer behind it.
+     - No issue. Flat timing, release 1.2 against P1: peak hops setup +79.2 to +102.9
+       ps (SS), hold +104.9 to +110.9 ps (FF); partition to top setup +87.5 to +128.0,
+       hold +16.4 to +15.0; top to partition setup +105.8 to +97.2, hold +83.9 to
+       +77.7; whole design setup +2.6 to +10.7, hold +3.0 to +7.0. Macro input hold at
+       FF is +11.9 ps in the partition and +14.4 ps at the CSI banks, whose clock now
+       comes 40.7 ps after the write registers'. Clock tree at SS: insertion 423.4 to
+       393.6 ps, skew 45.2 to 31.8 ps, tap spread 1.0 ps, macro clock pins 353.9 to
+       388.2 ps against registers 361.9 to 393.6 ps. Hold buffers: partition 3,411 to
+       2,132 (2.53%), top 6,262 to 6,594 (6.02% on the first route), under 7%.
+     - ``make check-flat-timing`` and ``make check-clock`` on the new layouts (the
+       top's hand-off constraints written from its new final database); the flow's
+       timing reports (partition +5.3 ps setup, +9.5 ps hold; top +43.8 and +8.0)
+   * - G8
+     - low
+     - The top balances its register branch against the partition's latest clock path
+       in its view less a fixed spread. The view's latest path fell from 237.5 to 188.0
+       ps, while the partition's mean register latency at SS fell only from 216.2 to
+       196.1 ps, because the latest sink had been an SRAM clock pin.
+     - The spread must be measured again on the new partition, as the run record
+       top-route-6 asks; the top's settings now carry 7.6 ps. P1's paragraph on the
+       layout should also say what was built: 16 of the partition's 21 gates drive a
+       tree buffer and five drive the pin, the tree builder puts the gates about 60 ps
+       ahead of the registers so the macros are clocked with them, and the comment in
+       the top's clock stage that gives each CSI bank a buffer of its own, never behind
+       a gate, no longer applies.
+     - G7's flat timing and clock figures
+   * - G9
+     - medium
+     - The top's first route of P1.
+     - It left 62 violations, 54 of them on M6, around x = 271 um over
+       ``u_csi_store.g_chain[3].g_bank[1]``, where release 1.2 routed clean. The route
+       stage now leaves half of M6 in the spine to the grid's via stacks, and the next
+       route closed with none. The run record must give both routes.
+     - the router's violation report of each route
+   * - G10
+     - medium
+     - The top's power target of 459.8 mW, with each partition counted at its own run's
+       figure.
+     - The partition's power check on its new layout gives 42.55 mW (110.11 in release
+       1.2, about 43 planned). The top was not measured; with the top's own logic at
+       release 1.2's 70.40 mW less the 28.9 mW that P1 moves, it comes to about 212 mW
+       (estimate). Nothing judged the 459.8 mW: it needs a goal on ``power_mw`` at both
+       top levels, which the sign-off configurations now carry. The top's figure counts
+       only a partition run that passed whole on the same GDS and RTL.
+     - the power check of ``ksme_chain``; the goal at ``kithara_sme`` and
+       ``kithara_sme_eco1``
+   * - G11
+     - medium
+     - The ECO level's goals come from the frozen top of release 1.1: setup at least
+       +42.8 ps (its +43.8 ps), hold at least +2.9 ps (its +4.9 ps less 1.7 ps that the
+       new leaf took from a CSI bank on its own buffer), 855 nets rerouted, 216 to 264
+       cells, and the reference registers of its port budgets. P1 rebuilds that frozen
+       top and takes the CSI banks off their buffers.
+     - The plan must say how ``kithara_sme_eco1`` follows: its goals and reference
+       registers derived again from the new frozen top, with the derivation in the run
+       record, before its sign-off counts for release 1.3.
+     - the ECO level's sign-off (goals, frozen, port references) on the new top
+   * - G12
+     - none
+     - The sign-off's mutants and coverage with the new wrapper text, where the
+       partition stood at 26 of 30, the least the bar allows.
+     - No issue at the partition: 28 of 30 caught (93.3%), control 15 of 20 (75%).
+       ``u_ltf.g_bank[1].u_bank.ce`` stuck at 1 at the macro's ``ce_in``, a survivor in
+       release 1.2, is now set aside, since only the macro's idle pin sees it. The
+       top's mutants and the coverage of either level were not run.
+     - ``signoff run signoff/ksme_chain.toml --only mutants``
+   * - G13
+     - none
+     - The macro models with ``ce_in`` low. The project's models hold the read data,
+       as the specification's section on memories states. The kit's own fakeram model
+       drives it unknown on an edge with ``ce_in`` low.
+     - No issue. In ``func`` the gate removes every such edge, so the design no longer
+       depends on that hold. In ``shift`` the read data is not used.
+     - G1
+
+The following were not run: the top's mutants, coverage at either level, a whole
+sign-off run of either level on the new layouts, and the ECO level. The flat timing,
+clock and scan figures above come from the project's own checks, run on copies of the
+new layouts without recording their figures.
