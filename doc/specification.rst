@@ -637,8 +637,9 @@ Resets
 
 Each raw reset goes through a synchronizer in the top, and the design uses synchronous
 resets only. The core reset is stretched to at least 16 cycles and reaches the
-partitions through a register. Every clock gate is enabled while its domain's reset is
-asserted, so that gated registers see the reset.
+partitions through a register. Every clock gate in front of registers is enabled while
+its domain's reset is asserted, so that gated registers see the reset. The SRAM clock
+gates open only with an access, since the macros have no reset.
 
 A core reset (``rst_n`` alone) resets everything in the ``clk`` domain: the partitions
 restart their twiddle fill, the schedule's enable bits, pending entries, window, slots,
@@ -767,15 +768,22 @@ macro would have sampled it at the edge, and every edge on which the macro would
 reaches it. Read data stays on the macro's outputs until the next access, as it did with
 the free clock, so a register that takes it later (the engine's ``bank_data`` behind its
 own gated clock, the LTF store's ``rd_data``) sees the same word. The macros have no
-reset, and their enables come from registers that are reset, so no macro is clocked
-during a reset.
+reset, and their enables come from registers that are reset. An access issued in the
+cycle before a reset still takes effect on the first reset edge, as it did with the free
+clock, and no macro is clocked after that until the reset ends.
 
 In the layout the gate of a partition macro is a sink of the register tree, and its
 output drives the macro's clock pin, where release 1.2 had a buffer of its own beside each
 macro. The top's CSI bank gates hang on the branch of the top's clock gates. Each enable
-path now ends at the gate's enable pin, half a gate ahead of the macro's clock, and the
-macros' clocks come a gate's delay after the leaf. Hold at the macros' inputs is repaired
-as before.
+path now ends at the gate's enable pin, and the macros' clocks come a gate's delay after
+the leaf. Hold at the macros' inputs is repaired as before.
+
+With the macros behind their gates, the partition's latest clock path in its timing view
+is a register's, no longer an SRAM clock pin's. The top's clock balance takes the
+partition's mean register latency as the view's latest path less 7.6 ps (34 ps while an
+SRAM pin was the latest), and the top's own registers come out 8.8 ps ahead of the
+partitions' registers on average at SS in flat timing, with 25.3 ps of skew over all
+registers (top-route-12).
 
 The breakdown gives 67.3 mW per partition and 28.9 mW at the top that P1 can move,
 before the gates' own power, which brings the partition to about 43 mW and the top to

@@ -132,6 +132,7 @@ module ksme_chain #(
   ksme_ltf_accum u_ltf (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .receiving   (receiving),
     .tone_valid  (tone_valid),
     .tone_i      (tone_i),
@@ -149,6 +150,7 @@ module ksme_chain #(
   ksme_twiddle u_twiddle (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .rd_en   (tw_rd_en),
     .rd_addr (tw_rd_addr),
     .twiddle (twiddle),

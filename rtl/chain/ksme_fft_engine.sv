@@ -154,14 +154,15 @@ module ksme_fft_engine (
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     ksme_regfile_128x64 u_bank (
-      .clk   (clk),
-      .ren   (bank_ren[b]),
-      .raddr (bank_raddr[b]),
-      .rdata (bank_rdata[b]),
-      .wen   (write_en[b]),
-      .waddr (write_addr[b]),
-      .wdata ({write_point[b], write_point[b]}),
-      .wmask ({{32{write_half[b]}}, {32{!write_half[b]}}})
+      .clk     (clk),
+      .test_en (scan_en),
+      .ren     (bank_ren[b]),
+      .raddr   (bank_raddr[b]),
+      .rdata   (bank_rdata[b]),
+      .wen     (write_en[b]),
+      .waddr   (write_addr[b]),
+      .wdata   ({write_point[b], write_point[b]}),
+      .wmask   ({{32{write_half[b]}}, {32{!write_half[b]}}})
     );
 
     // the design never reads a word in the cycle it is written

@@ -3,6 +3,7 @@
 module ksme_ltf_accum (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         receiving,
 
   input  logic         tone_valid,
@@ -206,12 +207,13 @@ module ksme_ltf_accum (
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     ksme_sram_256x128 u_bank (
-      .clk   (clk),
-      .ce    (bank_ce[b]),
-      .we    (bank_we[b]),
-      .addr  (bank_addr[b]),
-      .wdata (tone4_word),
-      .rdata (bank_rdata[b])
+      .clk     (clk),
+      .test_en (scan_en),
+      .ce      (bank_ce[b]),
+      .we      (bank_we[b]),
+      .addr    (bank_addr[b]),
+      .wdata   (tone4_word),
+      .rdata   (bank_rdata[b])
     );
   end
 

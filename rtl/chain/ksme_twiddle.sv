@@ -3,6 +3,7 @@
 module ksme_twiddle (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        rd_en,
   input  logic [7:0]  rd_addr,
   output logic [95:0] twiddle,
@@ -177,12 +178,13 @@ module ksme_twiddle (
   assign sram_addr = write_en ? write_addr : rd_addr;
 
   ksme_sram_256x128 u_table (
-    .clk   (clk),
-    .ce    (sram_ce),
-    .we    (sram_we),
-    .addr  (sram_addr),
-    .wdata ({32'd0, write_word}),
-    .rdata (sram_rdata)
+    .clk     (clk),
+    .test_en (scan_en),
+    .ce      (sram_ce),
+    .we      (sram_we),
+    .addr    (sram_addr),
+    .wdata   ({32'd0, write_word}),
+    .rdata   (sram_rdata)
   );
 
   always_ff @(posedge clk) begin

@@ -2,6 +2,7 @@
 
 module ksme_regfile_128x64 (
   input  logic        clk,
+  input  logic        test_en,
   input  logic        ren,
   input  logic [6:0]  raddr,
   output logic [63:0] rdata,
@@ -11,12 +12,30 @@ module ksme_regfile_128x64 (
   input  logic [63:0] wmask
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  // clock each port only in cycles that use it
+  ksme_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (ren),
+    .test_en (test_en),
+    .gclk    (read_clk)
+  );
+
+  ksme_clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (wen),
+    .test_en (test_en),
+    .gclk    (write_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (ren),
     .raddr_in  (raddr),
     .rdata_out (rdata),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (wen),
     .waddr_in  (waddr),
     .wdata_in  (wdata),

@@ -274,6 +274,7 @@ module kithara_sme (
   ksme_csi_store u_csi_store (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .tap_valid   (tap_valid),
     .tap_addr    (tap_addr),
     .tap_data    (tap_data),

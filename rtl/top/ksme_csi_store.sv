@@ -3,6 +3,7 @@
 module ksme_csi_store (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // tap writes from the partitions, chain c in slice c
   input  logic [3:0]   tap_valid,
@@ -55,12 +56,13 @@ module ksme_csi_store (
       assign bank_read[p]  = read[c] && read_parity == 1'(p);
 
       ksme_sram_256x64 u_bank (
-        .clk   (clk),
-        .ce    (bank_write[p] || bank_read[p]),
-        .we    (bank_write[p]),
-        .addr  (bank_write[p] ? {write_addr[c][8], write_addr[c][6:0]} : read_addr),
-        .wdata (write_data[c]),
-        .rdata (bank_rdata[p])
+        .clk     (clk),
+        .test_en (scan_en),
+        .ce      (bank_write[p] || bank_read[p]),
+        .we      (bank_write[p]),
+        .addr    (bank_write[p] ? {write_addr[c][8], write_addr[c][6:0]} : read_addr),
+        .wdata   (write_data[c]),
+        .rdata   (bank_rdata[p])
       );
     end
 
