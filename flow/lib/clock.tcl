@@ -1,9 +1,11 @@
 # Clock tree helpers
 
 # Take the clock pins of the macros off their nets, so that the tree builder gives them
-# no tree of their own. Returns {pin net} pairs for reconnect_macro_clocks.
+# no tree of their own. A pin behind a clock gate stays, since the gate is a sink of the
+# register tree. Returns {pin net} pairs for reconnect_macro_clocks.
 proc disconnect_macro_clocks {pin_names} {
   set taken {}
+  set gated 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -13,12 +15,26 @@ proc disconnect_macro_clocks {pin_names} {
       if {$term eq "NULL" || [$term getNet] eq "NULL"} {
         continue
       }
+      if {[driven_by_gate [$term getNet]]} {
+        incr gated
+        continue
+      }
       lappend taken [list $term [$term getNet]]
       $term disconnect
     }
   }
-  puts "took [llength $taken] macro clock pins off their nets"
+  puts "took [llength $taken] macro clock pins off their nets, left $gated behind their clock gates"
   return $taken
+}
+
+# Tell whether a clock gate drives a net.
+proc driven_by_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Give each macro a buffer of its own beside its clock pins, driven from the net above

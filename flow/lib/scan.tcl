@@ -347,7 +347,8 @@ proc build_buffer_tree {net_name leaf_fanout branch_fanout leaf_master branch_ma
   set net [$block findNet $net_name]
 
   # Take out the buffers and inverter pairs that earlier steps put on the net, and gather
-  # its end loads, which must all see the net's own polarity.
+  # its end loads, which must all see the net's own polarity. Timing-driven placement
+  # may use clock inverters here too.
   set loads {}
   set nets [list $net 0]
   set emptied {}
@@ -360,7 +361,7 @@ proc build_buffer_tree {net_name leaf_fanout branch_fanout leaf_master branch_ma
         }
         set inst [$term getInst]
         set master_name [[$inst getMaster] getName]
-        if {![regexp {^(BUF|INV)} $master_name -> kind]} {
+        if {![regexp {^(BUF|INV|CKINVDC)} $master_name -> kind]} {
           if {$inverted} {
             error "[$inst getName] sees $net_name inverted"
           }
@@ -369,7 +370,7 @@ proc build_buffer_tree {net_name leaf_fanout branch_fanout leaf_master branch_ma
         }
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend next [$output getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]
+            lappend next [$output getNet] [expr {$kind eq "BUF" ? $inverted : !$inverted}]
           }
         }
         odb::dbInst_destroy $inst
