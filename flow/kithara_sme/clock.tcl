@@ -128,7 +128,12 @@ set clock_net [$block findNet clk]
 set chains [instances_of ksme_chain]
 set banks [instances_of fakeram_256x64]
 set tap_pins [lmap chain $chains {string cat $chain /clk}]
-set bank_pins [lmap bank $banks {string cat $bank /clk}]
+set bank_pins {}
+foreach bank $banks {
+  if {[[[iterm_of $bank/clk] getNet] getName] eq "clk"} {
+    lappend bank_pins $bank/clk
+  }
+}
 set gate_pins {}
 set free_pins {}
 foreach iterm [$clock_net getITerms] {
@@ -142,7 +147,8 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 puts "clk drives [llength $tap_pins] partition taps, [llength $bank_pins] CSI banks,\
-  [llength $gate_pins] clock gates and [llength $free_pins] registers"
+  [llength $gate_pins] clock gates and [llength $free_pins] registers;\
+  [expr {[llength $banks] - [llength $bank_pins]}] CSI banks are behind clock gates"
 
 # Take the banks off clk until the register tree is built, so that the tree builder does
 # not give them a macro tree of their own ahead of the registers.

@@ -8,6 +8,25 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports [file join $::env(FLOW_DIR) reports]
 
+# Leave half of M6 in the spine to the grid's via stacks from M5 to M7, which take an M6
+# pad in every row there. With all of it offered, the router left 62 shorts and spacing
+# faults on M6 beside them in the schedule's block (top-route-12).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set spine_bottom [$die yMin]
+set spine_top [$die yMax]
+foreach chain [instances_of ksme_chain] {
+  set box [[$block findInst $chain] getBBox]
+  if {[$box yMax] <= ([$die yMin] + [$die yMax]) / 2} {
+    set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+  } else {
+    set spine_top [expr {min($spine_top, [$box yMin])}]
+  }
+}
+set_global_routing_region_adjustment [list [expr {double([$die xMin]) / $dbu}] [expr {double($spine_bottom) / $dbu}] \
+  [expr {double([$die xMax]) / $dbu}] [expr {double($spine_top) / $dbu}]] -layer M6 -adjustment 0.5
+
 # Route globally, and stop on any overflow that the router leaves.
 global_route -congestion_report_file [file join $reports congestion_route.rpt] -verbose
 estimate_parasitics -global_routing

@@ -75,11 +75,16 @@ set clock_sink_slew 70
 set htree_cell BUFx16f_ASAP7_75t_L
 set htree_leaf_cell BUFx12f_ASAP7_75t_L
 set delay_cell BUFx4_ASAP7_75t_L
-set delay_step 25.0
 
-# The partition's registers come 34 ps before its latest one on average, in flat timing
-# of its routed netlist at SS (top-route-4).
-set partition_spread 34.0
+# A delay buffer at a branch's root moves the branch by 28 to 38 ps (top-route-12), so a
+# branch gets one only when it is off by more than half of this.
+set delay_step 30.0
+
+# The partition view's latest clock path less this gives its registers' mean latency at
+# SS. With the SRAMs behind their clock gates the latest path is a register's, 7.6 ps
+# after the mean in flat timing (top-route-12). While an SRAM clock pin was the latest,
+# the figure was 34 ps (top-route-4).
+set partition_spread 7.6
 
 # timing repair
 set setup_margin 5.0
