@@ -34,3 +34,36 @@ touch $above
 touch $clock_net
 lappend new_cells $clock_buffer
 puts "[llength $new_registers] new registers on [$clock_net getName], driven by [$clock_buffer getName]"
+
+# The read patch puts a gate in front of each changed register, whose path from the
+# decoder has no more room than the frozen top left it. Clock those registers a buffer
+# later: a buffer of their leaf driver's size, fed from that leaf.
+set late_buffers {}
+set late_pins [dict create]
+foreach name $changed_registers {
+  set iterm [[$block findInst $name] findITerm CLK]
+  dict lappend late_pins [[$iterm getNet] getName] $iterm
+}
+dict for {leaf_name iterms} $late_pins {
+  set leaf [$block findNet $leaf_name]
+  set driver [[net_driver $leaf] getInst]
+  set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_${eco_prefix}_late[llength $late_buffers]]
+  set net [odb::dbNet_create $block clknet_${eco_prefix}_late[llength $late_buffers]]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+    # the later clock takes hold from the scan path, so let the repair buffer it
+    set scan_in [[$iterm getInst] findITerm SI]
+    if {[$scan_in getNet] ne "NULL"} {
+      touch [$scan_in getNet]
+    }
+  }
+  touch $leaf
+  touch $net
+  lappend new_cells $buffer
+  lappend late_buffers [list $buffer [lmap iterm $iterms {$iterm getInst}]]
+  puts "[llength $iterms] changed registers on [$net getName], behind [$buffer getName] on $leaf_name"
+}

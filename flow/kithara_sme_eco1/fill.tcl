@@ -1,11 +1,35 @@
 # Counter-read ECO fill
 
-# the fillers that are gone
-foreach inst [$block getInsts] {
-  if {[dict exists $fillers_before [$inst getName]]} {
-    dict unset fillers_before [$inst getName]
-  }
+# The fillers that are gone. The legalizer takes a filler's sites for free, so a filler
+# that moved or that a new cell covers is taken out too, and its sites are filled again.
+set new_spans [dict create]
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  dict lappend new_spans [$box yMin] [list [$box xMin] [$box xMax]]
 }
+set displaced 0
+foreach inst [$block getInsts] {
+  if {![dict exists $fillers_before [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lassign [dict get $fillers_before [$inst getName]] name master x1 y1 x2
+  set gone [expr {[$box xMin] != $x1 || [$box yMin] != $y1}]
+  if {!$gone && [dict exists $new_spans $y1]} {
+    foreach span [dict get $new_spans $y1] {
+      if {[lindex $span 0] < $x2 && [lindex $span 1] > $x1} {
+        set gone 1
+      }
+    }
+  }
+  if {$gone} {
+    odb::dbInst_destroy $inst
+    incr displaced
+    continue
+  }
+  dict unset fillers_before $name
+}
+puts "$displaced fillers that new cells displaced or covered were taken out"
 set removed_fillers [dict values $fillers_before]
 puts "[llength $removed_fillers] fillers were taken out, $removed_count of them in the windows"
 

@@ -47,6 +47,13 @@ set register_xs [lmap name $new_registers {lindex [dict get $target $name] 0}]
 set register_ys [lmap name $new_registers {lindex [dict get $target $name] 1}]
 dict set target [$clock_buffer getName] [list [expr {[tcl::mathop::+ {*}$register_xs] / [llength $register_xs]}] \
   [expr {[tcl::mathop::+ {*}$register_ys] / [llength $register_ys]}]]
+foreach late $late_buffers {
+  lassign $late buffer registers
+  set xs [lmap inst $registers {lindex [inst_centre $inst] 0}]
+  set ys [lmap inst $registers {lindex [inst_centre $inst] 1}]
+  dict set target [$buffer getName] [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
 dict for {name place} $target {
   if {[llength $place] == 0} {
     error "no target for $name"

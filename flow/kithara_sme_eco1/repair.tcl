@@ -8,10 +8,17 @@ set patch_names [dict create]
 foreach inst $new_cells {
   dict set patch_names [$inst getName] 1
 }
+set locked_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $patch_names [$inst getName]] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend held_cells $inst
+  }
+  # Lock them in place as well, since the repair shifts its neighbours aside to place a
+  # buffer, whether they are held or not.
+  if {![dict exists $patch_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked_cells $inst
   }
 }
 foreach net [$block getNets] {
@@ -45,6 +52,9 @@ foreach net [$block getNets] {
 }
 foreach inst $held_cells {
   $inst setDoNotTouch 0
+}
+foreach inst $locked_cells {
+  $inst setPlacementStatus PLACED
 }
 foreach net $held_nets {
   $net setDoNotTouch 0

@@ -19,7 +19,7 @@ set window_room 3.0
 
 # Setup margin of the repair on the placement's estimate, which the routed and extracted
 # patch paths came out worse than.
-set eco_setup_margin 50.0
+set eco_setup_margin 80.0
 
 # Route again the nets whose lower wires pass this close to a new cell, in um, as well as
 # those that cross it: a held wire that ends beside a new cell's pin broke M2's
