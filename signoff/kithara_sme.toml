@@ -137,3 +137,9 @@ load_ff = 5
 [power]
 sources.VDD = [["M9", 29.688, 6.500], ["M9", 29.688, 12.500], ["M9", 29.688, 18.500], ["M9", 35.938, 6.500], ["M9", 35.938, 12.500], ["M9", 35.938, 18.500], ["M9", 42.188, 6.500], ["M9", 42.188, 12.500], ["M9", 42.188, 18.500], ["M9", 29.688, 56.500], ["M9", 29.688, 62.500], ["M9", 29.688, 68.500], ["M9", 35.938, 56.500], ["M9", 35.938, 62.500], ["M9", 35.938, 68.500], ["M9", 42.188, 56.500], ["M9", 42.188, 62.500], ["M9", 42.188, 68.500], ["M9", 29.688, 106.500], ["M9", 29.688, 112.500], ["M9", 29.688, 118.500], ["M9", 35.938, 106.500], ["M9", 35.938, 112.500], ["M9", 35.938, 118.500], ["M9", 42.188, 106.500], ["M9", 42.188, 112.500], ["M9", 42.188, 118.500], ["M9", 29.688, 156.500], ["M9", 29.688, 162.500], ["M9", 29.688, 168.500], ["M9", 35.938, 156.500], ["M9", 35.938, 162.500], ["M9", 35.938, 168.500], ["M9", 42.188, 156.500], ["M9", 42.188, 162.500], ["M9", 42.188, 168.500], ["M9", 29.688, 206.500], ["M9", 29.688, 212.500], ["M9", 29.688, 218.500], ["M9", 35.938, 206.500], ["M9", 35.938, 212.500], ["M9", 35.938, 218.500], ["M9", 42.188, 206.500], ["M9", 42.188, 212.500], ["M9", 42.188, 218.500], ["M9", 29.688, 256.500], ["M9", 29.688, 262.500], ["M9", 29.688, 268.500], ["M9", 35.938, 256.500], ["M9", 35.938, 262.500], ["M9", 35.938, 268.500], ["M9", 42.188, 256.500], ["M9", 42.188, 262.500], ["M9", 42.188, 268.500], ["M9", 29.688, 306.500], ["M9", 29.688, 312.500], ["M9", 29.688, 318.500], ["M9", 35.938, 306.500], ["M9", 35.938, 312.500], ["M9", 35.938, 318.500], ["M9", 42.188, 306.500], ["M9", 42.188, 312.500], ["M9", 42.188, 318.500], ["M9", 29.688, 356.500], ["M9", 29.688, 362.500], ["M9", 29.688, 368.500], ["M9", 35.938, 356.500], ["M9", 35.938, 362.500], ["M9", 35.938, 368.500], ["M9", 42.188, 356.500], ["M9", 42.188, 362.500], ["M9", 42.188, 368.500], ["M9", 79.688, 6.500], ["M9", 79.688, 12.500], ["M9", 79.688, 18.500], ["M9", 85.938, 6.500], ["M9", 85.938, 12.500], ["M9", 85.938, 18.500], ["M9", 92.188, 6.500], ["M9", 92.188, 12.500], ["M9", 92.188, 18.500], ["M9", 79.688, 56.500], ["M9", 79.688, 62.500], ["M9", 79.688, 68.500], ["M9", 85.938, 56.500], ["M9", 85.938, 62.500], ["M9", 85.938, 68.500], ["M9", 92.188, 56.500], ["M9", 92.188, 62.500], ["M9", 92.188, 68.500], ["M9", 79.688, 106.500], ["M9", 79.688, 112.500], ["M9", 79.688, 118.500], ["M9", 85.938, 106.500], ["M9", 85.938, 112.500], ["M9", 85.938, 118.500], ["M9", 92.188, 106.500], ["M9", 92.188, 112.500], ["M9", 92.188, 118.500], ["M9", 79.688, 156.500], ["M9", 79.688, 162.500], ["M9", 79.688, 168.500], ["M9", 85.938, 156.500], ["M9", 85.938, 162.500], ["M9", 85.938, 168.500], ["M9", 92.188, 156.500], ["M9", 92.188, 162.500], ["M9", 92.188, 168.500], ["M9", 79.688, 206.500], ["M9", 79.688, 212.500], ["M9", 79.688, 218.500], ["M9", 85.938, 206.500], ["M9", 85.938, 212.500], ["M9", 85.938, 218.500], ["M9", 92.188, 206.500], ["M9", 92.188, 212.500], ["M9", 92.188, 218.500], ["M9", 79.688, 256.500], ["M9", 79.688, 262.500], ["M9", 79.688, 268.500], ["M9", 85.938, 256.500], ["M9", 85.938, 262.500], ["M9", 85.938, 268.500], ["M9", 92.188, 256.500], ["M9", 92.188, 262.500], ["M9", 92.188, 268.500], ["M9", 79.688, 306.500], ["M9", 79.688, 312.500], ["M9", 79.688, 318.500], ["M9", 85.938, 306.500], ["M9", 85.938, 312.500], ["M9", 85.938, 318.500], ["M9", 92.188, 306.500], ["M9", 92.188, 312.500], ["M9", 92.188, 318.500], ["M9", 79.688, 356.500], ["M9", 79.688, 362.500], ["M9", 79.688, 368.500], ["M9", 85.938, 356.500], ["M9", 85.938, 362.500], ["M9", 85.938, 368.500], ["M9", 92.188, 356.500], ["M9", 92.188, 362.500], ["M9", 92.188, 368.500], ["M9", 129.688, 6.500], ["M9", 129.688, 12.500], ["M9", 129.688, 18.500], ["M9", 135.938, 6.500], ["M9", 135.938, 12.500], ["M9", 135.938, 18.500], ["M9", 142.188, 6.500], ["M9", 142.188, 12.500], ["M9", 142.188, 18.500], ["M9", 129.688, 56.500], ["M9", 129.688, 62.500], ["M9", 129.688, 68.500], ["M9", 135.938, 56.500], ["M9", 135.938, 62.500], ["M9", 135.938, 68.500], ["M9", 142.188, 56.500], ["M9", 142.188, 62.500], ["M9", 142.188, 68.500], ["M9", 129.688, 106.500], ["M9", 129.688, 112.500], ["M9", 129.688, 118.500], ["M9", 135.938, 106.500], ["M9", 135.938, 112.500], ["M9", 135.938, 118.500], ["M9", 142.188, 106.500], ["M9", 142.188, 112.500], ["M9", 142.188, 118.500], ["M9", 129.688, 156.500], ["M9", 129.688, 162.500], ["M9", 129.688, 168.500], ["M9", 135.938, 156.500], ["M9", 135.938, 162.500], ["M9", 135.938, 168.500], ["M9", 142.188, 156.500], ["M9", 142.188, 162.500], ["M9", 142.188, 168.500], ["M9", 129.688, 206.500], ["M9", 129.688, 212.500], ["M9", 129.688, 218.500], ["M9", 135.938, 206.500], ["M9", 135.938, 212.500], ["M9", 135.938, 218.500], ["M9", 142.188, 206.500], ["M9", 142.188, 212.500], ["M9", 142.188, 218.500], ["M9", 129.688, 256.500], ["M9", 129.688, 262.500], ["M9", 129.688, 268.500], ["M9", 135.938, 256.500], ["M9", 135.938, 262.500], ["M9", 135.938, 268.500], ["M9", 142.188, 256.500], ["M9", 142.188, 262.500], ["M9", 142.188, 268.500], ["M9", 129.688, 306.500], ["M9", 129.688, 312.500], ["M9", 129.688, 318.500], ["M9", 135.938, 306.500], ["M9", 135.938, 312.500], ["M9", 135.938, 318.500], ["M9", 142.188, 306.500], ["M9", 142.188, 312.500], ["M9", 142.188, 318.500], ["M9", 129.688, 356.500], ["M9", 129.688, 362.500], ["M9", 129.688, 368.500], ["M9", 135.938, 356.500], ["M9", 135.938, 362.500], ["M9", 135.938, 368.500], ["M9", 142.188, 356.500], ["M9", 142.188, 362.500], ["M9", 142.188, 368.500], ["M9", 179.688, 6.500], ["M9", 179.688, 12.500], ["M9", 179.688, 18.500], ["M9", 185.938, 6.500], ["M9", 185.938, 12.500], ["M9", 185.938, 18.500], ["M9", 192.188, 6.500], ["M9", 192.188, 12.500], ["M9", 192.188, 18.500], ["M9", 179.688, 56.500], ["M9", 179.688, 62.500], ["M9", 179.688, 68.500], ["M9", 185.938, 56.500], ["M9", 185.938, 62.500], ["M9", 185.938, 68.500], ["M9", 192.188, 56.500], ["M9", 192.188, 62.500], ["M9", 192.188, 68.500], ["M9", 179.688, 106.500], ["M9", 179.688, 112.500], ["M9", 179.688, 118.500], ["M9", 185.938, 106.500], ["M9", 185.938, 112.500], ["M9", 185.938, 118.500], ["M9", 192.188, 106.500], ["M9", 192.188, 112.500], ["M9", 192.188, 118.500], ["M9", 179.688, 156.500], ["M9", 179.688, 162.500], ["M9", 179.688, 168.500], ["M9", 185.938, 156.500], ["M9", 185.938, 162.500], ["M9", 185.938, 168.500], ["M9", 192.188, 156.500], ["M9", 192.188, 162.500], ["M9", 192.188, 168.500], ["M9", 179.688, 206.500], ["M9", 179.688, 212.500], ["M9", 179.688, 218.500], ["M9", 185.938, 206.500], ["M9", 185.938, 212.500], ["M9", 185.938, 218.500], ["M9", 192.188, 206.500], ["M9", 192.188, 212.500], ["M9", 192.188, 218.500], ["M9", 179.688, 256.500], ["M9", 179.688, 262.500], ["M9", 179.688, 268.500], ["M9", 185.938, 256.500], ["M9", 185.938, 262.500], ["M9", 185.938, 268.500], ["M9", 192.188, 256.500], ["M9", 192.188, 262.500], ["M9", 192.188, 268.500], ["M9", 179.688, 306.500], ["M9", 179.688, 312.500], ["M9", 179.688, 318.500], ["M9", 185.938, 306.500], ["M9", 185.938, 312.500], ["M9", 185.938, 318.500], ["M9", 192.188, 306.500], ["M9", 192.188, 312.500], ["M9", 192.188, 318.500], ["M9", 179.688, 356.500], ["M9", 179.688, 362.500], ["M9", 179.688, 368.500], ["M9", 185.938, 356.500], ["M9", 185.938, 362.500], ["M9", 185.938, 368.500], ["M9", 192.188, 356.500], ["M9", 192.188, 362.500], ["M9", 192.188, 368.500], ["M9", 229.688, 6.500], ["M9", 229.688, 12.500], ["M9", 229.688, 18.500], ["M9", 235.938, 6.500], ["M9", 235.938, 12.500], ["M9", 235.938, 18.500], ["M9", 242.188, 6.500], ["M9", 242.188, 12.500], ["M9", 242.188, 18.500], ["M9", 229.688, 56.500], ["M9", 229.688, 62.500], ["M9", 229.688, 68.500], ["M9", 235.938, 56.500], ["M9", 235.938, 62.500], ["M9", 235.938, 68.500], ["M9", 242.188, 56.500], ["M9", 242.188, 62.500], ["M9", 242.188, 68.500], ["M9", 229.688, 106.500], ["M9", 229.688, 112.500], ["M9", 229.688, 118.500], ["M9", 235.938, 106.500], ["M9", 235.938, 112.500], ["M9", 235.938, 118.500], ["M9", 242.188, 106.500], ["M9", 242.188, 112.500], ["M9", 242.188, 118.500], ["M9", 229.688, 156.500], ["M9", 229.688, 162.500], ["M9", 229.688, 168.500], ["M9", 235.938, 156.500], ["M9", 235.938, 162.500], ["M9", 235.938, 168.500], ["M9", 242.188, 156.500], ["M9", 242.188, 162.500], ["M9", 242.188, 168.500], ["M9", 229.688, 206.500], ["M9", 229.688, 212.500], ["M9", 229.688, 218.500], ["M9", 235.938, 206.500], ["M9", 235.938, 212.500], ["M9", 235.938, 218.500], ["M9", 242.188, 206.500], ["M9", 242.188, 212.500], ["M9", 242.188, 218.500], ["M9", 229.688, 256.500], ["M9", 229.688, 262.500], ["M9", 229.688, 268.500], ["M9", 235.938, 256.500], ["M9", 235.938, 262.500], ["M9", 235.938, 268.500], ["M9", 242.188, 256.500], ["M9", 242.188, 262.500], ["M9", 242.188, 268.500], ["M9", 229.688, 306.500], ["M9", 229.688, 312.500], ["M9", 229.688, 318.500], ["M9", 235.938, 306.500], ["M9", 235.938, 312.500], ["M9", 235.938, 318.500], ["M9", 242.188, 306.500], ["M9", 242.188, 312.500], ["M9", 242.188, 318.500], ["M9", 229.688, 356.500], ["M9", 229.688, 362.500], ["M9", 229.688, 368.500], ["M9", 235.938, 356.500], ["M9", 235.938, 362.500], ["M9", 235.938, 368.500], ["M9", 242.188, 356.500], ["M9", 242.188, 362.500], ["M9", 242.188, 368.500], ["M9", 279.688, 6.500], ["M9", 279.688, 12.500], ["M9", 279.688, 18.500], ["M9", 285.938, 6.500], ["M9", 285.938, 12.500], ["M9", 285.938, 18.500], ["M9", 292.188, 6.500], ["M9", 292.188, 12.500], ["M9", 292.188, 18.500], ["M9", 279.688, 56.500], ["M9", 279.688, 62.500], ["M9", 279.688, 68.500], ["M9", 285.938, 56.500], ["M9", 285.938, 62.500], ["M9", 285.938, 68.500], ["M9", 292.188, 56.500], ["M9", 292.188, 62.500], ["M9", 292.188, 68.500], ["M9", 279.688, 106.500], ["M9", 279.688, 112.500], ["M9", 279.688, 118.500], ["M9", 285.938, 106.500], ["M9", 285.938, 112.500], ["M9", 285.938, 118.500], ["M9", 292.188, 106.500], ["M9", 292.188, 112.500], ["M9", 292.188, 118.500], ["M9", 279.688, 156.500], ["M9", 279.688, 162.500], ["M9", 279.688, 168.500], ["M9", 285.938, 156.500], ["M9", 285.938, 162.500], ["M9", 285.938, 168.500], ["M9", 292.188, 156.500], ["M9", 292.188, 162.500], ["M9", 292.188, 168.500], ["M9", 279.688, 206.500], ["M9", 279.688, 212.500], ["M9", 279.688, 218.500], ["M9", 285.938, 206.500], ["M9", 285.938, 212.500], ["M9", 285.938, 218.500], ["M9", 292.188, 206.500], ["M9", 292.188, 212.500], ["M9", 292.188, 218.500], ["M9", 279.688, 256.500], ["M9", 279.688, 262.500], ["M9", 279.688, 268.500], ["M9", 285.938, 256.500], ["M9", 285.938, 262.500], ["M9", 285.938, 268.500], ["M9", 292.188, 256.500], ["M9", 292.188, 262.500], ["M9", 292.188, 268.500], ["M9", 279.688, 306.500], ["M9", 279.688, 312.500], ["M9", 279.688, 318.500], ["M9", 285.938, 306.500], ["M9", 285.938, 312.500], ["M9", 285.938, 318.500], ["M9", 292.188, 306.500], ["M9", 292.188, 312.500], ["M9", 292.188, 318.500], ["M9", 279.688, 356.500], ["M9", 279.688, 362.500], ["M9", 279.688, 368.500], ["M9", 285.938, 356.500], ["M9", 285.938, 362.500], ["M9", 285.938, 368.500], ["M9", 292.188, 356.500], ["M9", 292.188, 362.500], ["M9", 292.188, 368.500], ["M9", 329.688, 6.500], ["M9", 329.688, 12.500], ["M9", 329.688, 18.500], ["M9", 335.938, 6.500], ["M9", 335.938, 12.500], ["M9", 335.938, 18.500], ["M9", 342.188, 6.500], ["M9", 342.188, 12.500], ["M9", 342.188, 18.500], ["M9", 329.688, 56.500], ["M9", 329.688, 62.500], ["M9", 329.688, 68.500], ["M9", 335.938, 56.500], ["M9", 335.938, 62.500], ["M9", 335.938, 68.500], ["M9", 342.188, 56.500], ["M9", 342.188, 62.500], ["M9", 342.188, 68.500], ["M9", 329.688, 106.500], ["M9", 329.688, 112.500], ["M9", 329.688, 118.500], ["M9", 335.938, 106.500], ["M9", 335.938, 112.500], ["M9", 335.938, 118.500], ["M9", 342.188, 106.500], ["M9", 342.188, 112.500], ["M9", 342.188, 118.500], ["M9", 329.688, 156.500], ["M9", 329.688, 162.500], ["M9", 329.688, 168.500], ["M9", 335.938, 156.500], ["M9", 335.938, 162.500], ["M9", 335.938, 168.500], ["M9", 342.188, 156.500], ["M9", 342.188, 162.500], ["M9", 342.188, 168.500], ["M9", 329.688, 206.500], ["M9", 329.688, 212.500], ["M9", 329.688, 218.500], ["M9", 335.938, 206.500], ["M9", 335.938, 212.500], ["M9", 335.938, 218.500], ["M9", 342.188, 206.500], ["M9", 342.188, 212.500], ["M9", 342.188, 218.500], ["M9", 329.688, 256.500], ["M9", 329.688, 262.500], ["M9", 329.688, 268.500], ["M9", 335.938, 256.500], ["M9", 335.938, 262.500], ["M9", 335.938, 268.500], ["M9", 342.188, 256.500], ["M9", 342.188, 262.500], ["M9", 342.188, 268.500], ["M9", 329.688, 306.500], ["M9", 329.688, 312.500], ["M9", 329.688, 318.500], ["M9", 335.938, 306.500], ["M9", 335.938, 312.500], ["M9", 335.938, 318.500], ["M9", 342.188, 306.500], ["M9", 342.188, 312.500], ["M9", 342.188, 318.500], ["M9", 329.688, 356.500], ["M9", 329.688, 362.500], ["M9", 329.688, 368.500], ["M9", 335.938, 356.500], ["M9", 335.938, 362.500], ["M9", 335.938, 368.500], ["M9", 342.188, 356.500], ["M9", 342.188, 362.500], ["M9", 342.188, 368.500]]
 sources.VSS = [["M9", 32.813, 31.500], ["M9", 32.813, 37.500], ["M9", 32.813, 43.500], ["M9", 39.063, 31.500], ["M9", 39.063, 37.500], ["M9", 39.063, 43.500], ["M9", 45.313, 31.500], ["M9", 45.313, 37.500], ["M9", 45.313, 43.500], ["M9", 32.813, 81.500], ["M9", 32.813, 87.500], ["M9", 32.813, 93.500], ["M9", 39.063, 81.500], ["M9", 39.063, 87.500], ["M9", 39.063, 93.500], ["M9", 45.313, 81.500], ["M9", 45.313, 87.500], ["M9", 45.313, 93.500], ["M9", 32.813, 131.500], ["M9", 32.813, 137.500], ["M9", 32.813, 143.500], ["M9", 39.063, 131.500], ["M9", 39.063, 137.500], ["M9", 39.063, 143.500], ["M9", 45.313, 131.500], ["M9", 45.313, 137.500], ["M9", 45.313, 143.500], ["M9", 32.813, 181.500], ["M9", 32.813, 187.500], ["M9", 32.813, 193.500], ["M9", 39.063, 181.500], ["M9", 39.063, 187.500], ["M9", 39.063, 193.500], ["M9", 45.313, 181.500], ["M9", 45.313, 187.500], ["M9", 45.313, 193.500], ["M9", 32.813, 231.500], ["M9", 32.813, 237.500], ["M9", 32.813, 243.500], ["M9", 39.063, 231.500], ["M9", 39.063, 237.500], ["M9", 39.063, 243.500], ["M9", 45.313, 231.500], ["M9", 45.313, 237.500], ["M9", 45.313, 243.500], ["M9", 32.813, 281.500], ["M9", 32.813, 287.500], ["M9", 32.813, 293.500], ["M9", 39.063, 281.500], ["M9", 39.063, 287.500], ["M9", 39.063, 293.500], ["M9", 45.313, 281.500], ["M9", 45.313, 287.500], ["M9", 45.313, 293.500], ["M9", 32.813, 331.500], ["M9", 32.813, 337.500], ["M9", 32.813, 343.500], ["M9", 39.063, 331.500], ["M9", 39.063, 337.500], ["M9", 39.063, 343.500], ["M9", 45.313, 331.500], ["M9", 45.313, 337.500], ["M9", 45.313, 343.500], ["M9", 82.813, 31.500], ["M9", 82.813, 37.500], ["M9", 82.813, 43.500], ["M9", 89.063, 31.500], ["M9", 89.063, 37.500], ["M9", 89.063, 43.500], ["M9", 95.313, 31.500], ["M9", 95.313, 37.500], ["M9", 95.313, 43.500], ["M9", 82.813, 81.500], ["M9", 82.813, 87.500], ["M9", 82.813, 93.500], ["M9", 89.063, 81.500], ["M9", 89.063, 87.500], ["M9", 89.063, 93.500], ["M9", 95.313, 81.500], ["M9", 95.313, 87.500], ["M9", 95.313, 93.500], ["M9", 82.813, 131.500], ["M9", 82.813, 137.500], ["M9", 82.813, 143.500], ["M9", 89.063, 131.500], ["M9", 89.063, 137.500], ["M9", 89.063, 143.500], ["M9", 95.313, 131.500], ["M9", 95.313, 137.500], ["M9", 95.313, 143.500], ["M9", 82.813, 181.500], ["M9", 82.813, 187.500], ["M9", 82.813, 193.500], ["M9", 89.063, 181.500], ["M9", 89.063, 187.500], ["M9", 89.063, 193.500], ["M9", 95.313, 181.500], ["M9", 95.313, 187.500], ["M9", 95.313, 193.500], ["M9", 82.813, 231.500], ["M9", 82.813, 237.500], ["M9", 82.813, 243.500], ["M9", 89.063, 231.500], ["M9", 89.063, 237.500], ["M9", 89.063, 243.500], ["M9", 95.313, 231.500], ["M9", 95.313, 237.500], ["M9", 95.313, 243.500], ["M9", 82.813, 281.500], ["M9", 82.813, 287.500], ["M9", 82.813, 293.500], ["M9", 89.063, 281.500], ["M9", 89.063, 287.500], ["M9", 89.063, 293.500], ["M9", 95.313, 281.500], ["M9", 95.313, 287.500], ["M9", 95.313, 293.500], ["M9", 82.813, 331.500], ["M9", 82.813, 337.500], ["M9", 82.813, 343.500], ["M9", 89.063, 331.500], ["M9", 89.063, 337.500], ["M9", 89.063, 343.500], ["M9", 95.313, 331.500], ["M9", 95.313, 337.500], ["M9", 95.313, 343.500], ["M9", 132.813, 31.500], ["M9", 132.813, 37.500], ["M9", 132.813, 43.500], ["M9", 139.063, 31.500], ["M9", 139.063, 37.500], ["M9", 139.063, 43.500], ["M9", 145.313, 31.500], ["M9", 145.313, 37.500], ["M9", 145.313, 43.500], ["M9", 132.813, 81.500], ["M9", 132.813, 87.500], ["M9", 132.813, 93.500], ["M9", 139.063, 81.500], ["M9", 139.063, 87.500], ["M9", 139.063, 93.500], ["M9", 145.313, 81.500], ["M9", 145.313, 87.500], ["M9", 145.313, 93.500], ["M9", 132.813, 131.500], ["M9", 132.813, 137.500], ["M9", 132.813, 143.500], ["M9", 139.063, 131.500], ["M9", 139.063, 137.500], ["M9", 139.063, 143.500], ["M9", 145.313, 131.500], ["M9", 145.313, 137.500], ["M9", 145.313, 143.500], ["M9", 132.813, 181.500], ["M9", 132.813, 187.500], ["M9", 132.813, 193.500], ["M9", 139.063, 181.500], ["M9", 139.063, 187.500], ["M9", 139.063, 193.500], ["M9", 145.313, 181.500], ["M9", 145.313, 187.500], ["M9", 145.313, 193.500], ["M9", 132.813, 231.500], ["M9", 132.813, 237.500], ["M9", 132.813, 243.500], ["M9", 139.063, 231.500], ["M9", 139.063, 237.500], ["M9", 139.063, 243.500], ["M9", 145.313, 231.500], ["M9", 145.313, 237.500], ["M9", 145.313, 243.500], ["M9", 132.813, 281.500], ["M9", 132.813, 287.500], ["M9", 132.813, 293.500], ["M9", 139.063, 281.500], ["M9", 139.063, 287.500], ["M9", 139.063, 293.500], ["M9", 145.313, 281.500], ["M9", 145.313, 287.500], ["M9", 145.313, 293.500], ["M9", 132.813, 331.500], ["M9", 132.813, 337.500], ["M9", 132.813, 343.500], ["M9", 139.063, 331.500], ["M9", 139.063, 337.500], ["M9", 139.063, 343.500], ["M9", 145.313, 331.500], ["M9", 145.313, 337.500], ["M9", 145.313, 343.500], ["M9", 182.813, 31.500], ["M9", 182.813, 37.500], ["M9", 182.813, 43.500], ["M9", 189.063, 31.500], ["M9", 189.063, 37.500], ["M9", 189.063, 43.500], ["M9", 195.313, 31.500], ["M9", 195.313, 37.500], ["M9", 195.313, 43.500], ["M9", 182.813, 81.500], ["M9", 182.813, 87.500], ["M9", 182.813, 93.500], ["M9", 189.063, 81.500], ["M9", 189.063, 87.500], ["M9", 189.063, 93.500], ["M9", 195.313, 81.500], ["M9", 195.313, 87.500], ["M9", 195.313, 93.500], ["M9", 182.813, 131.500], ["M9", 182.813, 137.500], ["M9", 182.813, 143.500], ["M9", 189.063, 131.500], ["M9", 189.063, 137.500], ["M9", 189.063, 143.500], ["M9", 195.313, 131.500], ["M9", 195.313, 137.500], ["M9", 195.313, 143.500], ["M9", 182.813, 181.500], ["M9", 182.813, 187.500], ["M9", 182.813, 193.500], ["M9", 189.063, 181.500], ["M9", 189.063, 187.500], ["M9", 189.063, 193.500], ["M9", 195.313, 181.500], ["M9", 195.313, 187.500], ["M9", 195.313, 193.500], ["M9", 182.813, 231.500], ["M9", 182.813, 237.500], ["M9", 182.813, 243.500], ["M9", 189.063, 231.500], ["M9", 189.063, 237.500], ["M9", 189.063, 243.500], ["M9", 195.313, 231.500], ["M9", 195.313, 237.500], ["M9", 195.313, 243.500], ["M9", 182.813, 281.500], ["M9", 182.813, 287.500], ["M9", 182.813, 293.500], ["M9", 189.063, 281.500], ["M9", 189.063, 287.500], ["M9", 189.063, 293.500], ["M9", 195.313, 281.500], ["M9", 195.313, 287.500], ["M9", 195.313, 293.500], ["M9", 182.813, 331.500], ["M9", 182.813, 337.500], ["M9", 182.813, 343.500], ["M9", 189.063, 331.500], ["M9", 189.063, 337.500], ["M9", 189.063, 343.500], ["M9", 195.313, 331.500], ["M9", 195.313, 337.500], ["M9", 195.313, 343.500], ["M9", 232.813, 31.500], ["M9", 232.813, 37.500], ["M9", 232.813, 43.500], ["M9", 239.063, 31.500], ["M9", 239.063, 37.500], ["M9", 239.063, 43.500], ["M9", 245.313, 31.500], ["M9", 245.313, 37.500], ["M9", 245.313, 43.500], ["M9", 232.813, 81.500], ["M9", 232.813, 87.500], ["M9", 232.813, 93.500], ["M9", 239.063, 81.500], ["M9", 239.063, 87.500], ["M9", 239.063, 93.500], ["M9", 245.313, 81.500], ["M9", 245.313, 87.500], ["M9", 245.313, 93.500], ["M9", 232.813, 131.500], ["M9", 232.813, 137.500], ["M9", 232.813, 143.500], ["M9", 239.063, 131.500], ["M9", 239.063, 137.500], ["M9", 239.063, 143.500], ["M9", 245.313, 131.500], ["M9", 245.313, 137.500], ["M9", 245.313, 143.500], ["M9", 232.813, 181.500], ["M9", 232.813, 187.500], ["M9", 232.813, 193.500], ["M9", 239.063, 181.500], ["M9", 239.063, 187.500], ["M9", 239.063, 193.500], ["M9", 245.313, 181.500], ["M9", 245.313, 187.500], ["M9", 245.313, 193.500], ["M9", 232.813, 231.500], ["M9", 232.813, 237.500], ["M9", 232.813, 243.500], ["M9", 239.063, 231.500], ["M9", 239.063, 237.500], ["M9", 239.063, 243.500], ["M9", 245.313, 231.500], ["M9", 245.313, 237.500], ["M9", 245.313, 243.500], ["M9", 232.813, 281.500], ["M9", 232.813, 287.500], ["M9", 232.813, 293.500], ["M9", 239.063, 281.500], ["M9", 239.063, 287.500], ["M9", 239.063, 293.500], ["M9", 245.313, 281.500], ["M9", 245.313, 287.500], ["M9", 245.313, 293.500], ["M9", 232.813, 331.500], ["M9", 232.813, 337.500], ["M9", 232.813, 343.500], ["M9", 239.063, 331.500], ["M9", 239.063, 337.500], ["M9", 239.063, 343.500], ["M9", 245.313, 331.500], ["M9", 245.313, 337.500], ["M9", 245.313, 343.500], ["M9", 282.813, 31.500], ["M9", 282.813, 37.500], ["M9", 282.813, 43.500], ["M9", 289.063, 31.500], ["M9", 289.063, 37.500], ["M9", 289.063, 43.500], ["M9", 295.313, 31.500], ["M9", 295.313, 37.500], ["M9", 295.313, 43.500], ["M9", 282.813, 81.500], ["M9", 282.813, 87.500], ["M9", 282.813, 93.500], ["M9", 289.063, 81.500], ["M9", 289.063, 87.500], ["M9", 289.063, 93.500], ["M9", 295.313, 81.500], ["M9", 295.313, 87.500], ["M9", 295.313, 93.500], ["M9", 282.813, 131.500], ["M9", 282.813, 137.500], ["M9", 282.813, 143.500], ["M9", 289.063, 131.500], ["M9", 289.063, 137.500], ["M9", 289.063, 143.500], ["M9", 295.313, 131.500], ["M9", 295.313, 137.500], ["M9", 295.313, 143.500], ["M9", 282.813, 181.500], ["M9", 282.813, 187.500], ["M9", 282.813, 193.500], ["M9", 289.063, 181.500], ["M9", 289.063, 187.500], ["M9", 289.063, 193.500], ["M9", 295.313, 181.500], ["M9", 295.313, 187.500], ["M9", 295.313, 193.500], ["M9", 282.813, 231.500], ["M9", 282.813, 237.500], ["M9", 282.813, 243.500], ["M9", 289.063, 231.500], ["M9", 289.063, 237.500], ["M9", 289.063, 243.500], ["M9", 295.313, 231.500], ["M9", 295.313, 237.500], ["M9", 295.313, 243.500], ["M9", 282.813, 281.500], ["M9", 282.813, 287.500], ["M9", 282.813, 293.500], ["M9", 289.063, 281.500], ["M9", 289.063, 287.500], ["M9", 289.063, 293.500], ["M9", 295.313, 281.500], ["M9", 295.313, 287.500], ["M9", 295.313, 293.500], ["M9", 282.813, 331.500], ["M9", 282.813, 337.500], ["M9", 282.813, 343.500], ["M9", 289.063, 331.500], ["M9", 289.063, 337.500], ["M9", 289.063, 343.500], ["M9", 295.313, 331.500], ["M9", 295.313, 337.500], ["M9", 295.313, 343.500], ["M9", 332.813, 31.500], ["M9", 332.813, 37.500], ["M9", 332.813, 43.500], ["M9", 339.063, 31.500], ["M9", 339.063, 37.500], ["M9", 339.063, 43.500], ["M9", 345.313, 31.500], ["M9", 345.313, 37.500], ["M9", 345.313, 43.500], ["M9", 332.813, 81.500], ["M9", 332.813, 87.500], ["M9", 332.813, 93.500], ["M9", 339.063, 81.500], ["M9", 339.063, 87.500], ["M9", 339.063, 93.500], ["M9", 345.313, 81.500], ["M9", 345.313, 87.500], ["M9", 345.313, 93.500], ["M9", 332.813, 131.500], ["M9", 332.813, 137.500], ["M9", 332.813, 143.500], ["M9", 339.063, 131.500], ["M9", 339.063, 137.500], ["M9", 339.063, 143.500], ["M9", 345.313, 131.500], ["M9", 345.313, 137.500], ["M9", 345.313, 143.500], ["M9", 332.813, 181.500], ["M9", 332.813, 187.500], ["M9", 332.813, 193.500], ["M9", 339.063, 181.500], ["M9", 339.063, 187.500], ["M9", 339.063, 193.500], ["M9", 345.313, 181.500], ["M9", 345.313, 187.500], ["M9", 345.313, 193.500], ["M9", 332.813, 231.500], ["M9", 332.813, 237.500], ["M9", 332.813, 243.500], ["M9", 339.063, 231.500], ["M9", 339.063, 237.500], ["M9", 339.063, 243.500], ["M9", 345.313, 231.500], ["M9", 345.313, 237.500], ["M9", 345.313, 243.500], ["M9", 332.813, 281.500], ["M9", 332.813, 287.500], ["M9", 332.813, 293.500], ["M9", 339.063, 281.500], ["M9", 339.063, 287.500], ["M9", 339.063, 293.500], ["M9", 345.313, 281.500], ["M9", 345.313, 287.500], ["M9", 345.313, 293.500], ["M9", 332.813, 331.500], ["M9", 332.813, 337.500], ["M9", 332.813, 343.500], ["M9", 339.063, 331.500], ["M9", 339.063, 337.500], ["M9", 339.063, 343.500], ["M9", 345.313, 331.500], ["M9", 345.313, 337.500], ["M9", 345.313, 343.500]]
+
+# Release 1.3's power target, 10% under release 1.2's 510.84 mW, with the bench's
+# workload run as release 1.2 measured it (specification, Power).
+[[goal]]
+figure = "power_mw"
+max = 459.8

@@ -150,17 +150,17 @@ sources.VSS = [["M9", 32.813, 31.500], ["M9", 32.813, 37.500], ["M9", 32.813, 43
 start = "build/kithara_sme/final.def"
 keep = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
-except = ["u_regs.held_*", "clkbuf_eco1", "u_regs.resp_rdata*", "u_regs.report_count[15]*"]
-reason = "the counter-read ECO adds the capture registers (u_regs.held_*) on a clock leaf of their own (clkbuf_eco1), with their logic, feeds resp_rdata through a read patch, and puts the capture registers into scan chain 70 ahead of u_regs.report_count[15]"
+except = ["u_regs.held_*", "clkbuf_eco1", "clkbuf_eco1_late*", "u_regs.resp_rdata*", "u_schedule.pending[52]*"]
+reason = "the counter-read ECO adds the capture registers (u_regs.held_*) on a clock leaf of their own (clkbuf_eco1), with their logic, feeds resp_rdata through a read patch and clocks those registers a buffer later (clkbuf_eco1_late*), and puts the capture registers into scan chain 74 ahead of u_schedule.pending[52]"
 
-# The ECO's own targets, derived in its run record: the patch's cells with an allowance
-# for hold buffers, no frozen cell removed, moved or resized, the nets it touches at most
-# rerouted, timing no worse than the frozen top's beyond what the new clock leaf costs,
-# and the frozen die.
+# The ECO's own targets on release 1.3's frozen top, derived in its run record (eco1-2):
+# the patch's cells with an allowance for repair and hold buffers, no frozen cell
+# removed, moved or resized, at most the nets that the stage's pass touched rerouted,
+# timing as the stage's first pass on this top gave it less 1 ps, and the frozen die.
 [[goal]]
 figure = "cells_added"
-min = 216
-max = 264
+min = 226
+max = 282
 
 [[goal]]
 figure = "cells_removed"
@@ -176,17 +176,23 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 855
+max = 716
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0428
+min = 0.0007
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0029
+min = 0.0037
 
 [[goal]]
 figure = "die_area_um2"
 min = 140662
 max = 140664
+
+# Release 1.3's power target, 10% under release 1.2's 510.84 mW, with the bench's
+# workload run as release 1.2 measured it (specification, Power).
+[[goal]]
+figure = "power_mw"
+max = 459.8
