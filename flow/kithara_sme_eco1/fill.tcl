@@ -134,4 +134,14 @@ dict for {y spans} $open_spans {
 }
 global_connect
 puts "took out [llength $removed_fillers] fillers, put back $restored of them and $new_fillers new ones"
+
+# List the sites that the stage refilled, so that the rule deck's windows over them can
+# be counted.
+set channel [open [file join $::env(FLOW_DIR) reports refilled_sites.txt] w]
+foreach span [concat $removed_fillers $removed_cells] {
+  lassign $span name master x1 y x2
+  puts $channel [format "%s %s %.3f %.3f %.3f" $name $master [expr {double($x1) / $dbu}] \
+    [expr {double($y) / $dbu}] [expr {double($x2) / $dbu}]]
+}
+close $channel
 check_placement -verbose
