@@ -808,6 +808,12 @@ the top's own scan chains, whose ports took 78 bits when the project's scan chec
 chains of 1,029 flip-flops with 77). A later change to the RTL needs a reason from
 a report, a review or a failing test, named in its commit.
 
+Release 1.3 changed the RTL once, for the SRAM clock gates of plan P1 (see Power), which
+the power breakdown of release 1.2 (power-1) and the design review (G1 to G13) called
+for. The RTL is frozen again from commit ``739c9fb`` on. The function, the ports and the
+partition's outline, pins and budgets are those of release 1.2, and the bench of release
+1.2 passes unchanged.
+
 The freeze moved from ``2905bc1`` because the partition held dead logic. Synthesis of
 ``ksme_chain`` at ``2905bc1`` removed 298 register bits that nothing reads: the top bits
 of the complex products' slices and sums, the low 12 bits of the magnitudes behind the
