@@ -47,3 +47,8 @@ release-1-2,2026-12-23T05:50Z,7878cbb,kithara_sme_eco1,eco,,,,,0,8901,,make rele
 release-1-2,2026-12-23T11:02Z,2de18d8,ksme_chain,route,,,,0,0,7035.5,,make release in a clean clone from an empty build folder; final DEF 66fbd9a8; recorded run SIGNOFF PASS (28) and release run SIGNOFF PASS (29); sign-off setup +7.1 ps and hold +8.7 ps; 110.1 mW
 release-1-2,2026-12-23T11:02Z,2de18d8,kithara_sme,route,,,,0,0,8870,,make release in a clean clone from an empty build folder; final DEF 20f0b072; release run SIGNOFF PASS (30); sign-off setup +43.8 ps and hold +4.9 ps; 510.8 mW
 release-1-2,2026-12-23T11:02Z,2de18d8,kithara_sme_eco1,eco,,,,,0,8901,,make release in a clean clone from an empty build folder; final DEF 8573175c; release run SIGNOFF PASS (31); goals 14 of 14; sign-off setup +43.6 ps and hold +4.4 ps; 823 nets rerouted; own checks 19 of 19
+top-route-12,2026-12-23T14:20Z,1307c71,kithara_sme,route,41.7,0,7.0,0,0,8947,,release 1.3's top around the gated SRAMs; the first route left 62 M6 faults in the spine's east part; half of M6 in the spine left to the grid's via stacks routes clean; clock balance on the new partition view (spread 7.6 ps and delay step 30 ps) gives 25.3 ps of flat skew at SS; sign-off setup and hold from a run stopped after its timing checks
+eco1-2,2026-12-23T15:05Z,38b8e75,kithara_sme_eco1,eco,1.7,0,4.7,,0,8981,,counter-read ECO on top-route-12; frozen cells locked during the repair and displaced fillers refilled; resp_rdata clocked a buffer later; 247 cells added (21 from the repair) and 435 nets with changed wires of 716 touched; sign-off frozen 11 of 11; flat setup -15.5 ps at SS on the read patch path (own check)
+release-1-3,2026-12-23T17:10Z,5b76807,ksme_chain,route,4.8,0,9.2,0,0,6959.8,,make release in a clean clone from an empty build folder; final DEF 9cac1df9; recorded run SIGNOFF PASS (28) and release run SIGNOFF PASS (29); 42.55 mW against 110.11 mW in release 1.2
+release-1-3,2026-12-23T18:20Z,5b76807,kithara_sme,route,41.7,0,7.0,0,0,8947,,make release in a clean clone from an empty build folder; final DEF 83a5f4cd; release run SIGNOFF PASS (30) with the power goal; 212.26 mW against 510.84 mW in release 1.2
+release-1-3,2026-12-23T18:41Z,5b76807,kithara_sme_eco1,eco,1.7,0,4.7,,0,8981,,make release in a clean clone from an empty build folder; final DEF 0937d973; release run SIGNOFF PASS (31) with goals and power 212.41 mW; own checks 18 of 19 (flat timing of this level -15.5 ps setup at SS); make release exit 2

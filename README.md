@@ -10,28 +10,28 @@ top level `kithara_sme`, with 60 SRAM macros.
 
 ![kithara_sme, merged GDS](doc/images/kithara_sme_gds.png)
 
-The picture is the merged GDS of the frozen top (release 1.1, whose layout is byte for byte
-that of top-route-11): the four partitions with their LTF and twiddle SRAMs (red, south
-or north of each partition) and engine banks (red, in a column at each side edge), the
-spine's eight CSI banks (green) and the 10 um channels between the partition columns.
-The SRAMs have no layout in the kit, so they are drawn from their LEF outlines; the
-routing layers are left out.
+The picture is the merged GDS of release 1.3's top (top-route-12): the four partitions
+with their LTF and twiddle SRAMs (red, south or north of each partition) and engine banks
+(red, in a column at each side edge), the spine's eight CSI banks (green) and the 10 um
+channels between the partition columns. The SRAMs have no layout in the kit, so they are
+drawn from their LEF outlines; the routing layers are left out.
 
-Chip integration takes the ECO level `kithara_sme_eco1` of release 1.2 (`make handoff`,
-folder `build/handoff/kithara_sme_eco1`): the frozen top of release 1.1 with the
-counter-read ECO, which makes byte reads of the four event counters coherent (interface
-specification, section Counter reads). Release 1.1 stays buildable: its RTL and scripts
-are those of the frozen design, and the ECO is a patch and a scripted stage on its
-routed database.
+Chip integration takes the ECO level `kithara_sme_eco1` of release 1.2 (`make handoff` at
+`2de18d8`, folder `build/handoff/kithara_sme_eco1`): the frozen top of release 1.1 with
+the counter-read ECO, which makes byte reads of the four event counters coherent
+(interface specification, section Counter reads). Release 1.2 stays the signed-off
+release. Releases 1.1 and 1.2 build from their own commits (`13e31b8`, `2de18d8`), whose
+RTL and scripts are those of their layouts.
 
-Sign-off status (`make release` in a clean clone of commit `2de18d8` with an empty
-build folder, `runs/release-1-2.rst`): all three levels give SIGNOFF PASS under the
-release bars. The partition passes 29 checks (and 28 in its whole run with its figures
-recorded), the top 30, with setup +43.8 ps at SS, hold +4.9 ps at FF and 510.8 mW, and
-the ECO level 31, its goals among them (216 cells added, 823 nets rerouted, setup of
-+43.6 ps against +42.8 ps, hold +4.4 ps). Every own check passes on all three layouts
-(19 of 19, and the flow check and equivalence of each level). The commits after
-`2de18d8` change only documents and records.
+Release 1.3 (`5b76807`) gates every SRAM clock with its access enable (specification,
+Power) and takes the top's power from 510.8 to 212.3 mW (estimates, `runs/power-1.rst`,
+`runs/release-1-3.rst`), against the goal of at most 459.8 mW. In `make release` in a
+clean clone of `5b76807`, the partition gives SIGNOFF PASS (29 checks, and 28 in its
+recorded run) and the top SIGNOFF PASS (30 checks, its power goal among them), and the ECO level SIGNOFF PASS (31 checks, its goals among them: 247 cells added, 682 nets rerouted, setup +1.7 ps, hold +4.7 ps). The project's flat timing check fails at the ECO level, by
+15.5 ps of setup at SS on the ECO's read patch path (`signoff/pending`), and the ECO's
+new cells lie in 12 rule-deck windows of which the sign-off draws reached 8. Release 1.3
+is therefore not signed off. The commits after `5b76807` add a report of the ECO stage
+that leaves its layout unchanged, the count of those windows, and documents and records.
 
 ## Releases
 
@@ -40,6 +40,7 @@ the ECO level 31, its goals among them (216 cells added, 823 nets rerouted, setu
 | 1.0 | `e33dd17` (layouts of `105d198`) | both levels at the frozen outline, SIGNOFF PASS under the release bars (`runs/release-1.rst`) |
 | 1.1 | `13e31b8` | release 1.0's design with input delays on the raw resets, builds that repeat exactly (`runs/top-repeat-1.rst`), CI inside 30 minutes, new bench checks for two mutant survivors (`runs/release-1-1.rst`) |
 | 1.2 | `2de18d8` | the counter-read ECO level `kithara_sme_eco1` on release 1.1's routed top, its routes kept off the clock tree's tracks and its port budgets counted from the frozen top's registers; SIGNOFF PASS under the release bars at all three levels (`runs/eco1.rst`, `runs/release-1-2.rst`) |
+| 1.3 (not signed off) | `5b76807` | SRAM clock gates, power 212.3 mW against release 1.2's 510.8 mW; the top laid out again (`runs/top-route-12.rst`) and the ECO stage made to hold on it (`runs/eco1-2.rst`); the ECO level misses the project's flat timing check (`runs/release-1-3.rst`) |
 
 No tag is in the repository. A release is named by its commit here, and a tag exists
 only where the repository holds one.
@@ -48,11 +49,13 @@ only where the repository holds one.
 
 Figures come from the release run at `2de18d8` (release-1-2), whose layouts are those of
 `13e31b8` (release-1-1) for the partition and the top, unless the last column names
-another run. Every figure that rests on an SRAM path or SRAM power is an estimate,
+another run. The first two rows give release 1.3 (release-1-3, at `5b76807`). Every figure that rests on an SRAM path or SRAM power is an estimate,
 because the kit's SRAM views are typical only.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
+| Power, bench workload at TT (estimate) | release 1.3: at most 459.8 mW at the top and the ECO level, 10% under release 1.2 | release 1.2: partition 110.11 mW, top 510.84 mW; release 1.3: partition 42.55 mW, top 212.26 mW, ECO level 212.41 mW | release-1-2, release-1-3 |
+| Core clock, release 1.3 | as below | partition: setup +4.8 ps, hold +9.2 ps; top: setup +41.7 ps, hold +7.0 ps; ECO level: setup +1.7 ps, hold +4.7 ps (sign-off); ECO level flat: setup -15.5 ps (own check) | release-1-3 |
 | Core clock | 740.7 ps at SS, 5% OCV, 22 ps setup uncertainty | partition: setup +7.1 ps, hold +8.7 ps; top: setup +43.8 ps at SS, hold +4.9 ps at FF; ECO level: setup +43.6 ps, hold +4.4 ps (sign-off) | release-1-2 |
 | NDP latency, last tone to report header | at most 6,144 cycles | 2,790 cycles | bench `workload` |
 | NDP period at the shortest gap | at most 22,528 cycles | 18,108 cycles (gap 1,728) | bench `workload`, `gap` |
@@ -80,6 +83,10 @@ because the kit's SRAM views are typical only.
 
 Closed:
 
+* release 1.3's power: 212.3 mW at the top and 212.4 mW at the ECO level against at most
+  459.8 mW, the partition 42.55 mW, from the breakdown of release 1.2 (`runs/power-1.rst`),
+  the plan and its review (specification, Power; design review G1 to G13), with the bench
+  locked and passing all twelve runs unchanged;
 * the specification, interface specification, timing budgets, integration notes and
   design review (R1 to R11 of the first review, five cases of a second one, three
   findings of a reading of the landed work, V1 to V8 of a reading of release 1.0 and E1
@@ -106,6 +113,13 @@ Closed:
 
 Open:
 
+* release 1.3's sign-off: the ECO level's flat setup at SS misses by 15.5 ps on its read
+  patch path (`signoff/pending`), since the patch costs that path 112 ps on release 1.3's
+  top, and nothing frozen may be resized (`runs/eco1-2.rst`);
+* the ECO level's rule deck on 4 of the 12 windows that hold its new cells or refilled
+  sites: eleven draws (seeds 1 to 11) and the release run's own reached the same 8
+  (`runs/release-1-3.rst`);
+* the register clock gates of plan P2 (about 12 mW), not taken in release 1.3;
 * the rule deck runs, as the sign-off command draws them, on a fifth of each level's
   windows. Further seeds took the partition to at least 157 of its 285 windows (8
   draws) and the top to at least 781 of its 1,444 (9 draws), over half of each, with no
