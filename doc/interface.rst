@@ -156,6 +156,7 @@ Registers
 Addresses are 16-bit byte addresses, and registers are 8 bits. A multi-byte field is
 little-endian. Reserved bits read 0 and ignore writes. An access to an address that is
 not listed completes with the error bit set: a read returns 0, a write changes nothing.
+A write to a read-only register completes without error and changes nothing.
 The registers of the ``clk`` domain return to their reset values at a core reset, and
 an access to them while the core is in reset completes with the error bit set.
 
@@ -169,9 +170,10 @@ Address            Domain  Type   Reset        Register
 0x0012 to 0x0013   clk     RW     508          ``WIN_START``: [8:0] window start in tap pairs
 0x0014             clk     RW     0x00         ``SIGN_UPDATE``: [0] sign table open for writes
 0x0015             clk     RO     -            ``STATUS``: [0] all partitions ready,
-                                               [1] an NDP is receiving, [2] a window is open,
+                                               [1] an NDP, accepted or skipped, is
+                                               receiving, [2] a window is open,
                                                [3] a descriptor waits on ``desc_``,
-                                               [7:4] CSI slots in use
+                                               [7:4] bit 4 + z: CSI slot z in use
 0x0018 to 0x001A   clk     RW     0x3FFFF      ``FRAME``: [17:0] frame length in units of 64
                                                cycles, less 1
 0x0020 to 0x0021   clk     RO     0            ``SKIP_COUNT``: NDPs skipped, wraps,
@@ -179,13 +181,14 @@ Address            Domain  Type   Reset        Register
 0x0022 to 0x0023   clk     RO     0            ``NO_NDP_COUNT``: windows that ran out, wraps,
                                                paired byte reads (release 1.2)
 0x0024 to 0x0025   clk     RO     0            ``MISSING_COUNT``: chains declared missing
-                                               (disabled chains not counted), wraps,
+                                               in accepted and skipped NDPs (disabled
+                                               chains not counted), wraps,
                                                paired byte reads (release 1.2)
 0x0026 to 0x0027   clk     RO     0            ``REPORT_COUNT``: reports completed, wraps,
                                                paired byte reads (release 1.2)
 0x0400 to 0x04FF   clk     RW     0x55         ``SIGN[b]``: tone 4b + k in bits [2k+1:2k]
-0x1000 + 16i + 0   clk     RW     0x00         ``ENTRY[i].ctrl``: [0] enable,
-                                               [5:4] ``resp`` (responders minus 1)
+0x1000 + 16i + 0   clk     RW     [0] 0,       ``ENTRY[i].ctrl``: [0] enable,
+                                  [5:4] none   [5:4] ``resp`` (responders minus 1)
 0x1000 + 16i + 1   clk     RW     -            ``ENTRY[i].time`` [17:0], bytes 1 to 3
   to + 3
 0x1000 + 16i + 4   clk     RW     -            ``ENTRY[i].window`` [15:0], bytes 4 and 5
@@ -195,8 +198,8 @@ Address            Domain  Type   Reset        Register
 =================  ======  =====  ===========  =============================================
 
 The entries are i = 0 to 63; bytes 10 to 15 of an entry are not listed. Entry fields
-other than the enable bit have no reset value and must be written before the entry is
-enabled.
+other than the enable bit have no reset value, keep their values over a core reset, and
+must be written before the entry is enabled.
 
 ``SIGN_UPDATE`` can be written to 1 only while no NDP is receiving (``STATUS[1]`` is 0);
 otherwise the write completes with the error bit set and the bit stays 0. A write to

@@ -352,7 +352,8 @@ Configuration
 shadow registers when it accepts an NDP, and each partition copies its window start
 again when the NDP's first pass starts and holds it until the NDP's last tap is written.
 A change therefore takes effect from the next accepted NDP, even when that NDP is
-accepted while the previous one is still being transformed.
+accepted while the previous one is still being transformed. An NDP, accepted or
+skipped, tracks the chains that ``CHAIN_EN`` enables at its start.
 
 Schedule and descriptor pairing
 -------------------------------
@@ -360,13 +361,16 @@ Schedule and descriptor pairing
 The schedule timer counts ``clk`` cycles while ``CTRL.run`` is 1 and is held at 0
 otherwise. It wraps after ``(FRAME + 1) x 64`` cycles. Entry i is due when its enable
 bit is set and the timer reaches ``TIME x 64 + i``. A due entry waits as pending until it
-is issued, and an entry that falls due again while still pending is issued once.
+is issued, and an entry that falls due again while still pending is issued once. An
+entry stops pending when its descriptor is presented on ``desc_``, so a due while it
+waits there makes it pending again. An entry that is disabled while pending is still
+issued once. Write ``FRAME`` only while ``CTRL.run`` is 0.
 
 Only one window is open at a time. When no window is open, no descriptor is waiting on
 the port and the report queue has room, the pending entry with the lowest index is
-presented on ``desc_``. The report queue holds four reports, so while four reports wait
-for the MAC no descriptor is issued, and an NDP that comes then finds no window and is
-skipped. When the MAC accepts it (``desc_valid`` and ``desc_ready``), its
+presented on ``desc_``. The report queue holds four reports, so no descriptor is issued
+while four issued descriptors have no completed report, and an NDP that comes then finds
+no window and is skipped. When the MAC accepts it (``desc_valid`` and ``desc_ready``), its
 window opens for ``WINDOW x 16`` cycles. The window closes in one of three ways:
 
 ======================================  ====================================
@@ -501,8 +505,8 @@ a pass open and its peak ready, each cycle it:
 * replaces a word of another tag by its own tag, its own mask bit and its own peak.
 
 Otherwise the word goes through unchanged. When the word it writes has mask 1111, the
-node takes the peak's exponent as the pass's common exponent E and closes the pass. A
-node opens its next pass only after closing this one, so no two partitions are ever more
+node takes the peak's exponent as the pass's common exponent E and closes the pass at
+the next edge, so it merges or replaces once more in that cycle. A node opens its next pass only after closing this one, so no two partitions are ever more
 than one pass apart, and two tag bits suffice. After the last contribution at cycle T,
 every node has the result by T + 5, within the 7 cycles allowed. The registers reset to
 tag 3 and mask 0, and the first pass has tag 0. Chain c's mask bit is bit c.
@@ -560,10 +564,12 @@ Bits          Field
 [7:6]         status: 0 measured, 1 no NDP in the window, 2 NDP refused
 [9:8]         responders minus 1
 [11:10]       0
-[15:12]       missing chains, bit c for chain c (measured reports only)
-[35:16]       common scale Cs of streams 0 to 3, 5 bits each, stream 0 lowest
+[15:12]       missing chains, bit c for chain c; 0 in a header-only report
+[35:16]       common scale Cs of streams 0 to 3, 5 bits each, stream 0 lowest, for
+              all four streams; 0 in a header-only report
 [47:36]       0
-[63:48]       report sequence number, counting every report from reset
+[63:48]       report sequence number, counting every report from reset; the first
+              report after a reset has 0
 [127:64]      the descriptor as issued on ``desc_data``
 ============  =================================================================
 
@@ -601,7 +607,8 @@ holding the read data (or the write data) and byte 4 the status. Bytes that arri
 the station holds a frame are dropped. The ring reset is synchronized and stretched
 like the core's, so the station leaves reset 18 ``ring_clk`` cycles after
 ``ring_rst_n`` rises. It then takes a frame only after it has seen five idle bytes in
-a row, so that it never starts inside a frame.
+a row, so that it never starts inside a frame. A frame for this station that comes
+before then is not taken, and may be forwarded or dropped.
 
 Registers in the ``clk`` domain are reached through a four-phase level handshake. The
 ring side raises its request with the address and data held; the core side makes the
@@ -637,7 +644,8 @@ Resets
 
 Each raw reset goes through a synchronizer in the top, and the design uses synchronous
 resets only. The core reset is stretched to at least 16 cycles and reaches the
-partitions through a register. Every clock gate in front of registers is enabled while
+partitions through a register. The ``clk`` domain leaves reset 18 cycles after the first
+edge that samples ``rst_n`` high, as the ring station does after ``ring_rst_n``. Every clock gate in front of registers is enabled while
 its domain's reset is asserted, so that gated registers see the reset. The SRAM clock
 gates open only with an access, since the macros have no reset.
 
