@@ -150,8 +150,8 @@ sources.VSS = [["M9", 32.813, 31.500], ["M9", 32.813, 37.500], ["M9", 32.813, 43
 start = "build/kithara_sme/final.def"
 keep = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
-except = ["u_regs.held_*", "clkbuf_eco1", "clkbuf_eco1_late*", "u_regs.resp_rdata*", "u_schedule.pending[52]*"]
-reason = "the counter-read ECO adds the capture registers (u_regs.held_*) on a clock leaf of their own (clkbuf_eco1), with their logic, feeds resp_rdata through a read patch and clocks those registers a buffer later (clkbuf_eco1_late*), and puts the capture registers into scan chain 74 ahead of u_schedule.pending[52]"
+except = ["u_regs.held_*", "u_regs.count_read*", "u_regs.count_addr*", "clkbuf_eco1", "clkbuf_eco1_late*", "u_regs.resp_rdata*", "u_schedule.pending[52]*"]
+reason = "the counter-read ECO adds the capture registers (u_regs.held_*) and the counter-read decode registers (u_regs.count_read, u_regs.count_addr) on a clock leaf of their own (clkbuf_eco1), with their logic, feeds resp_rdata through a read patch and clocks those registers a buffer later (clkbuf_eco1_late*), and puts the capture registers into scan chain 74 ahead of u_schedule.pending[52]"
 
 # The ECO's own targets on release 1.3's frozen top, derived in its run record (eco1-2):
 # the patch's cells with an allowance for repair and hold buffers, no frozen cell
