@@ -145,8 +145,20 @@ Rules of the partition interface
 * Tones follow exactly in order, (LTF 0, tone 0) to (LTF 3, tone 1,023), unless
   ``ndp_abort`` comes first. After ``ndp_abort`` no further tone of the NDP is sent.
   ``ndp_abort`` never follows the last tone.
-* ``stat_ltf_busy`` rises in the cycle after ``ndp_start`` and falls a fixed count after
-  the last tone or the abort. ``stat_done`` pulses once for every ``ndp_start``.
+* ``stat_ltf_busy`` rises in the cycle after ``ndp_start``. A last tone or ``ndp_abort``
+  in cycle t sets it to 0 from cycle t + 1,718. ``stat_done`` pulses once for every
+  ``ndp_start``.
+* A partition that received every tone releases later when its first pass is held up by
+  H cycles with H above 70, and ``stat_ltf_busy`` then falls at t + 1,648 + H. H counts
+  the cycles of the first pass in which ``tap_valid`` is 1 and ``tap_ready`` is 0, plus
+  the largest of 0, d + h - 3 for every other partition that received every tone, and
+  d + h - 1,310 for every aborted one. Here d is the number of cycles from this
+  partition's last tone to the other partition's last tone or abort, and h is the number
+  of peak chain hops from that partition to this one (1 to 3, in the order ``u_chain0``,
+  ``u_chain2``, ``u_chain3``, ``u_chain1``). Partitions whose last tones lie within 70
+  cycles of each other therefore all release at the fixed count, and without
+  ``tap_ready`` stalls a later release never comes after that of the partition that
+  ended last. An aborted partition always releases at the fixed count.
 * ``tap_valid`` and the tap fields hold until ``tap_ready``. The top holds ``tap_ready``
   at 0 while it is in reset.
 

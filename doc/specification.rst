@@ -78,9 +78,16 @@ The LTF store is read every cycle by stage 0 of each pass, so it is free only on
 last pass's stage 0 has read it. With two engines that is about 1,380 + 280 = 1,660
 cycles after the last tone, and with one engine about 3 x 1,380 + 280 = 4,420. The
 partition releases its LTF store at a fixed count after its chain's last tone, so the
-shortest gap is exact. When the chains finish more than about 50 cycles apart, the peak
-exchange delays the last pass, and the release then waits until its stage 0 has read
-the store, so such an NDP gives a longer gap.
+shortest gap is exact. When the chains finish together, the count is 70 cycles (144
+with one engine) longer than that stage 0 needs. A chain that finishes later holds up the first peak exchange of the
+partitions that finished before it, and a partition held up by more than those 70
+cycles releases later. With two engines that happens when another chain's last tone
+comes more than 73 - h cycles after the partition's own, or another chain is declared
+missing more than 1,380 - h cycles after it, where h (1 to 3) is the number of peak
+chain hops from the other chain's partition. The interface specification gives the
+release cycle. A later release still comes at most 1,648 cycles (4,326 with one engine)
+after the last chain's last tone, before that chain's own release, so the shortest gap
+after such an NDP is ``G_MIN`` as well.
 
 ==============================================================  ===========  ==========
 Figure                                                          Two engines  One engine
@@ -91,9 +98,12 @@ bound on the mean period (goal ``bench_ndp_period_cycles``)     22,528       22,
 ==============================================================  ===========  ==========
 
 A gap is counted at the ``tone_`` ports, from the last tone of the NDP on any chain to
-the first tone of the next NDP on any chain. An NDP whose first tone comes ``G_MIN``
-cycles or more after the previous NDP's last tone is accepted if the other conditions
-hold. One that comes one cycle earlier is skipped and counted.
+the first tone of the next NDP on any chain. A chain declared missing (see Reception)
+counts as ending in the cycle in which it is declared, that of the tone that breaks its
+sequence or that of the time-out, so the gap then starts at the later of that cycle and
+the last tone. An NDP whose first tone comes ``G_MIN`` cycles or more after the
+previous NDP's end is accepted if the other conditions hold. One that comes one cycle
+earlier is skipped and counted.
 
 Logic budget per stage
 ~~~~~~~~~~~~~~~~~~~~~~
