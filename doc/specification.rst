@@ -68,8 +68,8 @@ total                                         about 2,830     about 5,450
 deadline                                      6,144           10,240
 ============================================  ==============  ==============
 
-The margin covers bank arbitration in the CSI store, which stalls tap writes by at most
-one cycle in two (see CSI store below).
+Tap writes never wait on the packer's reads of the CSI store (see CSI store below), so
+no allowance is made for them.
 
 Shortest NDP gap
 ~~~~~~~~~~~~~~~~
