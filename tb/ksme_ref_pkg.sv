@@ -17,7 +17,8 @@ package ksme_ref_pkg;
   localparam int TONE_SPACING = 4;
   localparam int G_MIN = 1728;
   localparam int FINISH_TIMEOUT = 256;
-  localparam int NDP_TIMEOUT = 17408;
+  localparam int TONE_TIMEOUT = 256;
+  localparam int LTF_TIMEOUT = 12288;
   localparam int LATENCY_LIMIT = 6144;
   localparam int PERIOD_LIMIT = 22528;
 
@@ -502,6 +503,7 @@ package ksme_ref_pkg;
     longint chain_end [CHAINS];
     longint end_offset;
     longint last_finish_offset;
+    longint first_tone_offset;
     longint last_tone_offset;
     bit [3:0] aborted_chains;
 
@@ -543,20 +545,20 @@ package ksme_ref_pkg;
       end
     endfunction
 
-    // Follow the top's sequence checks and time-outs for the enabled chains
+    // Follow the top's start rule, sequence checks and time-outs for the enabled chains.
+    // A time-out declares a chain missing in its own cycle, so a tone that comes then is late.
     function void track(bit [3:0] enabled);
       longint first_finish;
       bit any_finish;
       int next_ltf [CHAINS];
       int next_index [CHAINS];
-      longint mismatch_at [CHAINS];
-      bit [3:0] mismatched;
 
+      // Start at the first (LTF 0, tone 0) of an enabled chain
       start_offset = -1;
       for (int c = 0; c < CHAINS; c++) begin
         if (enabled[c]) begin
           for (int t = 0; t < ltf[c].size(); t++) begin
-            if (ltf[c][t] == 0) begin
+            if (ltf[c][t] == 0 && index[c][t] == 0) begin
               if (start_offset < 0 || offset[c][t] < start_offset) start_offset = offset[c][t];
               break;
             end
@@ -564,25 +566,33 @@ package ksme_ref_pkg;
         end
       end
 
+      // Check each chain's tones and gaps
       finished = '0;
       missing = '0;
-      mismatched = '0;
       any_finish = 1'b0;
       first_finish = 0;
       for (int c = 0; c < CHAINS; c++) begin
+        longint previous;
+        longint gap;
+        bit ended;
         chain_end[c] = start_offset;
         next_ltf[c] = 0;
         next_index[c] = 0;
-        mismatch_at[c] = 0;
-        if (!enabled[c]) continue;
+        if (!enabled[c] || start_offset < 0) continue;
+        previous = start_offset;
+        gap = TONE_TIMEOUT;
+        ended = 1'b0;
         for (int t = 0; t < ltf[c].size(); t++) begin
           if (offset[c][t] < start_offset) continue;
+          if (offset[c][t] == start_offset && (ltf[c][t] != 0 || index[c][t] != 0)) continue;
+          if (offset[c][t] >= previous + gap) break;
           if (ltf[c][t] != next_ltf[c] || index[c][t] != next_index[c]) begin
-            mismatched[c] = 1'b1;
-            mismatch_at[c] = offset[c][t];
+            chain_end[c] = offset[c][t];
+            ended = 1'b1;
             break;
           end
-          chain_end[c] = offset[c][t];
+          previous = offset[c][t];
+          gap = (next_index[c] == POINTS - 1) ? LTF_TIMEOUT : TONE_TIMEOUT;
           if (next_index[c] == POINTS - 1) begin
             next_index[c] = 0;
             next_ltf[c]++;
@@ -591,27 +601,26 @@ package ksme_ref_pkg;
           end
           if (next_ltf[c] == LTFS) begin
             finished[c] = 1'b1;
+            chain_end[c] = previous;
+            ended = 1'b1;
             break;
           end
         end
+        if (!ended) chain_end[c] = previous + gap;
         if (finished[c] && (!any_finish || chain_end[c] < first_finish)) begin
           first_finish = chain_end[c];
           any_finish = 1'b1;
         end
       end
 
-      // Time-outs
+      // Time-out after the first finish
       for (int c = 0; c < CHAINS; c++) begin
-        longint limit;
-        if (!enabled[c]) continue;
-        limit = start_offset + NDP_TIMEOUT;
-        if (any_finish && first_finish + FINISH_TIMEOUT < limit) limit = first_finish + FINISH_TIMEOUT;
-        if (finished[c] && chain_end[c] > limit) finished[c] = 1'b0;
-        if (mismatched[c] && mismatch_at[c] > limit) mismatched[c] = 1'b0;
-        if (!finished[c]) begin
-          missing[c] = 1'b1;
-          chain_end[c] = mismatched[c] ? mismatch_at[c] : limit;
+        if (!enabled[c] || start_offset < 0) continue;
+        if (any_finish && chain_end[c] >= first_finish + FINISH_TIMEOUT) begin
+          finished[c] = 1'b0;
+          chain_end[c] = first_finish + FINISH_TIMEOUT;
         end
+        missing[c] = !finished[c];
       end
 
       end_offset = start_offset;
@@ -623,9 +632,12 @@ package ksme_ref_pkg;
       end
       aborted_chains = missing;
 
+      first_tone_offset = start_offset;
       last_tone_offset = start_offset;
       for (int c = 0; c < CHAINS; c++) begin
-        if (offset[c].size() > 0 && offset[c][$] > last_tone_offset) last_tone_offset = offset[c][$];
+        if (offset[c].size() == 0) continue;
+        if (first_tone_offset < 0 || offset[c][0] < first_tone_offset) first_tone_offset = offset[c][0];
+        if (offset[c][$] > last_tone_offset) last_tone_offset = offset[c][$];
       end
     endfunction
 

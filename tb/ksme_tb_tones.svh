@@ -296,6 +296,10 @@
     plan.track(rec.enabled);
     rec.start_cycle = base + plan.start_offset;
     rec.end_cycle = base + plan.end_offset;
+    if (plan.start_offset < 0) begin
+      rec.start_cycle = base + plan.first_tone_offset;
+      rec.end_cycle = base + plan.last_tone_offset;
+    end
     if (rec.start_cycle <= cycle + 2) bench_error($sformatf("%s starts in the past", label));
     if (rec.start_cycle < last_ndp_end + 32) bench_error($sformatf("%s starts before the previous NDP ends", label));
     for (int c = 0; c < CHAINS; c++) begin
@@ -315,9 +319,13 @@
         tone_queue[c].push_back(event_entry);
       end
     end
+    last_ndp_end = rec.end_cycle;
+    if (plan.start_offset < 0) begin
+      $display("bench: %s queued from cycle %0d to %0d, starting no NDP", label, rec.start_cycle, rec.end_cycle);
+      return rec;
+    end
     starts.push_back(rec);
     launched.push_back(rec);
-    last_ndp_end = rec.end_cycle;
     $display("bench: %s queued, first tone at cycle %0d, ends at %0d, missing %b", label,
              rec.start_cycle, rec.end_cycle, plan.missing);
     return rec;
@@ -389,7 +397,7 @@
         report.missing = rec.plan.missing | ~rec.enabled;
         report.label = rec.label;
         report.measure = 1'b1;
-        report.last_tone = (rec.plan.finished != 0) ? last_finish_of(rec) : -1;
+        report.last_tone = (rec.plan.finished != 0) ? last_finish_of(rec) : last_tone_of(rec);
         report.model = new();
         rec.plan.fill_model(report.model);
         report.model.sign_code = sign_table;
@@ -413,8 +421,9 @@
   endtask
 
   // The LTF stores are free exactly G_MIN after the last tone when the chains finish
-  // together. Skewed finishes and aborts delay the last pass by an amount the
-  // specification leaves open, so only a wide margin is taken as free then.
+  // together, and a missing chain's store is busy for at least G_MIN after the cycle in
+  // which it is declared missing. Skewed finishes and aborts delay the last pass by an
+  // amount the specification leaves open, so only a wide margin is taken as free then.
   task automatic note_ltf_release(ndp_record rec, longint now);
     longint first_finish;
     longint last_finish;
@@ -442,7 +451,7 @@
       end
     end
     ltf_busy_until = last_finish + G_MIN;
-    if (last_abort + G_MIN - ORDER_MARGIN > ltf_busy_until) ltf_busy_until = last_abort + G_MIN - ORDER_MARGIN;
+    if (last_abort + G_MIN > ltf_busy_until) ltf_busy_until = last_abort + G_MIN;
     if (!any_abort && last_finish - first_finish <= 50) begin
       ltf_free_from = last_finish + G_MIN;
     end else begin

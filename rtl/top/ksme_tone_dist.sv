@@ -67,8 +67,9 @@ module ksme_tone_dist (
   // stat_ltf_busy for that NDP has come back through the input registers.
   localparam int ACCEPT_HOLD = 7;
 
-  localparam logic [14:0] NDP_TIMEOUT    = 15'd17407;
   localparam logic [7:0]  FINISH_TIMEOUT = 8'd255;
+  localparam logic [13:0] TONE_TIMEOUT   = 14'd255;
+  localparam logic [13:0] LTF_TIMEOUT    = 14'd12287;
 
   // Line registers after the entry stage. The sign lookup happens in the first four
   // and takes three more cycles, so the sign is applied at the last one.
@@ -123,11 +124,11 @@ module ksme_tone_dist (
   logic [3:0]       receiving;
   logic [3:0]       missing;
   logic [3:0][11:0] expected;
-  logic [14:0]      ndp_timer;
   logic [7:0]       finish_timer;
   logic             finish_running;
-  logic             ndp_expired;
   logic             finish_expired;
+  logic [3:0][13:0] gap_timer;
+  logic [3:0]       gap_expired;
   logic [2:0]       accept_hold;
   logic [1:0]       slot;
   logic [63:0]      ndp_desc;
@@ -138,7 +139,7 @@ module ksme_tone_dist (
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      start_tone[c] = !active && entry_valid[c] && chain_en[c] && entry_ltf[c] == 2'd0;
+      start_tone[c] = !active && entry_valid[c] && chain_en[c] && {entry_ltf[c], entry_index[c]} == 12'd0;
     end
   end
 
@@ -173,19 +174,19 @@ module ksme_tone_dist (
   logic [3:0] take;
   logic [3:0] finish;
   logic [3:0] receiving_next;
-  logic       timeout;
+  logic [3:0] timeout;
   logic       forward_on;
   logic       ndp_end;
 
-  assign timeout    = active && (ndp_expired || finish_expired);
+  assign timeout    = {4{active}} & ({4{finish_expired}} | gap_expired);
   assign forward_on = active ? accepted : accept;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       in_ndp[c]  = active ? receiving[c] : start && chain_en[c];
-      tone_in[c] = entry_valid[c] && in_ndp[c] && (active || entry_ltf[c] == 2'd0);
+      tone_in[c] = active ? entry_valid[c] && receiving[c] : start_tone[c];
       hit[c]     = tone_in[c] && {entry_ltf[c], entry_index[c]} == (active ? expected[c] : 12'd0);
-      declare[c] = in_ndp[c] && ((tone_in[c] && !hit[c]) || timeout);
+      declare[c] = in_ndp[c] && ((tone_in[c] && !hit[c]) || timeout[c]);
       take[c]    = hit[c] && !declare[c];
       finish[c]  = take[c] && {entry_ltf[c], entry_index[c]} == 12'hFFF;
       receiving_next[c] = in_ndp[c] && !declare[c] && !finish[c];
@@ -241,10 +242,14 @@ module ksme_tone_dist (
       end
     end
 
-    if (start) begin
-      ndp_timer <= NDP_TIMEOUT;
-    end else if (ndp_timer != 15'd0) begin
-      ndp_timer <= ndp_timer - 15'd1;
+    // Reload a chain's gap timer on each of its tones and hold it while idle. A tone
+    // that is not taken declares the chain missing, so its reload does no harm.
+    for (int c = 0; c < 4; c++) begin
+      if (!active || entry_valid[c]) begin
+        gap_timer[c] <= (active && entry_index[c] == 10'h3FF) ? LTF_TIMEOUT : TONE_TIMEOUT;
+      end else if (gap_timer[c] != 14'd0) begin
+        gap_timer[c] <= gap_timer[c] - 14'd1;
+      end
     end
 
     if (!finish_running) begin
@@ -257,11 +262,13 @@ module ksme_tone_dist (
   // flag each time-out a cycle ahead, off the tone check's path
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ndp_expired    <= 1'b0;
       finish_expired <= 1'b0;
+      gap_expired    <= '0;
     end else begin
-      ndp_expired    <= !start && ndp_timer == 15'd1;
       finish_expired <= !start && finish_running && finish_timer == 8'd1;
+      for (int c = 0; c < 4; c++) begin
+        gap_expired[c] <= gap_timer[c] == 14'd1 && !entry_valid[c];
+      end
     end
   end
 
