@@ -1,6 +1,6 @@
 --- a/tb/ksme_ref_pkg.sv
 +++ b/tb/ksme_ref_pkg.sv
-@@ -710,4 +710,65 @@
+@@ -722,4 +722,65 @@
      endfunction
    endclass
  
@@ -371,13 +371,13 @@
 +    check_counters("after the core reset");
 +  endtask
 +
+   `include "ksme_tb_tests_reception.svh"
+ 
    task automatic run_test();
-     case (test_name)
-       "workload": begin watchdog_cycles = 90000; test_workload(); end
-@@ -801,6 +1004,7 @@
-       "fill": begin watchdog_cycles = 70000; test_fill(); end
-       "gap": begin watchdog_cycles = 70000; test_gap(); end
-       "config": begin watchdog_cycles = 200000; test_config(); end
+@@ -806,6 +1009,7 @@
+       "paced": begin watchdog_cycles = 90000; test_paced(); end
+       "truncated": begin watchdog_cycles = 100000; test_truncated(); end
+       "late_start": begin watchdog_cycles = 60000; test_late_start(); end
 +      "counters": begin watchdog_cycles = 150000; test_counters(); end
        default: fail($sformatf("unknown test %s", test_name));
      endcase
@@ -388,8 +388,8 @@
  include tools/sim.mk
  
  BENCH_DIR := $(abspath $(BUILD))/bench
--BENCH_TESTS := workload scale peaks stop flat drop backpressure core_reset ring_reset fill gap config
-+BENCH_TESTS := workload scale peaks stop flat drop backpressure core_reset ring_reset fill gap config counters
+-BENCH_TESTS := workload scale peaks stop flat drop backpressure core_reset ring_reset fill gap config paced truncated late_start
++BENCH_TESTS := workload scale peaks stop flat drop backpressure core_reset ring_reset fill gap config paced truncated late_start counters
  BENCH_SEED ?= 1
  PERIOD_NS ?= 0.7407
  VERILATOR ?= verilator

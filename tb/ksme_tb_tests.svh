@@ -787,6 +787,8 @@
     check_counters("after the configuration change");
   endtask
 
+  `include "ksme_tb_tests_reception.svh"
+
   task automatic run_test();
     case (test_name)
       "workload": begin watchdog_cycles = 90000; test_workload(); end
@@ -801,6 +803,9 @@
       "fill": begin watchdog_cycles = 70000; test_fill(); end
       "gap": begin watchdog_cycles = 70000; test_gap(); end
       "config": begin watchdog_cycles = 200000; test_config(); end
+      "paced": begin watchdog_cycles = 90000; test_paced(); end
+      "truncated": begin watchdog_cycles = 100000; test_truncated(); end
+      "late_start": begin watchdog_cycles = 60000; test_late_start(); end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
