@@ -119,10 +119,10 @@ Second review
      - When every enabled chain stops early, the missing-chain time-out, which counts
        from the first chain to finish, never starts; the LTF stores stay busy and
        every later NDP is skipped until a reset.
-     - A second time-out of 17,408 cycles from the NDP's start declares every
-       unfinished chain missing; the NDP still gives a report and releases its slot
-       and LTF stores.
-     - ``stop`` (every chain stops, then a normal NDP)
+     - A chain whose next tone is 256 cycles late (12,288 after the last tone of LTF
+       0, 1 or 2) is declared missing; the NDP still gives a report and releases its
+       slot and LTF stores.
+     - ``stop`` (every chain stops, then a normal NDP), ``truncated``
    * - S2
      - high
      - With two engines the next NDP can be accepted while the previous one is still

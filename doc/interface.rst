@@ -46,6 +46,14 @@ slices of chain c are read only then. Tones of a chain must come at least four c
 apart; the design does not check this. There is no back-pressure. The top's input delay
 budget is 300 ps.
 
+Tones of a chain must also come soon enough. Within an LTF each tone must follow the
+chain's previous tone by less than 256 cycles, and the chain's first tone must follow the
+NDP's first tone (LTF 0, tone 0) on any chain by less than 256 cycles. The first tone of
+LTF 1, 2 or 3 must follow the previous LTF's last tone by less than 12,288 cycles. A tone
+that comes later finds its chain declared missing. An FFT that sends each 2x HE-LTF
+symbol's tones after it has received the symbol, at the pace of the air, meets both
+limits (specification, section Tone rate and NDP length).
+
 Receive bus
 ~~~~~~~~~~~
 
@@ -263,7 +271,11 @@ Descriptor issue and an NDP start in one cycle  The NDP is tested against the wi
 Window expiry and an NDP start in one cycle     The NDP start wins and claims the window.
 Two due entries                                 The lower index is issued first; the other
                                                 stays pending.
-NDP start on two chains in one cycle            One NDP starts; both tones belong to it.
+(LTF 0, tone 0) on two chains in one cycle      One NDP starts; both tones belong to it.
+NDP start and another tone in one cycle         A tone on another chain that is not (LTF 0,
+                                                tone 0) is ignored; its chain still expects
+                                                (LTF 0, tone 0).
+A tone and its chain's time-out in one cycle    The time-out wins; the chain is missing.
 Register write and NDP acceptance in one cycle  Acceptance copies the old ``CHAIN_EN`` and
                                                 ``WIN_START``.
 Counter read and a count in one cycle           The read and the capture both take the value

@@ -27,12 +27,13 @@ becomes due once a frame. A due entry is issued to the MAC as a descriptor on th
 frame, the responders answer with one NDP, and the receiver's FFT delivers the tones
 of four HE-LTF symbols on each chain.
 
-At the first tone of LTF 0 the top decides once whether to accept the NDP. An accepted
-NDP claims the open window's descriptor and a CSI slot. Each partition accumulates its
-chain's tones into the four stream sums, transforms each stream, exchanges its peak with
-the other partitions, scales its 64 window taps to the common exponent and writes them
-into the CSI store. When all four partitions have written every tap, the packer sends
-the report on ``rpt_``, and the slot is freed when the last beat is accepted.
+At the NDP's first tone, (LTF 0, tone 0), the top decides once whether to accept the
+NDP. An accepted NDP claims the open window's descriptor and a CSI slot. Each partition
+accumulates its chain's tones into the four stream sums, transforms each stream,
+exchanges its peak with the other partitions, scales its 64 window taps to the common
+exponent and writes them into the CSI store. When all four partitions have written every
+tap, the packer sends the report on ``rpt_``, and the slot is freed when the last beat is
+accepted.
 
 The receive path's 520-bit decoded-data bus passes through the spine on its own in
 exactly three cycles and is not touched by any of this.
@@ -46,6 +47,34 @@ Tone rate and NDP length
 Each chain delivers at most one tone every four cycles. An NDP has four LTF symbols of
 1,024 tones, so a chain's NDP lasts at least 4 x 1,024 x 4 = 16,384 cycles, and its last
 tone comes 16,380 cycles after its first at the earliest.
+
+The receiver also bounds how slowly the tones come. A 2x HE-LTF symbol of IEEE 802.11ax
+lasts 6.4 us plus a guard interval of 0.8 or 1.6 us, so at most 8.0 us, which is 10,800
+cycles. The FFT sends a symbol's tones only after it has received the symbol and keeps
+pace with the air. An LTF's 1,024 tones therefore come within one symbol period (10.5
+cycles a tone on average), and the first tone of the next LTF comes at most one symbol
+period after the first tone of the previous LTF. At the top rate that is at most
+10,800 - 4 x 1,023 = 6,708 cycles after the previous LTF's last tone. An NDP at the
+slowest pace lasts about 4 x 10,800 = 43,200 cycles.
+
+The top's gap time-outs (see Reception) are set from these figures:
+
+==========================================  ==========  ======================================
+Gap on one chain                            Time-out    Margin
+==========================================  ==========  ======================================
+to the next tone of the same LTF            256         about 30 tone times of 8.44 cycles
+                                                        (160 MHz samples)
+from the NDP's start to the first tone      256         the same
+from the last tone of LTF 0, 1 or 2         12,288      a whole symbol period and 1,488 cycles
+                                                        (1.1 us) for the FFT's latency to vary
+                                                        from one symbol to the next
+==========================================  ==========  ======================================
+
+A chain that stops inside an LTF is therefore declared missing at most 256 cycles after
+its last tone, and a truncated NDP is still reported within the deadline. An NDP whose
+every chain stops after the last tone of LTF 0, 1 or 2 waits for the 12,288-cycle
+time-out and is reported up to about 12,288 + 2,900 cycles after its last tone, beyond
+the 6,144-cycle deadline.
 
 Deadline budget
 ~~~~~~~~~~~~~~~
@@ -93,7 +122,9 @@ bound on the mean period (goal ``bench_ndp_period_cycles``)     22,528       22,
 A gap is counted at the ``tone_`` ports, from the last tone of the NDP on any chain to
 the first tone of the next NDP on any chain. An NDP whose first tone comes ``G_MIN``
 cycles or more after the previous NDP's last tone is accepted if the other conditions
-hold. One that comes one cycle earlier is skipped and counted.
+hold. One that comes one cycle earlier is skipped and counted. For a chain declared
+missing, the gap counts from the tone that did not match, or from the cycle in which its
+time-out ran out (see Reception).
 
 Logic budget per stage
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -306,25 +337,28 @@ NDP acceptance, pairing and errors
 Reception
 ~~~~~~~~~
 
-The top tracks one NDP at a time. While it is idle, the first tone with LTF index 0 on
-any enabled chain starts an NDP. From then on each enabled chain must deliver exactly
-the tones (LTF 0, tone 0) to (LTF 3, tone 1,023) in order. The top checks every tone
-against the next one expected for its chain:
+The top tracks one NDP at a time. While it is idle, only a tone (LTF 0, tone 0) on an
+enabled chain starts an NDP, and every other tone is ignored. In the cycle in which an
+NDP starts, a tone other than (LTF 0, tone 0) is ignored, and its chain still expects
+(LTF 0, tone 0). From the start on, each enabled chain must deliver exactly the tones
+(LTF 0, tone 0) to (LTF 3, tone 1,023) in order. The top checks every tone against the
+next one expected for its chain:
 
 * A tone that matches is forwarded, if the NDP was accepted.
 * The chain finishes with (LTF 3, tone 1,023).
 * A tone that does not match (a lost, repeated or late tone, or an LTF that ends early
   because the next began) declares the chain missing. None of its later tones in this
   NDP is forwarded.
-* 256 cycles after the first chain finishes, every enabled chain that has not finished
-  is declared missing.
-* 17,408 cycles after the NDP starts, every chain that has not finished is declared
-  missing. This bounds an NDP in which no chain ever finishes.
+* A chain whose next tone comes 256 cycles or more after its previous tone is missing.
+  For the chain's first tone the count starts at the NDP's start, and after the last
+  tone of LTF 0, 1 or 2 the limit is 12,288 cycles.
+* A chain whose last tone comes 256 cycles or more after the first chain's last tone is
+  missing.
 
-The NDP ends when no enabled chain is still receiving, and the top is then idle again.
-Tones of a disabled chain and tones that arrive while the top is idle with an LTF index
-other than 0 are ignored. A skipped NDP is tracked in the same way, so that its tones are
-not taken for a new NDP.
+A time-out declares the chain missing in the cycle in which it runs out, so a tone that
+arrives in that very cycle is too late. The NDP ends when no enabled chain is still
+receiving, and the top is then idle again. Tones of a disabled chain are ignored. A
+skipped NDP is tracked in the same way, so that its tones are not taken for a new NDP.
 
 A missing or disabled chain contributes a zero peak with its mask bit set, its taps are
 written as zero, and its bit is set in the report header. An NDP in which every chain is
@@ -644,14 +678,14 @@ gates open only with an access, since the macros have no reset.
 A core reset (``rst_n`` alone) resets everything in the ``clk`` domain: the partitions
 restart their twiddle fill, the schedule's enable bits, pending entries, window, slots,
 report queue, counters and the sign table return to their reset values, and tones are
-ignored until the next NDP after the reset. From release 1.2 on it also drops the
-counters' waiting byte captures, so a counter pair read across a core reset mixes the
-byte read before it with the other byte's value after it. In the middle of an NDP the
-NDP is lost. In the middle of a report ``rpt_tvalid`` falls within four cycles of
-``rst_n`` falling (the synchronizer's latency) and the report ends without
-``rpt_tlast``, so the MAC must discard a report that is cut short by a reset. The ring
-side is not affected, and ring accesses to core registers complete with an error while
-the core is in reset.
+ignored until a tone (LTF 0, tone 0) starts the next NDP. From release 1.2 on it also
+drops the counters' waiting byte captures, so a counter pair read across a core reset
+mixes the byte read before it with the other byte's value after it. In the middle of an
+NDP the NDP is lost, and its remaining tones start nothing. In the middle of a report
+``rpt_tvalid`` falls within four cycles of ``rst_n`` falling (the synchronizer's
+latency) and the report ends without ``rpt_tlast``, so the MAC must discard a report
+that is cut short by a reset. The ring side is not affected, and ring accesses to core
+registers complete with an error while the core is in reset.
 
 A ring reset (``ring_rst_n`` alone) resets the ring station. A frame in the middle of
 reception or transmission is lost, and the ring master must time out and send it again.
@@ -853,3 +887,6 @@ Known risks
   which needs pins on both M4 and M6.
 * Bench run time at full size. An NDP is at least 16,384 cycles of tones, so each bench
   run carries only a few NDPs.
+* Latency of an NDP whose every chain stops after the last tone of LTF 0, 1 or 2. Its
+  report waits for the 12,288-cycle gap time-out and misses the deadline (see Tone rate
+  and NDP length).

@@ -94,7 +94,7 @@ Closed:
 * the full RTL of both levels with `ENGINES` = 2, frozen from commit `824382e` without
   dead logic, and the bit-exact reference model, checked against a double-precision
   inverse DFT;
-* the twelve-run top-level bench, which passes in Verilator, as sign-off runs it, and in
+* the fifteen-run top-level bench, which passes in Verilator, as sign-off runs it, and in
   the four-state simulator, and covers every review finding;
 * both levels at the frozen outline from synthesis to GDS, with the scripted H-tree,
   full scan in 78 chains, repair and routing without violations;
@@ -179,7 +179,7 @@ Python 3, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make ci` | the test command: lock, function, coverage and mutant checks at every level, the model and reset checks, every level from synthesis to GDS with early sign-off and the flow's own check of each, the floorplan checks and the equivalence checks, each also on its bad input (see `doc/ci.rst`) |
 | `make signoff` | every level from synthesis to GDS, the ECO level included, the whole sign-off of each level, the equivalence checks and the own checks |
 | `make release` | every level from synthesis to GDS, the partition's whole sign-off with its figures recorded, the upper levels' figures recorded, then the release bars at every level, the two upper levels side by side, with the equivalence checks and the own checks beside them; follow it with `make handoff` |
-| `make sim TEST=NAME` | one bench run in the simulator (`make bench` for all twelve) |
+| `make sim TEST=NAME` | one bench run in the simulator (`make bench` for all fifteen) |
 | `make model-check` | the reference model against a double-precision inverse DFT |
 | `make layout-ksme_chain` | the partition from synthesis through clock tree, routing and ECO to GDS, with its hand-off views |
 | `make gds-kithara_sme` | the top level from synthesis through H-tree, clock trees, repair and routing to the merged GDS |
