@@ -336,7 +336,7 @@ Acceptance
 At the start of an NDP the top accepts it when all of these hold:
 
 * a descriptor's window is open;
-* a CSI slot is free (the slot is then reserved);
+* a CSI slot is free (the lowest-numbered free slot is then reserved);
 * every partition's LTF store is free;
 * every partition is out of reset and has filled its twiddle table;
 * ``SIGN_UPDATE`` is 0.
@@ -549,7 +549,10 @@ the output register when that is empty or its beat moves in the same cycle, and 
 skid register otherwise; the packer offers its next beat only while the skid register is
 empty. Beats move one a cycle while ``rpt_tready`` is 1, and ``rpt_tready`` reaches only
 these two registers, not the packer's state (the path from it to the packer's job queue
-was 7.4 ps short at SS after the top's repair, at commit ``5c79196``).
+was 7.4 ps short at SS after the top's repair, at commit ``5c79196``). Each beat carries
+its report's slot and a release flag through both registers, because the packer can
+start the next report while a last beat waits. The last beat of a measured report frees
+that report's slot as it moves, and a header-only report frees none.
 
 Header beat:
 

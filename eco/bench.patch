@@ -1,6 +1,6 @@
 --- a/tb/ksme_ref_pkg.sv
 +++ b/tb/ksme_ref_pkg.sv
-@@ -710,4 +710,65 @@
+@@ -755,4 +755,65 @@
      endfunction
    endclass
  
@@ -76,15 +76,15 @@
  
    // Descriptor window
    bit window_open;
-@@ -84,6 +85,7 @@
+@@ -89,6 +90,7 @@
  
    task automatic mac_init();
      schedule = new();
 +    counter_reads = new();
+     slots = new();
      reset_register_copies();
      desc_ready_mode = 0;
-     rpt_ready_mode = 0;
-@@ -120,6 +122,7 @@
+@@ -129,6 +131,7 @@
      no_ndp_count = 0;
      missing_count = 0;
      report_count = 0;
@@ -92,7 +92,7 @@
      window_open = 1'b0;
      window_opened = 0;
      window_closes = 0;
-@@ -183,13 +186,63 @@
+@@ -192,13 +195,63 @@
      end
    endtask
  
@@ -164,9 +164,9 @@
      end
 --- a/tb/ksme_tb_tests.svh
 +++ b/tb/ksme_tb_tests.svh
-@@ -787,6 +787,209 @@
-     check_counters("after the configuration change");
-   endtask
+@@ -789,6 +789,209 @@
+ 
+   `include "ksme_tb_tests_slots.svh"
  
 +  // Counter reads
 +
@@ -374,10 +374,10 @@
    task automatic run_test();
      case (test_name)
        "workload": begin watchdog_cycles = 90000; test_workload(); end
-@@ -801,6 +1004,7 @@
-       "fill": begin watchdog_cycles = 70000; test_fill(); end
+@@ -804,6 +1007,7 @@
        "gap": begin watchdog_cycles = 70000; test_gap(); end
        "config": begin watchdog_cycles = 200000; test_config(); end
+       "held_last": begin watchdog_cycles = 120000; test_held_last(); end
 +      "counters": begin watchdog_cycles = 150000; test_counters(); end
        default: fail($sformatf("unknown test %s", test_name));
      endcase
@@ -388,8 +388,8 @@
  include tools/sim.mk
  
  BENCH_DIR := $(abspath $(BUILD))/bench
--BENCH_TESTS := workload scale peaks stop flat drop backpressure core_reset ring_reset fill gap config
-+BENCH_TESTS := workload scale peaks stop flat drop backpressure core_reset ring_reset fill gap config counters
+-BENCH_TESTS := workload scale peaks stop flat drop backpressure core_reset ring_reset fill gap config held_last
++BENCH_TESTS := workload scale peaks stop flat drop backpressure core_reset ring_reset fill gap config held_last counters
  BENCH_SEED ?= 1
  PERIOD_NS ?= 0.7407
  VERILATOR ?= verilator

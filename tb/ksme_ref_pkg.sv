@@ -641,6 +641,51 @@ package ksme_ref_pkg;
     endfunction
   endclass
 
+  // CSI slots. An accepted NDP reserves the lowest free slot, and its slot is freed as the
+  // last beat of its report moves; a header-only report frees none.
+  class ksme_slot_model;
+    bit busy [4];
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      for (int z = 0; z < 4; z++) busy[z] = 1'b0;
+    endfunction
+
+    function int count();
+      int held;
+      held = 0;
+      for (int z = 0; z < 4; z++) held += busy[z];
+      return held;
+    endfunction
+
+    function bit any_free();
+      return count() < 4;
+    endfunction
+
+    // Reserve the lowest free slot and return it, or -1 with none free
+    function int reserve();
+      for (int z = 0; z < 4; z++) begin
+        if (!busy[z]) begin
+          busy[z] = 1'b1;
+          return z;
+        end
+      end
+      return -1;
+    endfunction
+
+    function void free_slot(int slot);
+      busy[slot] = 1'b0;
+    endfunction
+
+    // STATUS[7:4]
+    function bit [3:0] mask();
+      return {busy[3], busy[2], busy[1], busy[0]};
+    endfunction
+  endclass
+
   // Schedule entries, the frame timer and due times
   class ksme_schedule_model;
     bit enable [ENTRIES];

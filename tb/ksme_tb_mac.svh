@@ -31,7 +31,7 @@
   bit [63:0] window_descriptor;
   int outstanding;
   longint room_since;
-  int slots_in_use;
+  ksme_slot_model slots;
   longint slot_freed_at;
   bit descriptor_missed;
   int offered_entries [$];
@@ -48,6 +48,7 @@
     string label;
     longint last_tone;
     bit measure;
+    int slot;
   endclass
 
   expected_report reports [$];
@@ -64,10 +65,14 @@
   longint worst_latency;
   int latency_samples;
 
-  // Sink policies
+  // Sink policies. A last beat waits last_hold_cycles in the output register before the
+  // MAC takes it, and the MAC stops after the header of the report numbered stall_report.
   int desc_ready_mode;
   int rpt_ready_mode;
   bit rpt_hold_low;
+  int last_hold_cycles;
+  int stall_report;
+  int last_waited;
   bit desc_ready_now;
   bit rpt_ready_now;
 
@@ -84,10 +89,14 @@
 
   task automatic mac_init();
     schedule = new();
+    slots = new();
     reset_register_copies();
     desc_ready_mode = 0;
     rpt_ready_mode = 0;
     rpt_hold_low = 1'b0;
+    last_hold_cycles = 0;
+    stall_report = -1;
+    last_waited = 0;
     desc_ready_now = 1'b0;
     rpt_ready_now = 1'b0;
     prev_desc_valid = 1'b0;
@@ -128,7 +137,7 @@
     window_descriptor = '0;
     outstanding = 0;
     room_since = -1000000;
-    slots_in_use = 0;
+    slots.reset();
     slot_freed_at = -1000000;
     descriptor_missed = 1'b0;
     offered_entries.delete();
@@ -367,6 +376,7 @@
     report.model = null;
     report.label = label;
     report.measure = 1'b0;
+    report.slot = -1;
     expect_report(report);
   endtask
 
@@ -459,7 +469,7 @@
       $display("bench: report %0d (%s) complete, %0d beats, status %0d%s", reports_seen, current.label,
                current_beat, current.status, (current_errors == 0) ? "" : ", with mismatches");
       if (current.status == STATUS_MEASURED) begin
-        slots_in_use--;
+        slots.free_slot(current.slot);
         slot_freed_at = cycle;
       end
     end
@@ -565,6 +575,12 @@
         if ($isunknown(rpt_tlast) || $isunknown(rpt_tdata)) fail("a report beat is unknown");
         report_beat(rpt_tdata, rpt_tlast, at);
       end
+
+      // Count the cycles in which a last beat waits
+      if (rpt_tvalid === 1'b1 && rpt_tlast === 1'b1) begin
+        if (rpt_ready_now) last_waited = 0;
+        else last_waited++;
+      end
     end else if (at <= cut_until && rpt_tvalid === 1'b1 && rpt_ready_now) begin
       // Allow a beat or two of a cut report
       cut_beats++;
@@ -580,6 +596,16 @@
     prev_rpt_ready = rpt_ready_now;
   endtask
 
+  // Whether the next beat to move is the last of its report
+  function automatic bit next_beat_last();
+    if (report_active) return current != null && current_beat == current_beats.size() - 1;
+    return reports.size() > 0 && !reports[0].measure;
+  endfunction
+
+  function automatic bit report_stalled();
+    return report_active && reports_seen == stall_report && current_beat >= 1;
+  endfunction
+
   // Drive the ready policies
   task automatic drive_mac();
     case (desc_ready_mode)
@@ -587,7 +613,8 @@
       1: desc_ready_now = ($urandom_range(3, 0) == 0);
       default: desc_ready_now = 1'b0;
     endcase
-    if (rpt_hold_low) rpt_ready_now = 1'b0;
+    if (rpt_hold_low || report_stalled()) rpt_ready_now = 1'b0;
+    else if (next_beat_last() && last_hold_cycles > 0) rpt_ready_now = last_waited >= last_hold_cycles;
     else if (rpt_ready_mode == 1) rpt_ready_now = ($urandom_range(9, 0) < 6);
     else rpt_ready_now = 1'b1;
     desc_ready <= desc_ready_now;

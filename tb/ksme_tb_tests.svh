@@ -787,6 +787,8 @@
     check_counters("after the configuration change");
   endtask
 
+  `include "ksme_tb_tests_slots.svh"
+
   task automatic run_test();
     case (test_name)
       "workload": begin watchdog_cycles = 90000; test_workload(); end
@@ -801,6 +803,7 @@
       "fill": begin watchdog_cycles = 70000; test_fill(); end
       "gap": begin watchdog_cycles = 70000; test_gap(); end
       "config": begin watchdog_cycles = 200000; test_config(); end
+      "held_last": begin watchdog_cycles = 120000; test_held_last(); end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

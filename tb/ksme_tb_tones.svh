@@ -350,8 +350,8 @@
     if (!window_open && now - window_closed_at < EDGE_MARGIN) begin
       bench_error($sformatf("%s starts as a window closes", rec.label));
     end
-    slot_free = slots_in_use < 4;
-    if (slots_in_use == 3 && now - slot_freed_at < EDGE_MARGIN) begin
+    slot_free = slots.any_free();
+    if (slots.count() == 3 && now - slot_freed_at < EDGE_MARGIN) begin
       bench_error($sformatf("%s starts as a slot is freed", rec.label));
     end
     ltf_free = now >= ltf_free_from;
@@ -366,8 +366,8 @@
 
     decision = ndp_decision(in_window, slot_free, ltf_free, ready, reg_sign_update);
     rec.decision = int'(decision);
-    $display("bench: %s %s at cycle %0d (window %0d, slots %0d, LTF free %0d, ready %0d, SIGN_UPDATE %0d)",
-             rec.label, names[rec.decision], now, in_window, slots_in_use, ltf_free, ready, reg_sign_update);
+    $display("bench: %s %s at cycle %0d (window %0d, slots %b, LTF free %0d, ready %0d, SIGN_UPDATE %0d)",
+             rec.label, names[rec.decision], now, in_window, slots.mask(), ltf_free, ready, reg_sign_update);
     if (rec.expected >= 0 && rec.expected != rec.decision) begin
       bench_error($sformatf("%s was meant to be %s", rec.label, names[rec.expected]));
     end
@@ -378,9 +378,9 @@
         longint abort_latest;
         window_open = 1'b0;
         window_closed_at = now;
-        slots_in_use++;
         accepted_starts.push_back(now);
         report = new();
+        report.slot = slots.reserve();
         report.status = STATUS_MEASURED;
         report.entry = window_entry;
         report.responders_minus_one = window_descriptor[9:8];

@@ -155,8 +155,6 @@ module ksme_packer (
 
   state_t                state;
   logic [15:0]           sequence_number;
-  logic                  out_measured;
-  logic [1:0]            out_slot;
   logic                  can_load;
   logic                  start_report;
   logic                  load_low;
@@ -304,9 +302,11 @@ module ksme_packer (
   logic         beat_ready;
   logic [127:0] beat_data;
   logic         beat_last;
+  logic         beat_release;
 
-  assign beat_ready = (state == IDLE && head_valid && (!head_measured || measured_ready)) ||
-                      (state == LOW && out_full) || state == HIGH;
+  assign beat_ready   = (state == IDLE && head_valid && (!head_measured || measured_ready)) ||
+                        (state == LOW && out_full) || state == HIGH;
+  assign beat_release = state == HIGH && out_last;
 
   always_comb begin
     case (state)
@@ -332,10 +332,16 @@ module ksme_packer (
   // there, or to the output from the skid register when that holds one; a beat offered
   // while the output waits goes to the skid register, which stops the packer until the
   // output takes it. Beats leave in order, one a cycle while rpt_tready is 1.
+  // Each beat carries its report's slot and whether it frees it, because the packer may
+  // already have started the next report while a last beat waits.
   logic         out_free;
   logic         beat_push;
   logic [127:0] skid_data;
   logic         skid_last;
+  logic         skid_release;
+  logic [1:0]   skid_slot;
+  logic         out_release;
+  logic [1:0]   out_slot;
 
   assign out_free  = !rpt_tvalid || rpt_tready;
   assign beat_push = beat_ready && can_load;
@@ -362,30 +368,36 @@ module ksme_packer (
 
   always_ff @(posedge clk) begin
     if (!out_free && beat_push) begin
-      skid_data <= beat_data;
-      skid_last <= beat_last;
+      skid_data    <= beat_data;
+      skid_last    <= beat_last;
+      skid_release <= beat_release;
+      skid_slot    <= head_slot;
     end
   end
 
-  // tlast is a control output, so it is known from reset on
+  always_ff @(posedge clk) begin
+    if (out_free && skid_valid) begin
+      out_slot <= skid_slot;
+    end else if (out_free && beat_push) begin
+      out_slot <= head_slot;
+    end
+  end
+
+  // tlast and the release flag are control bits, so they are known from reset on
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rpt_tlast <= 1'b0;
+      rpt_tlast   <= 1'b0;
+      out_release <= 1'b0;
     end else if (out_free && skid_valid) begin
-      rpt_tlast <= skid_last;
+      rpt_tlast   <= skid_last;
+      out_release <= skid_release;
     end else if (out_free && beat_push) begin
-      rpt_tlast <= beat_last;
+      rpt_tlast   <= beat_last;
+      out_release <= beat_release;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_report) begin
-      out_measured <= head_measured;
-      out_slot     <= head_slot;
-    end
-  end
-
-  // report completion and slot release on the last beat
+  // report completion, and slot release by the beat that carries the flag
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       report_done <= 1'b0;
@@ -395,7 +407,7 @@ module ksme_packer (
       for (int z = 0; z < 4; z++) begin
         if (slot_alloc && slot_alloc_index == 2'(z)) begin
           slot_busy[z] <= 1'b1;
-        end else if (beat_moves && rpt_tlast && out_measured && out_slot == 2'(z)) begin
+        end else if (beat_moves && out_release && out_slot == 2'(z)) begin
           slot_busy[z] <= 1'b0;
         end
       end
