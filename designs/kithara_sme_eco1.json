@@ -16,7 +16,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=peaks", "+test=stop", "+test=flat", "+test=drop",
                  "+test=backpressure", "+test=core_reset", "+test=ring_reset", "+test=fill", "+test=gap", "+test=config",
-                 "+test=held_last", "+test=counters"]
+                 "+test=held_last", "+test=window_edge", "+test=counters"]
   },
   "spec": "doc/specification.rst",
   "model": "build/kithara_sme_eco1/src/tb/ksme_ref_pkg.sv",

@@ -261,6 +261,11 @@ Descriptor issue and an NDP start in one cycle  The NDP is tested against the wi
                                                 was before the cycle: a descriptor accepted
                                                 in the same cycle opens its window after it.
 Window expiry and an NDP start in one cycle     The NDP start wins and claims the window.
+Window expiry and an NDP's end in one cycle     The NDP's report is queued ahead of the
+                                                window's header-only report and leaves first.
+A report's last beat and an NDP start in one    The slot is free for the NDP from the edge at
+cycle                                           which the beat moves, so the NDP can take the
+                                                slot that the beat frees.
 Two due entries                                 The lower index is issued first; the other
                                                 stays pending.
 NDP start on two chains in one cycle            One NDP starts; both tones belong to it.

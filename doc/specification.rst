@@ -366,8 +366,10 @@ Only one window is open at a time. When no window is open, no descriptor is wait
 the port and the report queue has room, the pending entry with the lowest index is
 presented on ``desc_``. The report queue holds four reports, so while four reports wait
 for the MAC no descriptor is issued, and an NDP that comes then finds no window and is
-skipped. When the MAC accepts it (``desc_valid`` and ``desc_ready``), its
-window opens for ``WINDOW x 16`` cycles. The window closes in one of three ways:
+skipped. When the MAC accepts it (``desc_valid`` and ``desc_ready`` at edge h), its
+window opens in the next cycle for ``WINDOW x 16`` cycles, so it serves the NDPs whose
+first tone is sampled at edges h + 1 to h + 16 x ``WINDOW``. From the transfer on, no
+descriptor is issued until the window closes. The window closes in one of three ways:
 
 ======================================  ====================================
 Event                                   Result

@@ -1,6 +1,6 @@
 --- a/tb/ksme_ref_pkg.sv
 +++ b/tb/ksme_ref_pkg.sv
-@@ -755,4 +755,65 @@
+@@ -770,4 +770,65 @@
      endfunction
    endclass
  
@@ -76,7 +76,7 @@
  
    // Descriptor window
    bit window_open;
-@@ -89,6 +90,7 @@
+@@ -93,6 +94,7 @@
  
    task automatic mac_init();
      schedule = new();
@@ -84,7 +84,7 @@
      slots = new();
      reset_register_copies();
      desc_ready_mode = 0;
-@@ -129,6 +131,7 @@
+@@ -136,6 +138,7 @@
      no_ndp_count = 0;
      missing_count = 0;
      report_count = 0;
@@ -92,7 +92,7 @@
      window_open = 1'b0;
      window_opened = 0;
      window_closes = 0;
-@@ -192,13 +195,63 @@
+@@ -198,13 +201,63 @@
      end
    endtask
  
@@ -374,10 +374,10 @@
    task automatic run_test();
      case (test_name)
        "workload": begin watchdog_cycles = 90000; test_workload(); end
-@@ -804,6 +1007,7 @@
-       "gap": begin watchdog_cycles = 70000; test_gap(); end
+@@ -805,6 +1008,7 @@
        "config": begin watchdog_cycles = 200000; test_config(); end
        "held_last": begin watchdog_cycles = 120000; test_held_last(); end
+       "window_edge": begin watchdog_cycles = 30000; test_window_edge(); end
 +      "counters": begin watchdog_cycles = 150000; test_counters(); end
        default: fail($sformatf("unknown test %s", test_name));
      endcase
@@ -388,8 +388,8 @@
  include tools/sim.mk
  
  BENCH_DIR := $(abspath $(BUILD))/bench
--BENCH_TESTS := workload scale peaks stop flat drop backpressure core_reset ring_reset fill gap config held_last
-+BENCH_TESTS := workload scale peaks stop flat drop backpressure core_reset ring_reset fill gap config held_last counters
+-BENCH_TESTS := workload scale peaks stop flat drop backpressure core_reset ring_reset fill gap config held_last window_edge
++BENCH_TESTS := workload scale peaks stop flat drop backpressure core_reset ring_reset fill gap config held_last window_edge counters
  BENCH_SEED ?= 1
  PERIOD_NS ?= 0.7407
  VERILATOR ?= verilator

@@ -167,6 +167,20 @@ package ksme_ref_pkg;
     return NDP_REFUSE;
   endfunction
 
+  // A descriptor that the MAC takes in cycle accepted_at opens its window for the first
+  // tones of cycles accepted_at + 1 to accepted_at + 16 x window. Cycles are those in which
+  // the bench drives a port, so a tone of cycle t and a transfer of cycle t meet at one edge.
+  function automatic bit window_serves(longint accepted_at, int window, longint tone_at);
+    return tone_at > accepted_at && tone_at <= accepted_at + 16 * longint'(window);
+  endfunction
+
+  // Reports queue in the order in which their NDPs and windows end. An NDP that ends in
+  // the cycle in which a window runs out or refuses an NDP queues its report first.
+  function automatic bit report_first(longint end_a, bit measured_a, longint end_b, bit measured_b);
+    if (end_a != end_b) return end_a < end_b;
+    return measured_a && !measured_b;
+  endfunction
+
   function automatic bit [63:0] descriptor(int entry, int responders_minus_one, int window,
                                            bit [31:0] payload);
     bit [63:0] word;
@@ -642,7 +656,8 @@ package ksme_ref_pkg;
   endclass
 
   // CSI slots. An accepted NDP reserves the lowest free slot, and its slot is freed as the
-  // last beat of its report moves; a header-only report frees none.
+  // last beat of its report moves; a header-only report frees none. A first tone in the
+  // cycle in which a last beat moves already finds that beat's slot free.
   class ksme_slot_model;
     bit busy [4];
 

@@ -32,7 +32,6 @@
   int outstanding;
   longint room_since;
   ksme_slot_model slots;
-  longint slot_freed_at;
   bit descriptor_missed;
   int offered_entries [$];
 
@@ -65,14 +64,19 @@
   longint worst_latency;
   int latency_samples;
 
-  // Sink policies. A last beat waits last_hold_cycles in the output register before the
-  // MAC takes it, and the MAC stops after the header of the report numbered stall_report.
+  // Sink policies. Mode 3 of desc_ready takes a descriptor only in cycle desc_ready_at.
+  // A last beat waits last_hold_cycles in the output register, or until cycle
+  // last_release_at, before the MAC takes it, and the MAC stops after the header of the
+  // report numbered stall_report.
   int desc_ready_mode;
+  longint desc_ready_at;
   int rpt_ready_mode;
   bit rpt_hold_low;
   int last_hold_cycles;
+  longint last_release_at;
   int stall_report;
   int last_waited;
+  longint last_moved_at;
   bit desc_ready_now;
   bit rpt_ready_now;
 
@@ -92,11 +96,14 @@
     slots = new();
     reset_register_copies();
     desc_ready_mode = 0;
+    desc_ready_at = -1;
     rpt_ready_mode = 0;
     rpt_hold_low = 1'b0;
     last_hold_cycles = 0;
+    last_release_at = -1;
     stall_report = -1;
     last_waited = 0;
+    last_moved_at = -1;
     desc_ready_now = 1'b0;
     rpt_ready_now = 1'b0;
     prev_desc_valid = 1'b0;
@@ -138,7 +145,6 @@
     outstanding = 0;
     room_since = -1000000;
     slots.reset();
-    slot_freed_at = -1000000;
     descriptor_missed = 1'b0;
     offered_entries.delete();
     reports.delete();
@@ -344,20 +350,27 @@
 
   // Queue expected reports
 
+  // Two ends closer than ORDER_MARGIN are ordered only when they fall in one cycle and
+  // one of them is an NDP's, whose report then queues first.
+  function automatic bit ends_ordered(expected_report first, expected_report second);
+    if (second.end_cycle - first.end_cycle >= ORDER_MARGIN) return 1'b1;
+    return first.end_cycle == second.end_cycle && first.measure != second.measure;
+  endfunction
+
   task automatic expect_report(expected_report report);
     int position;
     position = reports.size();
     for (int i = 0; i < reports.size(); i++) begin
-      if (reports[i].end_cycle > report.end_cycle) begin
+      if (report_first(report.end_cycle, report.measure, reports[i].end_cycle, reports[i].measure)) begin
         position = i;
         break;
       end
     end
-    if (position > 0 && report.end_cycle - reports[position - 1].end_cycle < ORDER_MARGIN) begin
+    if (position > 0 && !ends_ordered(reports[position - 1], report)) begin
       bench_error($sformatf("%s and %s end too close together to order", reports[position - 1].label,
                             report.label));
     end
-    if (position < reports.size() && reports[position].end_cycle - report.end_cycle < ORDER_MARGIN) begin
+    if (position < reports.size() && !ends_ordered(report, reports[position])) begin
       bench_error($sformatf("%s and %s end too close together to order", report.label,
                             reports[position].label));
     end
@@ -468,10 +481,7 @@
     if (current != null) begin
       $display("bench: report %0d (%s) complete, %0d beats, status %0d%s", reports_seen, current.label,
                current_beat, current.status, (current_errors == 0) ? "" : ", with mismatches");
-      if (current.status == STATUS_MEASURED) begin
-        slots.free_slot(current.slot);
-        slot_freed_at = cycle;
-      end
+      if (current.status == STATUS_MEASURED) slots.free_slot(current.slot);
     end
     outstanding--;
     if (outstanding == 3) room_since = cycle;
@@ -494,7 +504,8 @@
     window_closes = at + 16 * longint'(data[31:16]);
     schedule.issued_at[entry] = at;
     outstanding++;
-    $display("bench: window of entry %0d open from cycle %0d to %0d", entry, at, window_closes);
+    $display("bench: window of entry %0d taken in cycle %0d, serves first tones to cycle %0d", entry, at,
+             window_closes);
   endtask
 
   // Check a new descriptor
@@ -576,10 +587,15 @@
         report_beat(rpt_tdata, rpt_tlast, at);
       end
 
-      // Count the cycles in which a last beat waits
+      // Count the cycles in which a last beat waits, and note when it moves
       if (rpt_tvalid === 1'b1 && rpt_tlast === 1'b1) begin
-        if (rpt_ready_now) last_waited = 0;
-        else last_waited++;
+        if (rpt_ready_now) begin
+          last_waited = 0;
+          last_moved_at = at;
+          last_release_at = -1;
+        end else begin
+          last_waited++;
+        end
       end
     end else if (at <= cut_until && rpt_tvalid === 1'b1 && rpt_ready_now) begin
       // Allow a beat or two of a cut report
@@ -606,14 +622,16 @@
     return report_active && reports_seen == stall_report && current_beat >= 1;
   endfunction
 
-  // Drive the ready policies
-  task automatic drive_mac();
+  // Drive the ready policies for cycle now
+  task automatic drive_mac(longint now);
     case (desc_ready_mode)
       0: desc_ready_now = 1'b1;
       1: desc_ready_now = ($urandom_range(3, 0) == 0);
+      3: desc_ready_now = (now == desc_ready_at);
       default: desc_ready_now = 1'b0;
     endcase
     if (rpt_hold_low || report_stalled()) rpt_ready_now = 1'b0;
+    else if (next_beat_last() && last_release_at >= 0) rpt_ready_now = now >= last_release_at;
     else if (next_beat_last() && last_hold_cycles > 0) rpt_ready_now = last_waited >= last_hold_cycles;
     else if (rpt_ready_mode == 1) rpt_ready_now = ($urandom_range(9, 0) < 6);
     else rpt_ready_now = 1'b1;
@@ -621,7 +639,7 @@
     rpt_tready <= rpt_ready_now;
   endtask
 
-  // Retire a window that runs out
+  // Retire a window that ran out, once the first tones of its last cycle are decided
   task automatic window_tick(longint now);
     if (window_open && now >= window_closes) begin
       window_open = 1'b0;

@@ -804,6 +804,7 @@
       "gap": begin watchdog_cycles = 70000; test_gap(); end
       "config": begin watchdog_cycles = 200000; test_config(); end
       "held_last": begin watchdog_cycles = 120000; test_held_last(); end
+      "window_edge": begin watchdog_cycles = 30000; test_window_edge(); end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

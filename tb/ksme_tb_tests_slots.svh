@@ -1,7 +1,8 @@
-// Bench runs on slots and held last beats
+// Bench runs on slots, held last beats and window edges
 
   localparam int SHORT_WINDOW = 16;
   localparam int AFTER_SHORT_NDP_WINDOW = 256;
+  localparam int EDGE_WINDOW = 64;
 
   // Compare STATUS[7:4] with the slots that the model holds
   task automatic expect_slots(string when);
@@ -115,9 +116,106 @@
     check_counters("after the stalled reports");
   endtask
 
+  // Move a report's last beat in the cycle of an NDP's first tone, and another a cycle
+  // after the next NDP's first tone. The first NDP takes the slot that its beat frees.
+  task automatic last_beat_meets_start();
+    ndp_record first;
+    ndp_record second;
+    ndp_record third;
+    int seen;
+    $display("bench: last beats that move as NDPs start");
+    program_entry(0, 1, 1, LONG_WINDOW, random_payload());
+    program_entry(1, 1, 1, LONG_WINDOW, random_payload());
+    program_entry(2, 1, 1, LONG_WINDOW, random_payload());
+    start_schedule();
+    wait_window(2000);
+    seen = reports_seen;
+
+    first = launch(short_plan(40), cycle + 100, "NDP 1", ACCEPT);
+    second = launch(short_plan(40), first.end_cycle + G_MIN + 1300, "NDP 2 as NDP 1's last beat moves", ACCEPT);
+    last_release_at = second.start_cycle;
+    wait_until(second.start_cycle + 20);
+    if (last_moved_at != second.start_cycle || reports_seen != seen + 1) begin
+      bench_error($sformatf("NDP 1's last beat moved in cycle %0d, planned %0d", last_moved_at, second.start_cycle));
+    end
+    expect_slots("after NDP 2's start");
+
+    third = launch(short_plan(40), ltf_free_from + 1000, "NDP 3 a cycle before NDP 2's last beat moves", ACCEPT);
+    last_release_at = third.start_cycle + 1;
+    wait_until(third.start_cycle + 20);
+    if (last_moved_at != third.start_cycle + 1 || reports_seen != seen + 2) begin
+      bench_error($sformatf("NDP 2's last beat moved in cycle %0d, planned %0d", last_moved_at, third.start_cycle + 1));
+    end
+    expect_slots("after NDP 3's start");
+    wait_quiet(4000);
+    check_counters("after the last beats at NDP starts");
+  endtask
+
   task automatic test_held_last();
     bring_up(1'b1);
     held_last_pairs();
     restart_core();
     held_last_overwrite();
+    restart_core();
+    last_beat_meets_start();
+  endtask
+
+  // Wait for a descriptor on desc_ that the MAC has not taken
+  task automatic wait_offer(int limit);
+    longint give_up;
+    give_up = cycle + limit;
+    while (desc_valid !== 1'b1 && cycle < give_up) @(posedge clk);
+    if (desc_valid !== 1'b1) fail("no descriptor was offered");
+  endtask
+
+  // Enable an entry of one responder again after a core reset
+  task automatic enable_entry(int entry);
+    write_register(ADDR_ENTRY + 16 * entry, 1);
+  endtask
+
+  // First tones at the edges of a window, and an NDP that ends as a window runs out. The
+  // core is reset between the parts, and the MAC takes each descriptor in a planned cycle.
+  task automatic test_window_edge();
+    ndp_record rec;
+    longint taken;
+    bring_up(1'b1);
+    program_entry(0, 1, 1, EDGE_WINDOW, random_payload());
+    program_entry(1, 1, 1, EDGE_WINDOW, random_payload());
+    program_entry(2, 1, 1, LONG_WINDOW, random_payload());
+    program_entry(3, 1, 1, SHORT_WINDOW, random_payload());
+    desc_ready_mode = 3;
+    start_schedule();
+
+    // Take the descriptor in the cycle of the first tone. The NDP finds no window, which
+    // then runs out.
+    wait_offer(2000);
+    taken = cycle + 100;
+    desc_ready_at = taken;
+    rec = launch(short_plan(40), taken, "NDP at the transfer", SKIP);
+    wait_quiet(2000);
+    check_counters("after the NDP at the transfer");
+
+    // Send the first tone in the window's last cycle, which claims the window
+    restart_core();
+    enable_entry(1);
+    start_schedule();
+    wait_offer(2000);
+    taken = cycle + 100;
+    desc_ready_at = taken;
+    rec = launch(short_plan(40), taken + EDGE_WINDOW, "NDP in the window's last cycle", ACCEPT);
+    wait_quiet(4000);
+    check_counters("after the NDP in the window's last cycle");
+
+    // End an NDP in the cycle in which the next window runs out. Its report comes first.
+    restart_core();
+    enable_entry(2);
+    enable_entry(3);
+    desc_ready_mode = 0;
+    start_schedule();
+    wait_window(2000);
+    desc_ready_mode = 3;
+    rec = launch(short_plan(40), cycle + 100, "NDP that ends as a window runs out", ACCEPT);
+    desc_ready_at = rec.end_cycle - SHORT_WINDOW;
+    wait_quiet(4000);
+    check_counters("after the NDP that ends as a window runs out");
   endtask

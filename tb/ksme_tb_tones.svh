@@ -343,17 +343,8 @@
     names[1] = "refused";
     names[2] = "skipped";
 
-    in_window = window_open;
-    if (window_open && (now - window_opened < EDGE_MARGIN || window_closes - now < EDGE_MARGIN)) begin
-      bench_error($sformatf("%s starts at the edge of its window", rec.label));
-    end
-    if (!window_open && now - window_closed_at < EDGE_MARGIN) begin
-      bench_error($sformatf("%s starts as a window closes", rec.label));
-    end
+    in_window = window_open && window_serves(window_opened, window_descriptor[31:16], now);
     slot_free = slots.any_free();
-    if (slots.count() == 3 && now - slot_freed_at < EDGE_MARGIN) begin
-      bench_error($sformatf("%s starts as a slot is freed", rec.label));
-    end
     ltf_free = now >= ltf_free_from;
     if (now >= ltf_busy_until && now < ltf_free_from) begin
       bench_error($sformatf("%s starts when an LTF store may or may not be free", rec.label));
@@ -535,17 +526,18 @@
     rxbus_in <= word;
   endtask
 
-  // Observe, update the model, drive
+  // Observe, update the model, drive. The first tones of a cycle are decided after that
+  // cycle's descriptor transfer and report beats are seen, and before its window closes.
   always @(posedge clk) begin
     longint now;
     now = cycle;
     if (clocks_started && !run_over) begin
       observe_mac(now);
-      window_tick(now);
-      ndp_tick(now);
+      ndp_tick(now - 1);
+      window_tick(now - 1);
       drive_tones(now);
       drive_rxbus(now);
-      drive_mac();
+      drive_mac(now);
     end
   end
 

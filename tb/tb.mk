@@ -3,7 +3,7 @@
 include tools/sim.mk
 
 BENCH_DIR := $(abspath $(BUILD))/bench
-BENCH_TESTS := workload scale peaks stop flat drop backpressure core_reset ring_reset fill gap config held_last
+BENCH_TESTS := workload scale peaks stop flat drop backpressure core_reset ring_reset fill gap config held_last window_edge
 BENCH_SEED ?= 1
 PERIOD_NS ?= 0.7407
 VERILATOR ?= verilator

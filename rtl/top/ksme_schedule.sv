@@ -203,9 +203,10 @@ module ksme_schedule (
   // encoder runs two cycles behind them.
   logic       issue_busy;
   logic [2:0] outstanding;
+  logic       window_opening;
 
-  assign issue = candidate_valid && !issue_busy && !window_open && !pending_changed_1 &&
-                 !pending_changed_2 && outstanding != 3'(QUEUE_DEPTH);
+  assign issue = candidate_valid && !issue_busy && !window_open && !window_opening &&
+                 !pending_changed_1 && !pending_changed_2 && outstanding != 3'(QUEUE_DEPTH);
 
   // shared entry read port, the descriptor fetch ahead of register reads
   logic        read_waiting;
@@ -334,6 +335,17 @@ module ksme_schedule (
 
   assign window_expire = window_open && !ndp_claim && !ndp_refuse && window_count <= 20'd1;
 
+  // Open the window a cycle after the MAC takes the descriptor. The acceptance decides
+  // a cycle after it samples a first tone, so a window opened at the transfer edge would
+  // serve a tone sampled at that same edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_opening <= 1'b0;
+    end else begin
+      window_opening <= desc_valid && desc_ready;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_open   <= 1'b0;
@@ -341,7 +353,7 @@ module ksme_schedule (
       header_status <= '0;
       expire_event  <= 1'b0;
     end else begin
-      if (desc_valid && desc_ready) begin
+      if (window_opening) begin
         window_open <= 1'b1;
       end else if (ndp_claim || ndp_refuse || window_expire) begin
         window_open <= 1'b0;
