@@ -378,7 +378,7 @@ Acceptance
 At the start of an NDP the top accepts it when all of these hold:
 
 * a descriptor's window is open;
-* a CSI slot is free (the slot is then reserved);
+* a CSI slot is free (the lowest-numbered free slot is then reserved);
 * every partition's LTF store is free;
 * every partition is out of reset and has filled its twiddle table;
 * ``SIGN_UPDATE`` is 0.
@@ -412,8 +412,11 @@ Only one window is open at a time. When no window is open, no descriptor is wait
 the port and the report queue has room, the pending entry with the lowest index is
 presented on ``desc_``. The report queue holds four reports, so no descriptor is issued
 while four issued descriptors have no completed report, and an NDP that comes then finds
-no window and is skipped. When the MAC accepts it (``desc_valid`` and ``desc_ready``), its
-window opens for ``WINDOW x 16`` cycles. The window closes in one of three ways:
+no window and is skipped. When the MAC accepts it (``desc_valid`` and ``desc_ready`` at
+edge h), its window opens in the next cycle for ``WINDOW x 16`` cycles, so it serves the
+NDPs whose first tone is sampled at edges h + 1 to h + 16 x ``WINDOW``. From the transfer
+on, no descriptor is issued until the window closes. The window closes in one of three
+ways:
 
 ======================================  ====================================
 Event                                   Result
@@ -595,7 +598,10 @@ the output register when that is empty or its beat moves in the same cycle, and 
 skid register otherwise; the packer offers its next beat only while the skid register is
 empty. Beats move one a cycle while ``rpt_tready`` is 1, and ``rpt_tready`` reaches only
 these two registers, not the packer's state (the path from it to the packer's job queue
-was 7.4 ps short at SS after the top's repair, at commit ``5c79196``).
+was 7.4 ps short at SS after the top's repair, at commit ``5c79196``). Each beat carries
+its report's slot and a release flag through both registers, because the packer can
+start the next report while a last beat waits. The last beat of a measured report frees
+that report's slot as it moves, and a header-only report frees none.
 
 Header beat:
 

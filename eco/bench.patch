@@ -1,6 +1,6 @@
 --- a/tb/ksme_ref_pkg.sv
 +++ b/tb/ksme_ref_pkg.sv
-@@ -722,4 +722,65 @@
+@@ -782,4 +782,65 @@
      endfunction
    endclass
  
@@ -76,15 +76,15 @@
  
    // Descriptor window
    bit window_open;
-@@ -84,6 +85,7 @@
- 
+@@ -94,6 +95,7 @@
    task automatic mac_init();
      schedule = new();
+     slots = new();
 +    counter_reads = new();
      reset_register_copies();
      desc_ready_mode = 0;
-     rpt_ready_mode = 0;
-@@ -120,6 +122,7 @@
+     desc_ready_at = -1;
+@@ -136,6 +138,7 @@
      no_ndp_count = 0;
      missing_count = 0;
      report_count = 0;
@@ -92,7 +92,7 @@
      window_open = 1'b0;
      window_opened = 0;
      window_closes = 0;
-@@ -183,13 +186,63 @@
+@@ -198,13 +201,63 @@
      end
    endtask
  
@@ -372,24 +372,24 @@
 +  endtask
 +
    `include "ksme_tb_tests_reception.svh"
+   `include "ksme_tb_tests_slots.svh"
  
-   task automatic run_test();
-@@ -806,6 +1009,7 @@
-       "paced": begin watchdog_cycles = 90000; test_paced(); end
-       "truncated": begin watchdog_cycles = 100000; test_truncated(); end
+@@ -809,6 +1012,7 @@
        "late_start": begin watchdog_cycles = 60000; test_late_start(); end
+       "held_last": begin watchdog_cycles = 120000; test_held_last(); end
+       "window_edge": begin watchdog_cycles = 30000; test_window_edge(); end
 +      "counters": begin watchdog_cycles = 150000; test_counters(); end
        default: fail($sformatf("unknown test %s", test_name));
      endcase
    endtask
 --- a/tb/tb.mk
 +++ b/tb/tb.mk
-@@ -3,7 +3,7 @@
- include tools/sim.mk
+@@ -4,7 +4,7 @@
  
  BENCH_DIR := $(abspath $(BUILD))/bench
--BENCH_TESTS := workload scale peaks stop flat drop backpressure core_reset ring_reset fill gap config paced truncated late_start
-+BENCH_TESTS := workload scale peaks stop flat drop backpressure core_reset ring_reset fill gap config paced truncated late_start counters
+ BENCH_TESTS := workload scale peaks stop flat drop backpressure core_reset ring_reset fill gap config \
+-	paced truncated late_start held_last window_edge
++	paced truncated late_start held_last window_edge counters
  BENCH_SEED ?= 1
  PERIOD_NS ?= 0.7407
  VERILATOR ?= verilator

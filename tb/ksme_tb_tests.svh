@@ -788,6 +788,7 @@
   endtask
 
   `include "ksme_tb_tests_reception.svh"
+  `include "ksme_tb_tests_slots.svh"
 
   task automatic run_test();
     case (test_name)
@@ -806,6 +807,8 @@
       "paced": begin watchdog_cycles = 90000; test_paced(); end
       "truncated": begin watchdog_cycles = 100000; test_truncated(); end
       "late_start": begin watchdog_cycles = 60000; test_late_start(); end
+      "held_last": begin watchdog_cycles = 120000; test_held_last(); end
+      "window_edge": begin watchdog_cycles = 30000; test_window_edge(); end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

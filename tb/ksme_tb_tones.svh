@@ -351,17 +351,8 @@
     names[1] = "refused";
     names[2] = "skipped";
 
-    in_window = window_open;
-    if (window_open && (now - window_opened < EDGE_MARGIN || window_closes - now < EDGE_MARGIN)) begin
-      bench_error($sformatf("%s starts at the edge of its window", rec.label));
-    end
-    if (!window_open && now - window_closed_at < EDGE_MARGIN) begin
-      bench_error($sformatf("%s starts as a window closes", rec.label));
-    end
-    slot_free = slots_in_use < 4;
-    if (slots_in_use == 3 && now - slot_freed_at < EDGE_MARGIN) begin
-      bench_error($sformatf("%s starts as a slot is freed", rec.label));
-    end
+    in_window = window_open && window_serves(window_opened, window_descriptor[31:16], now);
+    slot_free = slots.any_free();
     ltf_free = now >= ltf_free_from;
     if (now >= ltf_busy_until && now < ltf_free_from) begin
       bench_error($sformatf("%s starts when an LTF store may or may not be free", rec.label));
@@ -374,8 +365,8 @@
 
     decision = ndp_decision(in_window, slot_free, ltf_free, ready, reg_sign_update);
     rec.decision = int'(decision);
-    $display("bench: %s %s at cycle %0d (window %0d, slots %0d, LTF free %0d, ready %0d, SIGN_UPDATE %0d)",
-             rec.label, names[rec.decision], now, in_window, slots_in_use, ltf_free, ready, reg_sign_update);
+    $display("bench: %s %s at cycle %0d (window %0d, slots %b, LTF free %0d, ready %0d, SIGN_UPDATE %0d)",
+             rec.label, names[rec.decision], now, in_window, slots.mask(), ltf_free, ready, reg_sign_update);
     if (rec.expected >= 0 && rec.expected != rec.decision) begin
       bench_error($sformatf("%s was meant to be %s", rec.label, names[rec.expected]));
     end
@@ -386,9 +377,9 @@
         longint abort_latest;
         window_open = 1'b0;
         window_closed_at = now;
-        slots_in_use++;
         accepted_starts.push_back(now);
         report = new();
+        report.slot = slots.reserve();
         report.status = STATUS_MEASURED;
         report.entry = window_entry;
         report.responders_minus_one = window_descriptor[9:8];
@@ -544,17 +535,18 @@
     rxbus_in <= word;
   endtask
 
-  // Observe, update the model, drive
+  // Observe, update the model, drive. The first tones of a cycle are decided after that
+  // cycle's descriptor transfer and report beats are seen, and before its window closes.
   always @(posedge clk) begin
     longint now;
     now = cycle;
     if (clocks_started && !run_over) begin
       observe_mac(now);
-      window_tick(now);
-      ndp_tick(now);
+      ndp_tick(now - 1);
+      window_tick(now - 1);
       drive_tones(now);
       drive_rxbus(now);
-      drive_mac();
+      drive_mac(now);
     end
   end
 
