@@ -233,9 +233,14 @@ puts "building trees on [llength $gated_nets] gated nets"
 clock_tree_synthesis -clk_nets $gated_nets -root_buf $htree_cell -apply_ndr none -max_sink_slew $clock_sink_slew
 puts "building trees on clk_free, clk_gates and ring_clk"
 clock_tree_synthesis -clk_nets {clk_free clk_gates ring_clk} -root_buf $htree_cell -apply_ndr none -max_sink_slew $clock_sink_slew
+
+# Estimate the wires of the built trees, then read the constraints again, so that the
+# port budgets count from the register nearest the registers' mean clock arrival on the
+# estimate.
 set ::clock_tree_built 1
-read_sdc constraints/$design.func.sdc
 estimate_parasitics -placement
+read_sdc constraints/$design.func.sdc
+report_port_references clock
 
 # Give the net at the root of the tree that drives a net, through the tree's buffers.
 proc tree_root {net} {

@@ -2,6 +2,9 @@
 
 # Read both levels' routed netlists and parasitics at one corner, the partitions as
 # their own netlist in place of their view.
+foreach script [lsort [glob [file join [file dirname [info script]] .. lib *.tcl]]] {
+  source $script
+}
 set corner $::env(FLOW_CORNER)
 set chain_dir $::env(CHAIN_DIR)
 foreach liberty $::env(LIBS_[string toupper $corner]) {
@@ -11,13 +14,14 @@ read_verilog [file join $::env(FLOW_DIR) final.v]
 read_verilog [file join $chain_dir final.v]
 link_design kithara_sme
 set ::clock_tree_built 1
-read_sdc constraints/kithara_sme.func.sdc
-set_propagated_clock [all_clocks]
 read_spef [file join $::env(FLOW_DIR) final.spef]
 set chains [lsort [lmap cell [get_cells -filter "ref_name == ksme_chain" *] {get_full_name $cell}]]
 foreach chain $chains {
   read_spef -path $chain [file join $chain_dir final_$corner.spef]
 }
+read_sdc constraints/kithara_sme.func.sdc
+set_propagated_clock [all_clocks]
+report_port_references clock_flat_$corner
 puts "flat clock figures at $corner: [llength $chains] partitions"
 
 # Give a pin's rising arrival midway between early and late, in ps.

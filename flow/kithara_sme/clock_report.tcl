@@ -3,16 +3,20 @@
 source [file join [file dirname [info script]] setup.tcl]
 set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "clock"}]
 set corner $::env(FLOW_CORNER)
-open_timed_stage $stage
+open_stage $stage
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1
-read_sdc constraints/$design.func.sdc
 
-# Read the routed stage's extracted parasitics, and estimate the others from the placement.
+# Read the routed stage's extracted parasitics, and estimate the others from the
+# placement, before the constraints.
 if {$stage in {routed final}} {
   read_spef [file join $::env(FLOW_DIR) final.spef]
 } else {
   estimate_parasitics -placement
 }
+read_sdc constraints/$design.func.sdc
+report_port_references clock_report_$corner
 puts "clock figures of $stage at $corner"
 
 # Give a clock pin's rising arrival midway between early and late, in ps.

@@ -3,13 +3,15 @@
 source [file join [file dirname [info script]] setup.tcl]
 open_stage clock
 
-# Read the constraints again with the tree built, so that the port budgets count from
-# the registers' mean clock arrival.
+# Estimate the wires, then read the constraints with the tree built, so that the port
+# budgets count from the register nearest the registers' mean clock arrival on the
+# estimate, as sign-off picks it on its parasitics.
 set ::clock_tree_built 1
-read_sdc constraints/$design.func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
+read_sdc constraints/$design.func.sdc
+report_port_references repair
 report_stage clock_timing
 
 # slew, setup, then hold at both corners

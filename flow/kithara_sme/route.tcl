@@ -3,9 +3,14 @@
 source [file join [file dirname [info script]] setup.tcl]
 open_stage repaired
 set ::clock_tree_built 1
-read_sdc constraints/$design.func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Estimate the wires from the placement before the constraints are read, so that the
+# port budgets count from the register nearest the mean clock arrival on the estimate.
+estimate_parasitics -placement
+read_sdc constraints/$design.func.sdc
+report_port_references route
 set reports [file join $::env(FLOW_DIR) reports]
 
 # Leave half of M6 in the spine to the grid's via stacks from M5 to M7, which take an M6

@@ -5,11 +5,14 @@ open_stage final
 set mode $::env(FLOW_MODE)
 set corners $::env(FLOW_CORNERS)
 set ::clock_tree_built 1
-read_sdc constraints/$design.$mode.sdc
-set_propagated_clock [all_clocks]
+
+# parasitics, then the constraints, as sign-off reads them
 foreach corner $corners {
   read_spef -corner $corner [file join $::env(FLOW_DIR) final.spef]
 }
+read_sdc constraints/$design.$mode.sdc
+set_propagated_clock [all_clocks]
+report_port_references timing_$mode
 
 # slack by corner
 set file [file join $::env(FLOW_DIR) reports timing_$mode.txt]

@@ -4,9 +4,10 @@ source [file join [file dirname [info script]] setup.tcl]
 set corner $::env(FLOW_CORNER)
 read_db [file join $::env(FLOW_DIR) final.odb]
 set ::clock_tree_built 1
-read_sdc constraints/$design.func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef [file join $::env(FLOW_DIR) final.spef]
+read_sdc constraints/$design.func.sdc
+report_port_references clock_leaf_$corner
 set block [ord::get_db_block]
 
 # Give the rising arrival, midway between early and late, and the rising slew at the

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 open_frozen
+report_port_references eco
 set reports [file join $::env(FLOW_DIR) reports]
 set started [clock seconds]
 

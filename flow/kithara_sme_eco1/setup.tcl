@@ -32,13 +32,16 @@ set enable_loads 5
 # Nets with more pins than this pull no new cell towards their pins.
 set pull_fanout 24
 
-# Open the frozen layout with the functional constraints and the wire values.
+# Open the frozen layout with the wire values and the functional constraints. The wires
+# are estimated from the placement before the constraints are read, so that the port
+# budgets count from the register nearest the mean clock arrival on the estimate.
 proc open_frozen {} {
   read_db [file join $::frozen_dir final.odb]
   set ::clock_tree_built 1
-  read_sdc constraints/$::design.func.sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  estimate_parasitics -placement
+  read_sdc constraints/$::design.func.sdc
 }
 
 # Give the driver of a net, or NULL.

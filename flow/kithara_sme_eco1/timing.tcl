@@ -7,9 +7,10 @@ set layout_dir $::env(TIMING_DIR)
 set tag $::env(TIMING_TAG)
 read_db [file join $layout_dir final.odb]
 set ::clock_tree_built 1
-read_sdc constraints/$design.$mode.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef [file join $layout_dir final.spef]
+read_sdc constraints/$design.$mode.sdc
+report_port_references timing_${tag}_$mode
 puts "timing of $layout_dir in the $mode mode"
 
 # the registers that the patch adds or feeds anew, where the layout has them

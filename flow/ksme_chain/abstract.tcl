@@ -6,17 +6,19 @@ set stage [expr {[info exists ::env(VIEW_STAGE)] && $::env(VIEW_STAGE) ne "" ? $
 open_stage $stage
 
 # Read the constraints without the ports' driving cell, which a view would count into
-# every arc. The final views take the built tree and the extracted parasitics.
+# every arc. The final views take the built tree and the extracted parasitics, read
+# first, so that the port budgets count from the register that sign-off picks.
 set ::abstract_view 1
 if {$stage eq "final"} {
   set ::clock_tree_built 1
+  read_spef [file join $::env(FLOW_DIR) final_$corner.spef]
   read_sdc constraints/$design.func.sdc
   set_propagated_clock [all_clocks]
-  read_spef [file join $::env(FLOW_DIR) final_$corner.spef]
+  report_port_references abstract_$corner
 } else {
-  read_sdc constraints/$design.func.sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
+  read_sdc constraints/$design.func.sdc
 }
 
 # The final views go where the top reads them, the placed ones, for trials, beside them.

@@ -13,12 +13,14 @@ set macro_clocks [disconnect_macro_clocks $macro_clock_pins]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 reconnect_macro_clocks $macro_clocks
 
-# Read the constraints again on the built tree, so that the port budgets count from the
-# registers' mean clock arrival.
+# Estimate the wires of the built tree, then read the constraints again, so that the port
+# budgets count from the register nearest the registers' mean clock arrival on the
+# estimate rather than on bare pins.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc constraints/$design.func.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+report_port_references clock
 report_clock_figures clk $corners [file join $::env(FLOW_DIR) reports clock_arrival_built.txt]
 report_stage clock_tree
 

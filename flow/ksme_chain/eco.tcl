@@ -2,12 +2,12 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-open_timed_stage routed
+open_timed_stage routed routes
+report_port_references eco
 run_hook eco
 set rules [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
 
 # timing on the extracted routes
-extract_parasitics -for_timing -ext_model_file $rules
 report_stage routed
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]

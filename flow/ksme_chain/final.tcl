@@ -1,8 +1,7 @@
 # Chain partition final database and netlist
 
 source [file join [file dirname [info script]] setup.tcl]
-set ::clock_tree_built 1
-open_timed_stage eco
+open_stage eco
 run_hook final
 
 # Write the database and DEF before extraction, which drops the router's patches.

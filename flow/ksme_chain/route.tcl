@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 open_timed_stage clock
+report_port_references route
 run_hook route
 
 # global route

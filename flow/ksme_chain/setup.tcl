@@ -57,15 +57,25 @@ set filler_cells {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILL
 # final netlist, without the cells that hold no logic
 set physical_cells {TAPCELL* FILLER*}
 
-# Open a saved stage with the functional constraints, the wire values and the layers.
+# Open a saved stage with the wire values, the layers and the functional constraints.
 # The shift paths into SI are timed in this mode too, so their hold is repaired here.
-proc open_timed_stage {name} {
+# Once the tree is built, the wires are estimated from the placement, or extracted where
+# the stage is routed, before the constraints are read: the port budgets count from the
+# register nearest the mean clock arrival that the session measures while reading them,
+# as sign-off measures it on its parasitics.
+proc open_timed_stage {name {wires placement}} {
   open_stage $name
-  read_sdc constraints/$::design.func.sdc
-  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_propagated_clock [all_clocks]
-  }
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer $::clock_wire_layer
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+  if {$built && $wires eq "routes"} {
+    extract_parasitics -for_timing -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+  } elseif {$built} {
+    estimate_parasitics -placement
+  }
+  read_sdc constraints/$::design.func.sdc
+  if {$built} {
+    set_propagated_clock [all_clocks]
+  }
 }

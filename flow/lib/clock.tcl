@@ -127,19 +127,29 @@ proc clock_leaf_nets {root} {
   return $leaves
 }
 
+# Give the early and late arrival of a clock's rising edge at a pin at one corner, or
+# nothing where that edge does not reach the pin.
+proc rising_arrival {pin clock_name corner} {
+  set head "($clock_name ^) r "
+  with_output_to_variable text {report_arrival {*}[scene_option $corner] -digits 3 $pin}
+  set at [string first $head $text]
+  if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+    return [list $early $late]
+  }
+  return {}
+}
+
 # Arrival of a clock's rising edge at each flop's clock pin (CLK) at one corner, midway
 # between early and late, macros and clock gates aside: {pin time ...}.
 proc clock_arrivals {clock_name corner} {
   set arrivals {}
-  set head "($clock_name ^) r "
   foreach pin [all_registers -clock_pins -edge_triggered] {
     if {![string match */CLK [get_full_name $pin]] || [string match ICG* [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]]} {
       continue
     }
-    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-    set at [string first $head $text]
-    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
-      lappend arrivals [get_full_name $pin] [expr {($early + $late) / 2}]
+    set times [rising_arrival $pin $clock_name $corner]
+    if {[llength $times] == 2} {
+      lappend arrivals [get_full_name $pin] [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
     }
   }
   return $arrivals

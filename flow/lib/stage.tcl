@@ -95,3 +95,68 @@ proc cell_summary {} {
     [expr {100.0 * [dict get $flavours L] / $cells}] [expr {100.0 * [dict get $flavours R] / $cells}] \
     [expr {100.0 * [dict get $flavours SL] / $cells}]]
 }
+
+# Give the corners of the session; a session of one corner has the default one.
+proc session_corners {} {
+  if {[info exists ::env(FLOW_CORNERS)] && [llength $::env(FLOW_CORNERS)] > 1} {
+    return $::env(FLOW_CORNERS)
+  }
+  return default
+}
+
+# Give the option that names a corner to a timing command, none for the default corner.
+proc scene_option {corner} {
+  return [expr {$corner eq "default" ? {} : [list -scene $corner]}]
+}
+
+# Give the port delays as the session applied them, one line each, from the constraints
+# written back.
+proc port_delay_lines {} {
+  set written [file join $::env(FLOW_DIR) reports port_delays.sdc]
+  write_sdc -digits 1 $written
+  set channel [open $written]
+  set lines [lsearch -all -inline -regexp [split [read $channel] \n] {^set_(in|out)put_delay }]
+  close $channel
+  file delete $written
+  return $lines
+}
+
+# Report the register that each clock's port budgets count from, as the constraints just
+# read resolved it, with its rising clock arrival and the mean arrival at the registers at
+# each corner, in the log and in reports/port_references_NAME.txt.
+proc report_port_references {name} {
+  set references [dict create]
+  foreach line [port_delay_lines] {
+    if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $line -> clock]} {
+      continue
+    }
+    set pin ""
+    regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin
+    dict set references $clock $pin 1
+  }
+  set report [open [file join $::env(FLOW_DIR) reports port_references_$name.txt] w]
+  puts $report [format "%-9s %-7s %9s %9s %9s  %s" clock corner early late mean register]
+  dict for {clock pins} $references {
+    foreach pin [dict keys $pins] {
+      if {$pin eq ""} {
+        set line [format "%-9s %-7s %9s %9s %9s  %s" $clock - - - - "the clock's edge (no tree)"]
+        puts $report $line
+        puts "port references: $line"
+        continue
+      }
+      foreach corner [session_corners] {
+        set times [rising_arrival [get_pins $pin] $clock $corner]
+        if {[llength $times] != 2} {
+          set times {- -}
+        } else {
+          set times [lmap time $times {format %.1f $time}]
+        }
+        set mean [expr {$corner eq "default" ? [mean_clock_arrival $clock] : [mean_clock_arrival $clock $corner]}]
+        set line [format "%-9s %-7s %9s %9s %9.1f  %s" $clock $corner {*}$times $mean $pin]
+        puts $report $line
+        puts "port references: $line"
+      }
+    }
+  }
+  close $report
+}
