@@ -8,8 +8,9 @@ create_clock -name ring_clk -period $ring_clk_period [get_ports ring_clk]
 set_clock_uncertainty -setup 22 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
 
-# Hold scan_en at 1, because this mode times the chains while they shift.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths from the port to every scan enable and clock
+# gate test enable are timed, the partitions' through their views, since the tester
+# switches it between shift and capture.
 
 # scan ports' share of their clock's period
 set scan_share 0.4

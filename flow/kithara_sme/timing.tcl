@@ -33,3 +33,10 @@ report_checks -path_delay min -group_path_count 10 -format end -digits 1 >> $fil
 report_checks -path_delay max -fields {fanout cap slew} -digits 1 >> $file
 report_checks -path_delay min -fields {fanout cap slew} -digits 1 >> $file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+
+# scan enable paths by capture clock, and into the partitions through their views
+if {$mode eq "shift"} {
+  report_scan_enable [file join $::env(FLOW_DIR) reports scan_enable.txt] \
+    [list clk [get_clocks clk] ring_clk [get_pins -of_objects [all_registers -clock ring_clk] -filter "name == SE"] \
+      partitions [get_pins [lmap chain [instances_of ksme_chain] {string cat $chain /scan_en}]]]
+}

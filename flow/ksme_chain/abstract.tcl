@@ -24,7 +24,13 @@ if {$stage eq "final"} {
 # The final views go where the top reads them, the placed ones, for trials, beside them.
 set abstract_dir [file join $::env(FLOW_DIR) [expr {$stage eq "final" ? "abstract" : "abstract_placed"}]]
 file mkdir $abstract_dir
+
+# Release scan_en, which the functional constraints hold at 0, while the view is written,
+# so that the view carries its setup and hold arcs, which the top times in the shift mode.
+unset_case_analysis [get_ports scan_en]
 write_timing_model -library_name ${design}_$corner [file join $abstract_dir ${design}_$corner.lib]
+set_case_analysis 0 [get_ports scan_en]
+
 # A hook of the tool set may write the LEF with the partition's own shapes drawn near the
 # outline, so that the top's wires can reach the pins past them; else every layer in use
 # is closed over the whole outline.

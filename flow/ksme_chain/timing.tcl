@@ -35,4 +35,6 @@ report_checks -path_delay min -fields {fanout cap slew} -digits 1 >> $file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 if {$mode eq "func"} {
   report_clock_figures clk $corners [file join $::env(FLOW_DIR) reports clock_arrival_final.txt]
+} else {
+  report_scan_enable [file join $::env(FLOW_DIR) reports scan_enable.txt]
 }

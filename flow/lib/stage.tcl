@@ -160,3 +160,55 @@ proc report_port_references {name} {
   }
   close $report
 }
+
+# Report the scan enable's worst paths at each corner, to all its ends and to each group
+# of ends given as label and pins or clocks: the setup and hold slack, the delay from the
+# port to the setup path's end, and the settling time, which is how long before a clock
+# edge, as the port budgets count it, scan_en must have switched at the port (the
+# period less the input delay and the setup slack). A path into another clock's domain
+# is held to the crossing's bound instead, so it has no settling time.
+proc report_scan_enable {file {groups {}}} {
+  set port [get_ports scan_en]
+  set input_delay ""
+  foreach line [port_delay_lines] {
+    if {[regexp {^set_input_delay (\S+) .*-max .*\[get_ports \{scan_en\}\]$} $line -> delay]} {
+      set input_delay $delay
+    }
+  }
+  if {$input_delay eq ""} {
+    error "scan_en has no maximum input delay"
+  }
+  set channel [open $file w]
+  puts $channel "scan_en, input delay $input_delay"
+  puts $channel [format "%-7s %-10s %8s %8s %8s %8s  %s" corner ends setup hold delay settling "setup end; hold end"]
+  foreach corner [session_corners] {
+    foreach {label pins} [concat all {{}} $groups] {
+      set ends [expr {$pins eq "" ? {} : [list -to $pins]}]
+      set setup [lindex [find_timing_paths -from $port {*}$ends -path_delay max -sort_by_slack {*}[scene_option $corner]] 0]
+      set hold [lindex [find_timing_paths -from $port {*}$ends -path_delay min -sort_by_slack {*}[scene_option $corner]] 0]
+      if {$setup eq ""} {
+        set line [format "%-7s %-10s no timed path" $corner $label]
+      } else {
+        set points [get_property $setup points]
+        set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+        set capture [get_property $setup endpoint_clock]
+        set slack [get_property $setup slack]
+        set settling -
+        if {[get_property $capture name] eq [get_property [get_property $setup startpoint_clock] name]} {
+          set settling [format %.1f [expr {[get_property $capture period] - $input_delay - $slack}]]
+        }
+        set hold_slack -
+        set hold_end -
+        if {$hold ne ""} {
+          set hold_slack [format %.1f [get_property $hold slack]]
+          set hold_end [get_full_name [get_property $hold endpoint]]
+        }
+        set line [format "%-7s %-10s %8.1f %8s %8.1f %8s  %s; %s" $corner $label $slack $hold_slack $delay \
+          $settling [get_full_name [get_property $setup endpoint]] $hold_end]
+      }
+      puts $channel $line
+      puts "scan_en: $line"
+    }
+  }
+  close $channel
+}
