@@ -18,8 +18,10 @@ Clock         Mode   Period      Setup uncertainty  Hold uncertainty
 both          shift  5,000 ps    22 ps              8 ps
 ============  =====  ==========  =================  ================
 
-``scan_en`` is held at 0 in ``func`` and at 1 in ``shift`` by case analysis, so the
-functional paths are timed in ``func`` and the chains in ``shift``.
+``scan_en`` is held at 0 in ``func`` by case analysis, so that mode times the functional
+paths. In ``shift`` it is left free, because the tester switches it between shift and
+capture, so that mode times the chains, the functional paths at the shift period and
+the paths from ``scan_en`` to every scan flip-flop and clock gate.
 
 Derates
 -------
@@ -36,7 +38,11 @@ Top-level ports
 ---------------
 
 The budgets count from the mean clock arrival at the registers, so they hold whatever
-the insertion delay of the tree.
+the insertion delay of the tree. The constraints name the register nearest that mean
+(``-reference_pin``), and a timing session picks it as it reads them, on the parasitics
+that it has read by then. Every session of the flow therefore reads its parasitics
+first, the estimate before routing and the extracted routes after it, as sign-off does,
+and each layout stage writes its pick to ``reports/port_references_STAGE.txt``.
 
 ===================================  ==========  ===========  ===========
 Ports                                Clock       Input (max)  Output (max)
@@ -221,11 +227,17 @@ The top's scan ports are timed against a share of the period of their chain's cl
 ``shift`` the share is 40%, 2,000 ps in and out. In ``func`` the scan ports carry
 nothing, and a share of 40% (296 ps) left too little for the wire from the south
 channel to the partitions' scan inputs (68.8 ps short at SS in top-route-6), so the
-share there is 10% (74 ps). ``scan_en`` keeps 40%, since case analysis holds it in both
-modes. The partition's scan ports take
-the shares of its other ports, 2,250 ps in and 3,750 ps out in ``shift``, which
-leaves the top 1,750 ps for the wire between a partition's scan output and the top's
-port.
+share there is 10% (74 ps). The partition's scan ports take the shares of its other
+ports, 2,250 ps in and 3,750 ps out in ``shift``, which leaves the top 1,750 ps for
+the wire between a partition's scan output and the top's port.
+
+``scan_en`` keeps 40% in both modes, 2,000 ps in ``shift``, where it is timed from the
+port to every scan flip-flop and clock gate, the partitions' through their views. Its
+latest path at SS reaches a partition's ``scan_en`` pin 1,077 ps after the port in the
+flow's timing, and the partition's own tree and setup time come on top, so the budget
+leaves 1,305.9 ps of slack at sign-off (scan-enable-1). Inside the partition the tree
+takes 290 ps to its last pin at SS against the partition's 2,250 ps. The settling time
+that follows is given in the integration notes, section Scan.
 
 Asynchronous inputs and crossings
 ---------------------------------

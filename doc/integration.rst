@@ -108,9 +108,10 @@ Per-partition budgets.
 
 The hand-off constraints name the register whose clock arrival stands for that mean
 (``-reference_pin``). The ECO level's constraints name the frozen top's registers
-(``u_rxbus.entry_q[78]`` for ``clk`` and ``u_ring.u_station.req_addr[15]`` for
-``ring_clk``, picked with every corner loaded). An integration that closed its timing
-on the frozen top's budgets therefore keeps them when it takes the ECO level.
+(``u_schedule.g_entry[51].u_entry.payload[25]`` for ``clk`` and
+``u_ring.u_station.ring_out[5]`` for ``ring_clk``, picked with every corner loaded). An
+integration that closed its timing on the frozen top's budgets therefore keeps them
+when it takes the ECO level.
 
 Clocks
 ------
@@ -225,6 +226,23 @@ Chain k goes from ``scan_in[k]`` to ``scan_out[k]``. The lengths are those of th
 project's scan check on the release layouts (release-1), which shifted all 78 chains,
 so a load takes 949 shift cycles. The scan ports' budgets in each mode
 are in Timing budgets, section Scan ports.
+
+When you switch ``scan_en`` between shift and capture, it must reach its new value at
+the port at least the settling time below before the next rising edge of ``clk``,
+counted as the port budgets count it from the mean clock arrival at the registers, so
+that every scan flip-flop and clock gate of both levels has taken it. The settling time
+is the shift period less the input delay of 2,000 ps and the setup slack that sign-off
+gives the path. The latest end is a partition's ``scan_en`` pin, timed through the
+partition's view. The 73 flip-flops on ``ring_clk`` take ``scan_en`` within one shift
+period, the bound of the crossing between the clocks.
+
+==========  ===============  =====================================  ==============
+Corner      Settling time    Latest end                             Run
+==========  ===============  =====================================  ==============
+SS          1,694.1 ps       ``u_chain0/scan_en``                   scan-enable-1
+TT          1,204.6 ps       ``u_chain0/scan_en``                   scan-enable-1
+FF          952.6 ps         ``u_chain0/scan_en``                   scan-enable-1
+==========  ===============  =====================================  ==============
 
 Power
 -----

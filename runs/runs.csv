@@ -52,3 +52,6 @@ eco1-2,2026-12-23T15:05Z,38b8e75,kithara_sme_eco1,eco,1.7,0,4.7,,0,8981,,counter
 release-1-3,2026-12-23T17:10Z,5b76807,ksme_chain,route,4.8,0,9.2,0,0,6959.8,,make release in a clean clone from an empty build folder; final DEF 9cac1df9; recorded run SIGNOFF PASS (28) and release run SIGNOFF PASS (29); 42.55 mW against 110.11 mW in release 1.2
 release-1-3,2026-12-23T18:20Z,5b76807,kithara_sme,route,41.7,0,7.0,0,0,8947,,make release in a clean clone from an empty build folder; final DEF 83a5f4cd; release run SIGNOFF PASS (30) with the power goal; 212.26 mW against 510.84 mW in release 1.2
 release-1-3,2026-12-23T18:41Z,5b76807,kithara_sme_eco1,eco,1.7,0,4.7,,0,8981,,make release in a clean clone from an empty build folder; final DEF 0937d973; release run SIGNOFF PASS (31) with goals and power 212.41 mW; own checks 18 of 19 (flat timing of this level -15.5 ps setup at SS); make release exit 2
+port-references-1,2026-12-24T01:13Z,849eef5,ksme_chain,final,5.8,0,1.1,0,0,6982,45186,parasitics read before the constraints in every timed stage; placement unchanged; final DEF d6b36181; hold at FF on scan_in[14] into an SI pin whose wire global routing read 9 ps short; no sign-off
+port-references-1,2026-12-24T01:30Z,849eef5,kithara_sme,route,48.0,0,6.9,0,0,8985,58711,parasitics read before the constraints in every timed stage; on release 1.3's layouts the old order picked registers up to 3.1 ps off the mean (11.1 ps with one corner loaded) and with sign-off's SPEF the new order gives sign-off's hold at FF; no sign-off of this layout
+scan-enable-1,2026-12-24T01:56Z,84d0f51,kithara_sme,route,51.3,0,0.7,0,0,8948,58234,scan_en free in shift and with arcs in the partition's views; sign-off slack 36 of 36 with setup +43.2 ps at SS and hold +3.1 ps at FF; scan_en settling at sign-off 1694.1 ps at SS and 952.6 ps at FF through a partition's view
