@@ -5,11 +5,14 @@ open_stage final
 set mode $::env(FLOW_MODE)
 set corners $::env(FLOW_CORNERS)
 set ::clock_tree_built 1
-read_sdc constraints/$design.$mode.sdc
-set_propagated_clock [all_clocks]
+
+# parasitics, then the constraints, as sign-off reads them
 foreach corner $corners {
   read_spef -corner $corner [file join $::env(FLOW_DIR) final.spef]
 }
+read_sdc constraints/$design.$mode.sdc
+set_propagated_clock [all_clocks]
+report_port_references timing_$mode
 
 # slack by corner
 set file [file join $::env(FLOW_DIR) reports timing_$mode.txt]
@@ -30,3 +33,10 @@ report_checks -path_delay min -group_path_count 10 -format end -digits 1 >> $fil
 report_checks -path_delay max -fields {fanout cap slew} -digits 1 >> $file
 report_checks -path_delay min -fields {fanout cap slew} -digits 1 >> $file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+
+# scan enable paths by capture clock, and into the partitions through their views
+if {$mode eq "shift"} {
+  report_scan_enable [file join $::env(FLOW_DIR) reports scan_enable.txt] \
+    [list clk [get_clocks clk] ring_clk [get_pins -of_objects [all_registers -clock ring_clk] -filter "name == SE"] \
+      partitions [get_pins [lmap chain [instances_of ksme_chain] {string cat $chain /scan_en}]]]
+}

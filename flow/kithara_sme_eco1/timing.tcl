@@ -7,9 +7,10 @@ set layout_dir $::env(TIMING_DIR)
 set tag $::env(TIMING_TAG)
 read_db [file join $layout_dir final.odb]
 set ::clock_tree_built 1
-read_sdc constraints/$design.$mode.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef [file join $layout_dir final.spef]
+read_sdc constraints/$design.$mode.sdc
+report_port_references timing_${tag}_$mode
 puts "timing of $layout_dir in the $mode mode"
 
 # the registers that the patch adds or feeds anew, where the layout has them
@@ -51,3 +52,10 @@ foreach corner $corners {
   report_checks -path_delay min -scene $corner -group_path_count 10 -format end -digits 1 >> $file
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+
+# scan enable paths by capture clock, and into the partitions through their views
+if {$mode eq "shift"} {
+  report_scan_enable [file join $::env(FLOW_DIR) reports scan_enable_$tag.txt] \
+    [list clk [get_clocks clk] ring_clk [get_pins -of_objects [all_registers -clock ring_clk] -filter "name == SE"] \
+      partitions [get_pins [lmap chain [instances_of ksme_chain] {string cat $chain /scan_en}]]]
+}

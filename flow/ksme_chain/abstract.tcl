@@ -6,23 +6,31 @@ set stage [expr {[info exists ::env(VIEW_STAGE)] && $::env(VIEW_STAGE) ne "" ? $
 open_stage $stage
 
 # Read the constraints without the ports' driving cell, which a view would count into
-# every arc. The final views take the built tree and the extracted parasitics.
+# every arc. The final views take the built tree and the extracted parasitics, read
+# first, so that the port budgets count from the register that sign-off picks.
 set ::abstract_view 1
 if {$stage eq "final"} {
   set ::clock_tree_built 1
+  read_spef [file join $::env(FLOW_DIR) final_$corner.spef]
   read_sdc constraints/$design.func.sdc
   set_propagated_clock [all_clocks]
-  read_spef [file join $::env(FLOW_DIR) final_$corner.spef]
+  report_port_references abstract_$corner
 } else {
-  read_sdc constraints/$design.func.sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
+  read_sdc constraints/$design.func.sdc
 }
 
 # The final views go where the top reads them, the placed ones, for trials, beside them.
 set abstract_dir [file join $::env(FLOW_DIR) [expr {$stage eq "final" ? "abstract" : "abstract_placed"}]]
 file mkdir $abstract_dir
+
+# Release scan_en, which the functional constraints hold at 0, while the view is written,
+# so that the view carries its setup and hold arcs, which the top times in the shift mode.
+unset_case_analysis [get_ports scan_en]
 write_timing_model -library_name ${design}_$corner [file join $abstract_dir ${design}_$corner.lib]
+set_case_analysis 0 [get_ports scan_en]
+
 # A hook of the tool set may write the LEF with the partition's own shapes drawn near the
 # outline, so that the top's wires can reach the pins past them; else every layer in use
 # is closed over the whole outline.
