@@ -4,15 +4,15 @@
 # corner of the timing session (SS, TT, FF: one corner loaded; all: every corner).
 set port_references {
   clk {
-    FF {u_tone_dist.line_i[96]$_DFF_P_/CLK}
-    SS {u_tone_dist.u_sign_table.g_group[16].u_group.codes[17]$_SDFFE_PP0P_/CLK}
-    TT {u_schedule.g_entry[25].u_entry.window_length[5]$_DFFE_PP_/CLK}
-    all {u_schedule.g_entry[51].u_entry.payload[25]$_DFFE_PP_/CLK}
+    FF {u_schedule.g_entry[9].u_entry.due_time[6]$_DFFE_PP_/CLK}
+    SS {u_packer.skid_data[24]$_DFFE_PP_/CLK}
+    TT {u_rxbus.exit_q[246]$_DFF_P_/CLK}
+    all {u_schedule.g_entry[46].u_entry.window_length[7]$_DFFE_PP_/CLK}
   }
   ring_clk {
-    FF {u_ring.u_station.idle_run[2]$_SDFFE_PP0P_/CLK}
-    SS {u_ring.u_station.ring_out[2]$_SDFF_PP0_/CLK}
-    TT {u_ring.u_station.ring_out[2]$_SDFF_PP0_/CLK}
-    all {u_ring.u_station.ring_out[5]$_SDFF_PP0_/CLK}
+    FF {u_ring.u_station.frame_head[7]$_DFFE_PP_/CLK}
+    SS {u_ring.u_station.frame_head[1]$_DFFE_PP_/CLK}
+    TT {u_ring.u_station.frame_head[0]$_DFFE_PP_/CLK}
+    all {u_ring.u_station.frame_status[5]$_DFFE_PP_/CLK}
   }
 }
