@@ -36,8 +36,9 @@ lappend new_cells $clock_buffer
 puts "[llength $new_registers] new registers on [$clock_net getName], driven by [$clock_buffer getName]"
 
 # The read patch puts a gate in front of each changed register, whose path from the
-# decoder has no more room than the frozen top left it. Clock those registers a buffer
-# later: a buffer of their leaf driver's size, fed from that leaf.
+# decoder has no more room than the frozen top left it. Clock those registers
+# $eco_late_stages buffers later: buffers of their leaf driver's size in a row, fed
+# from that leaf.
 set late_buffers {}
 set late_pins [dict create]
 foreach name $changed_registers {
@@ -47,11 +48,23 @@ foreach name $changed_registers {
 dict for {leaf_name iterms} $late_pins {
   set leaf [$block findNet $leaf_name]
   set driver [[net_driver $leaf] getInst]
-  set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_${eco_prefix}_late[llength $late_buffers]]
-  set net [odb::dbNet_create $block clknet_${eco_prefix}_late[llength $late_buffers]]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $leaf
-  [$buffer findITerm Y] connect $net
+  set name clkbuf_${eco_prefix}_late[llength $late_buffers]
+  set net_name clknet_${eco_prefix}_late[llength $late_buffers]
+  set feed $leaf
+  for {set stage 0} {$stage < $eco_late_stages} {incr stage} {
+    set suffix [expr {$stage == 0 ? "" : "_$stage"}]
+    set buffer [odb::dbInst_create $block [$driver getMaster] $name$suffix]
+    set net [odb::dbNet_create $block $net_name$suffix]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    touch $feed
+    lappend new_cells $buffer
+    if {$stage < $eco_late_stages - 1} {
+      lappend late_buffers [list $buffer [lmap iterm $iterms {$iterm getInst}]]
+    }
+    set feed $net
+  }
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $net
@@ -61,9 +74,7 @@ dict for {leaf_name iterms} $late_pins {
       touch [$scan_in getNet]
     }
   }
-  touch $leaf
   touch $net
-  lappend new_cells $buffer
   lappend late_buffers [list $buffer [lmap iterm $iterms {$iterm getInst}]]
   puts "[llength $iterms] changed registers on [$net getName], behind [$buffer getName] on $leaf_name"
 }

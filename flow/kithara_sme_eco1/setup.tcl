@@ -21,6 +21,10 @@ set window_room 3.0
 # patch paths came out worse than.
 set eco_setup_margin 80.0
 
+# Buffers between the changed registers and their clock leaf. Flat timing reads the
+# patch path about 18 ps tighter than the stage does, so one buffer is not enough.
+set eco_late_stages 2
+
 # Route again the nets whose lower wires pass this close to a new cell, in um, as well as
 # those that cross it: a held wire that ends beside a new cell's pin broke M2's
 # end-of-line rules there, and the router cannot move a held wire.
