@@ -107,8 +107,8 @@ top hold at FF on port paths                +13.6 ps    +10.9 ps    +13.0 ps
 ==========================================  ==========  ==========  ==============
 
 The sign-off figures of the top come from ``signoff run signoff/kithara_sme.toml
---only slack,clocks`` on this layout (slack 36 of 36 passed), those of the partition
-from release-1-3. Sign-off's worst hold at FF is on ``u_rxbus.exit_q[454]`` into
+--only slack,clocks`` on this layout (slack 36 of 36 and clocks 16 of 16 passed), those
+of the partition from release-1-3. Sign-off's worst hold at FF is on ``u_rxbus.exit_q[454]`` into
 ``u_rxbus.center_q[280]/SI``, and on port paths ``rxbus_in[399]`` to
 ``u_rxbus.entry_q[399]``:
 

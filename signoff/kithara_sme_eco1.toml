@@ -150,17 +150,17 @@ sources.VSS = [["M9", 32.813, 31.500], ["M9", 32.813, 37.500], ["M9", 32.813, 43
 start = "build/kithara_sme/final.def"
 keep = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
-except = ["u_regs.held_*", "u_regs.count_read*", "u_regs.count_addr*", "clkbuf_eco1", "clkbuf_eco1_late*", "u_regs.resp_rdata*", "u_schedule.pending[52]*"]
-reason = "the counter-read ECO adds the capture registers (u_regs.held_*) and the counter-read decode registers (u_regs.count_read, u_regs.count_addr) on a clock leaf of their own (clkbuf_eco1), with their logic, feeds resp_rdata through a read patch and clocks those registers a buffer later (clkbuf_eco1_late*), and puts the capture registers into scan chain 74 ahead of u_schedule.pending[52]"
+except = ["u_regs.held_*", "u_regs.count_read*", "u_regs.count_addr*", "clkbuf_eco1", "clkbuf_eco1_late*", "u_regs.resp_rdata*", "u_rxbus.exit_q[501]*"]
+reason = "the counter-read ECO adds the capture registers (u_regs.held_*) and the counter-read decode registers (u_regs.count_read, u_regs.count_addr) on a clock leaf of their own (clkbuf_eco1), with their logic, feeds resp_rdata through a read patch and clocks those registers two buffers later (clkbuf_eco1_late*), and puts the new registers into scan chain 68 ahead of u_rxbus.exit_q[501]"
 
-# The ECO's own targets on release 1.3's frozen top, derived in its run record (eco1-2):
-# the patch's cells with an allowance for repair and hold buffers, no frozen cell
-# removed, moved or resized, at most the nets that the stage's pass touched rerouted,
-# timing as the stage's first pass on this top gave it less 1 ps, and the frozen die.
+# The ECO's own targets on the frozen top, derived in its run record (eco1-3): the
+# patch's cells with an allowance for repair and hold buffers, no frozen cell removed,
+# moved or resized, at most the nets that the stage touches rerouted, timing as sign-off
+# gave the stage's layout less 1 ps, and the frozen die.
 [[goal]]
 figure = "cells_added"
-min = 226
-max = 282
+min = 210
+max = 270
 
 [[goal]]
 figure = "cells_removed"
@@ -176,15 +176,15 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 716
+max = 812
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0007
+min = 0.0206
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0037
+min = 0.0041
 
 [[goal]]
 figure = "die_area_um2"
