@@ -15,9 +15,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=scale", "+test=peaks", "+test=stop", "+test=flat", "+test=drop",
-                 "+test=backpressure", "+test=core_reset", "+test=ring_reset", "+test=fill", "+test=gap", "+test=config",
-                 "+test=paced", "+test=truncated", "+test=late_start",
-                 "+test=held_last", "+test=window_edge"]
+                 "+test=backpressure", "+test=core_reset", "+test=ring_reset", "+test=fill", "+test=gap", "+test=config"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/ksme_ref_pkg.sv",

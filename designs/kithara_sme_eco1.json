@@ -16,8 +16,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=peaks", "+test=stop", "+test=flat", "+test=drop",
                  "+test=backpressure", "+test=core_reset", "+test=ring_reset", "+test=fill", "+test=gap", "+test=config",
-                 "+test=paced", "+test=truncated", "+test=late_start",
-                 "+test=held_last", "+test=window_edge", "+test=counters"]
+                 "+test=counters"]
   },
   "spec": "doc/specification.rst",
   "model": "build/kithara_sme_eco1/src/tb/ksme_ref_pkg.sv",

@@ -44,6 +44,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
+# The runs of the reception, report slot and window rules (specification, Reception,
+# Reports, Schedule and descriptor pairing), beside the design's twelve, which is as
+# many as the design's bench may hold
+[[extra_bench]]
+top = "ksme_tb"
+files = ["build/kithara_sme_eco1/src/tb/ksme_ref_pkg.sv", "build/kithara_sme_eco1/src/tb/ksme_tb.sv"]
+inc = ["build/kithara_sme_eco1/src/tb"]
+plusargs = ["+test=paced", "+test=truncated", "+test=late_start", "+test=held_last", "+test=window_edge"]
+
 # Crossings between clk and ring_clk and from the raw resets (the specification's
 # sections on the ring station and on clocks, resets and test)
 [[crossing]]
