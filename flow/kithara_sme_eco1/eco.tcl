@@ -199,6 +199,32 @@ foreach keepout $keepouts {
 detailed_route -output_drc [file join $reports route_drc.rpt] -droute_end_iter $route_iterations -verbose 1
 step_done detailed_route
 
+# Route the nets of any violation that is left again from their guides. A held net has
+# no wire of its own here, so only the touched net of a pair is rerouted.
+for {set pass 0} {$pass < $reroute_passes} {incr pass} {
+  set channel [open [file join $reports route_drc.rpt]]
+  set report [read $channel]
+  close $channel
+  set names [lsort -unique [regexp -all -inline {net:[^ \n]+} $report]]
+  if {[llength $names] == 0} {
+    break
+  }
+  set rerouted 0
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "rerouting $rerouted nets of the violations left, pass [expr {$pass + 1}]"
+  if {$rerouted == 0} {
+    break
+  }
+  detailed_route -output_drc [file join $reports route_drc.rpt] -droute_end_iter $route_iterations -verbose 1
+  step_done reroute_$pass
+}
+
 # Give every held net its own wire back.
 foreach entry $held {
   lassign $entry net wire copy

@@ -30,6 +30,9 @@ set eco_late_stages 2
 # end-of-line rules there, and the router cannot move a held wire.
 set crossing_halo 0.1
 
+# Rounds of rerouting the nets of violations that the detailed route leaves.
+set reroute_passes 2
+
 # Each frozen scan enable net takes at most this many of the new registers.
 set enable_loads 5
 
