@@ -28,6 +28,10 @@ On this top the frozen path from ``u_regs.dec_addr[1]`` through the decoder stil
 level's worst path, with the patch's last gate behind a frozen OAI22x1 that now drives a
 longer wire. Flat timing read it 18 ps tighter than the stage did, so the eight changed
 registers are now clocked two buffers behind their leaf (``eco_late_stages``), not one.
+That layout's detailed route left one M4 short between a touched net and a new one, so
+the stage now routes the touched nets of any violation left again from their guides
+(``reroute_passes``), which ended at 0 violations. The last column is that layout (final
+DEF ``6a1e28f5``, commit ``74c864b``).
 
 ==============================================  ==============  ==============  ==============
 Figure                                          one late        one late        two late
@@ -35,9 +39,9 @@ Figure                                          one late        one late        
                                                 patch           patch           patch
 ==============================================  ==============  ==============  ==============
 top                                             release 1.3     top-route-13    top-route-13
-stage setup WNS at SS (patch paths)             +9.7 (+9.7)     +13.3 (+13.3)   +28.3 (+28.3)
-stage hold WNS at FF (patch paths)              +5.1 (+22.6)    +6.7 (+21.9)    +8.5 (+22.2)
-flat setup at SS in func (own check)            -15.5           -5.0            +7.3
+stage setup WNS at SS (patch paths)             +9.7 (+9.7)     +13.3 (+13.3)   +29.0 (+29.0)
+stage hold WNS at FF (patch paths)              +5.1 (+22.6)    +6.7 (+21.9)    +8.5 (+22.1)
+flat setup at SS in func (own check)            -15.5           -5.0            +5.8
 flat hold at FF in func (own check)             not read        +6.0            +6.2
 ==============================================  ==============  ==============  ==============
 
@@ -48,7 +52,8 @@ Goals
 -----
 
 The goals (``signoff/kithara_sme_eco1.toml``) are derived on the new frozen top from a
-sign-off run of the stage's layout with ``--only slack,frozen`` at commit ``1920fa0``
+sign-off run of the stage's layout before the reroute rounds, with ``--only slack,frozen``
+at commit ``1920fa0``
 (setup +21.6 ps at SS, hold +5.1 ps at FF, 215 cells added, 776 nets rerouted):
 
 * Cells added, 210 to 270: the patch's 210 cells (159 gates, 44 registers, the leaf

@@ -57,4 +57,4 @@ port-references-1,2026-12-24T01:30Z,849eef5,kithara_sme,route,48.0,0,6.9,0,0,898
 scan-enable-1,2026-12-24T01:56Z,84d0f51,kithara_sme,route,51.3,0,0.7,0,0,8948,58234,scan_en free in shift and with arcs in the partition's views; sign-off slack 36 of 36 with setup +43.2 ps at SS and hold +3.1 ps at FF; scan_en settling at sign-off 1694.1 ps at SS and 952.6 ps at FF through a partition's view
 top-route-13,2026-12-24T03:00Z,66a46de,ksme_chain,final,5.8,0,1.1,0,0,,,partition laid out again by the flow change alone (parasitics before constraints; scan_en timed in shift); final DEF d6b36181; flow hold at FF on scan_in[14] into an SI pin
 top-route-13,2026-12-24T03:00Z,66a46de,kithara_sme,route,51.5,0,8.5,0,0,8585,53878,repaired reception (start at (0,0); gap time-outs 256 and 12288); report slot carried with each beat; window opens the cycle after the transfer; final DEF 0ad81c4b; sign-off slack run setup +49.3 ps at SS and hold +5.0 ps at FF; cells without taps
-eco1-3,2026-12-24T03:39Z,1920fa0,kithara_sme_eco1,eco,28.3,0,8.5,,0,,,read patch fed by its own decode registers; final DEF 5d589ce7; changed registers two clock buffers behind their leaf; flat setup +7.3 ps at SS and hold +6.2 ps at FF (own check); sign-off slack and frozen run setup +21.6 ps and hold +5.1 ps; 215 cells added and 776 nets rerouted
+eco1-3,2026-12-24T05:58Z,74c864b,kithara_sme_eco1,eco,29.0,0,8.5,,0,,,read patch fed by its own decode registers; violations left by the route rerouted (one M4 short); final DEF 6a1e28f5; changed registers two clock buffers behind their leaf; flat setup +5.8 ps at SS and hold +6.2 ps at FF (own check); sign-off slack and frozen run before the reroute setup +21.6 ps and hold +5.1 ps with 215 cells added and 776 nets rerouted

@@ -10,11 +10,12 @@ top level `kithara_sme`, with 60 SRAM macros.
 
 ![kithara_sme, merged GDS](doc/images/kithara_sme_gds.png)
 
-The picture is the merged GDS of release 1.3's top (top-route-12): the four partitions
-with their LTF and twiddle SRAMs (red, south or north of each partition) and engine banks
-(red, in a column at each side edge), the spine's eight CSI banks (green) and the 10 um
-channels between the partition columns. The SRAMs have no layout in the kit, so they are
-drawn from their LEF outlines; the routing layers are left out.
+The picture is the merged GDS of the top laid out with the repaired reception, report
+slots and window (top-route-13): the four partitions with their LTF and twiddle SRAMs
+(red, south or north of each partition) and engine banks (red, in a column at each side
+edge), the spine's eight CSI banks (green) and the 10 um channels between the partition
+columns. The SRAMs have no layout in the kit, so they are drawn from their LEF outlines;
+the routing layers are left out.
 
 Chip integration takes the ECO level `kithara_sme_eco1` of release 1.2 (`make handoff` at
 `2de18d8`, folder `build/handoff/kithara_sme_eco1`): the frozen top of release 1.1 with
@@ -23,15 +24,30 @@ the counter-read ECO, which makes byte reads of the four event counters coherent
 release. Releases 1.1 and 1.2 build from their own commits (`13e31b8`, `2de18d8`), whose
 RTL and scripts are those of their layouts.
 
-Release 1.3 (`5b76807`) gates every SRAM clock with its access enable (specification,
-Power) and takes the top's power from 510.8 to 212.3 mW (estimates, `runs/power-1.rst`,
-`runs/release-1-3.rst`), against the goal of at most 459.8 mW. In `make release` in a
-clean clone of `5b76807`, the partition gives SIGNOFF PASS (29 checks, and 28 in its
-recorded run) and the top SIGNOFF PASS (30 checks, its power goal among them), and the ECO level SIGNOFF PASS (31 checks, its goals among them: 247 cells added, 682 nets rerouted, setup +1.7 ps, hold +4.7 ps). The project's flat timing check fails at the ECO level, by
-15.5 ps of setup at SS on the ECO's read patch path (`signoff/pending`), and the ECO's
-new cells lie in 12 rule-deck windows of which the sign-off draws reached 8. Release 1.3
-is therefore not signed off. The commits after `5b76807` add a report of the ECO stage
-that leaves its layout unchanged, the count of those windows, and documents and records.
+Releases 1.2 and 1.3 share five defects of the top, which simulation of the ECO level at
+its ports showed: a report's last beat held by the MAC frees the next report's CSI slot,
+an NDP paced as the standard's symbol timing allows is reported with every chain missing,
+a truncated NDP is reported long after its last tone and takes the next NDP's tones, an
+NDP that lost its first tones uses up later descriptors, and a descriptor's window opens
+one cycle early. The RTL from `7aec036` on repairs them (specification, sections
+Reception, Reports and Schedule and descriptor pairing), and five bench runs that fail on
+the old RTL check them (`paced`, `truncated`, `late_start`, `held_last`, `window_edge`).
+The flow reads the parasitics before the port constraints in every timed stage
+(`runs/port-references-1.rst`), and the shift mode times `scan_en`
+(`runs/scan-enable-1.rst`). The ECO's read patch now takes its select from registers of
+its own, which clears the flat timing miss of release 1.3 (`runs/eco1-3.rst`).
+
+All three levels were laid out again from these sources (`runs/top-route-13.rst`,
+`runs/eco1-3.rst`). No level of the repaired design is signed off yet. Whole sign-off
+runs of the partition and the top at `3213041` had passed every check that had ended
+when this commit was made, and had not ended: the partition 15, among them equivalence,
+LVS, crossings, routing and power, and the top 11, among them equivalence, LVS and
+crossings. The top's and the ECO
+level's slack runs passed (setup +49.3 and +21.6 ps at SS, hold +5.0 and +5.1 ps at
+FF). The ECO level's whole run was stopped when its route was found to leave one short,
+which `74c864b` mends; on the mended layout the frozen table (11 of 11) and slack (36 of
+36) passed, and the project's flat timing check gives +5.8 ps setup at SS. No
+`make release` has been run on the repaired design, so no release names it.
 
 ## Releases
 
@@ -49,13 +65,17 @@ only where the repository holds one.
 
 Figures come from the release run at `2de18d8` (release-1-2), whose layouts are those of
 `13e31b8` (release-1-1) for the partition and the top, unless the last column names
-another run. The first two rows give release 1.3 (release-1-3, at `5b76807`). Every figure that rests on an SRAM path or SRAM power is an estimate,
-because the kit's SRAM views are typical only.
+another run. The first rows give release 1.3 (release-1-3, at `5b76807`) and the
+repaired design (top-route-13 and eco1-3, at `66a46de` to `74c864b`). Every figure that
+rests on an SRAM path or SRAM power is an estimate, because the kit's SRAM views are
+typical only.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Power, bench workload at TT (estimate) | release 1.3: at most 459.8 mW at the top and the ECO level, 10% under release 1.2 | release 1.2: partition 110.11 mW, top 510.84 mW; release 1.3: partition 42.55 mW, top 212.26 mW, ECO level 212.41 mW | release-1-2, release-1-3 |
 | Core clock, release 1.3 | as below | partition: setup +4.8 ps, hold +9.2 ps; top: setup +41.7 ps, hold +7.0 ps; ECO level: setup +1.7 ps, hold +4.7 ps (sign-off); ECO level flat: setup -15.5 ps (own check) | release-1-3 |
+| Core clock, repaired design | as below | partition: setup +5.8 ps, hold +1.1 ps (flow); top: setup +49.3 ps, hold +5.0 ps (sign-off, slack only); ECO level: setup +21.6 ps, hold +5.1 ps (sign-off, slack only); ECO level flat: setup +5.8 ps, hold +6.2 ps (own check) | top-route-13, eco1-3 |
+| Scan enable settling in shift, top | within the shift period, 5 ns | 1,694.1 ps at SS and 952.6 ps at FF to a partition's `scan_en` (sign-off, on the flow change's own layout) | scan-enable-1 |
 | Core clock | 740.7 ps at SS, 5% OCV, 22 ps setup uncertainty | partition: setup +7.1 ps, hold +8.7 ps; top: setup +43.8 ps at SS, hold +4.9 ps at FF; ECO level: setup +43.6 ps, hold +4.4 ps (sign-off) | release-1-2 |
 | NDP latency, last tone to report header | at most 6,144 cycles | 2,790 cycles | bench `workload` |
 | NDP period at the shortest gap | at most 22,528 cycles | 18,108 cycles (gap 1,728) | bench `workload`, `gap` |
@@ -83,6 +103,18 @@ because the kit's SRAM views are typical only.
 
 Closed:
 
+* the five defects of reception, report slots and window timing, each with a bench run
+  that fails on the old RTL and passes on the repaired one, with the specification's
+  rules and the reference model brought to the repaired design; the pacing of tones that
+  the reception rules rely on is derived in the specification (Tone rate and NDP length);
+* the specifications' false or missing statements on the peak chain's close, the
+  registers' reset values and fields, the descriptor limit, resets, report headers,
+  the ring's first frame, pending entries, time-outs, `CHAIN_EN` of skipped NDPs, the
+  LTF store's release and the two new cases where requests meet;
+* the ECO level's flat timing: +5.8 ps setup at SS and +6.2 ps hold at FF in the
+  project's own check (`runs/eco1-3.rst`), where release 1.3 missed by 15.5 ps;
+* the port budgets' reference registers, picked with parasitics in every timed stage, as
+  sign-off picks them, and `scan_en` timed in the shift mode;
 * release 1.3's power: 212.3 mW at the top and 212.4 mW at the ECO level against at most
   459.8 mW, the partition 42.55 mW, from the breakdown of release 1.2 (`runs/power-1.rst`),
   the plan and its review (specification, Power; design review G1 to G13), with the bench
@@ -94,8 +126,9 @@ Closed:
 * the full RTL of both levels with `ENGINES` = 2, frozen from commit `824382e` without
   dead logic, and the bit-exact reference model, checked against a double-precision
   inverse DFT;
-* the fifteen-run top-level bench, which passes in Verilator, as sign-off runs it, and in
-  the four-state simulator, and covers every review finding;
+* the top-level bench of seventeen runs (the design's twelve and five more that sign-off
+  runs as its extra bench), which passes in Verilator, as sign-off runs it, and in the
+  four-state simulator, and covers every review finding;
 * both levels at the frozen outline from synthesis to GDS, with the scripted H-tree,
   full scan in 78 chains, repair and routing without violations;
 * the sign-off of the partition and the top: SIGNOFF PASS under the release bars at
@@ -113,11 +146,18 @@ Closed:
 
 Open:
 
-* release 1.3's sign-off: the ECO level's flat setup at SS misses by 15.5 ps on its read
-  patch path (`signoff/pending`), since the patch costs that path 112 ps on release 1.3's
-  top, and nothing frozen may be resized (`runs/eco1-2.rst`);
-* the ECO level's rule deck on 4 of the 12 windows that hold its new cells or refilled
-  sites: eleven draws (seeds 1 to 11) and the release run's own reached the same 8
+* the sign-off of the repaired design at every level: whole runs that end in SIGNOFF
+  PASS, then `make release`;
+* an NDP whose every chain stops after the last tone of LTF 0, 1 or 2 waits for the
+  12,288-cycle gap time-out and is reported up to about 15,200 cycles after its last
+  tone, beyond the 6,144-cycle deadline (specification, Known risks);
+* the top buffers `scan_en` as the slew repair left it, a chain of about 700 buffers in
+  18 levels (1,694 ps at SS to a partition), not a tree like the partition's; it meets
+  the shift mode, and the top's hand-off timing view is still written with `scan_en` at
+  0, so it has no `scan_en` arcs (`runs/scan-enable-1.rst`);
+* the verification guide's mutant survivors were read on the RTL before the repairs;
+* the ECO level's rule-deck windows were counted on release 1.3's layout only, where the
+  draws reached 8 of the 12 windows that hold its new cells or refilled sites
   (`runs/release-1-3.rst`);
 * the register clock gates of plan P2 (about 12 mW), not taken in release 1.3;
 * the rule deck runs, as the sign-off command draws them, on a fifth of each level's
@@ -179,7 +219,7 @@ Python 3, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make ci` | the test command: lock, function, coverage and mutant checks at every level, the model and reset checks, every level from synthesis to GDS with early sign-off and the flow's own check of each, the floorplan checks and the equivalence checks, each also on its bad input (see `doc/ci.rst`) |
 | `make signoff` | every level from synthesis to GDS, the ECO level included, the whole sign-off of each level, the equivalence checks and the own checks |
 | `make release` | every level from synthesis to GDS, the partition's whole sign-off with its figures recorded, the upper levels' figures recorded, then the release bars at every level, the two upper levels side by side, with the equivalence checks and the own checks beside them; follow it with `make handoff` |
-| `make sim TEST=NAME` | one bench run in the simulator (`make bench` for all fifteen) |
+| `make sim TEST=NAME` | one bench run in the simulator (`make bench` for all seventeen) |
 | `make model-check` | the reference model against a double-precision inverse DFT |
 | `make layout-ksme_chain` | the partition from synthesis through clock tree, routing and ECO to GDS, with its hand-off views |
 | `make gds-kithara_sme` | the top level from synthesis through H-tree, clock trees, repair and routing to the merged GDS |
