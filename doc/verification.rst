@@ -24,7 +24,7 @@ Mutants the bench now catches
 Mutant     Change                                      Run and check that fails
 =========  ==========================================  ===============================================
 top 98     ``pending_changed_1`` of the schedule       ``config``. Entry 1 falls due a few cycles
-           held at 0                                   before entry 60's window runs out, and it must
+           held at 0                                   before entry 59's window runs out, and it must
                                                        be offered before entry 3, which waited
                                                        through that window.
 top 105    the packer never loads ``out_slot``         ``backpressure``. NDP 7 must be accepted while

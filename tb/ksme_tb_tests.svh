@@ -722,14 +722,14 @@
     $display("bench: register test done after %0d ring accesses", ring_accesses);
   endtask
 
-  // Entry 1 falls due a few cycles before the window of entry 60 runs out, after entry 3
+  // Entry 1 falls due a few cycles before the window of entry 59 runs out, after entry 3
   // has waited through that window. The encoder sees the pending bits two cycles late, so
-  // an issue in those cycles would present entry 3 first. Index 60 puts the close between
-  // the two edges of that case. With 59 entry 1 still goes first, and with 61 a stale
-  // pick would no longer show.
+  // an issue in those cycles would present entry 3 first. Index 59 puts the close between
+  // the two edges of that case. With 57 entry 1 is not yet due as the window closes, and
+  // with 60 a stale pick would no longer show.
   localparam int ORDER_LOW = 1;
   localparam int ORDER_HIGH = 3;
-  localparam int ORDER_FIRST = 60;
+  localparam int ORDER_FIRST = 59;
 
   task automatic check_issue_order();
     int first_offer;
