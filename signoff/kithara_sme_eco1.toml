@@ -165,7 +165,7 @@ reason = "the counter-read ECO adds the capture registers (u_regs.held_*) and th
 # The ECO's own targets on the frozen top, derived in its run record (eco1-3): the
 # patch's cells with an allowance for repair and hold buffers, no frozen cell removed,
 # moved or resized, at most the nets that the stage touches rerouted, timing as sign-off
-# gave the stage's layout less 1 ps, and the frozen die.
+# gave the stage's final layout (after its reroute rounds) less 1 ps, and the frozen die.
 [[goal]]
 figure = "cells_added"
 min = 210
@@ -189,7 +189,7 @@ max = 812
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0206
+min = 0.0192
 
 [[goal]]
 figure = "hold_slack_ns"
