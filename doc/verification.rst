@@ -14,8 +14,14 @@ Mutant survivors
 The mutant check of sign-off changes one netlist level at a time and runs all bench runs
 on each mutant, and a mutant survives when every run passes. Mutants are numbered as in
 each level's mutant report. The partition's mutants sit in ``u_chain0`` and are judged
-at the top's ports, since the top is what the bench drives. The ECO level's last run
-left the same five survivors as the top's, under the same numbers.
+at the top's ports, since the top is what the bench drives. The lists below are those of
+the sign-off runs of the repaired design (commit ``166531b``, runs/release-1-4.rst): the
+partition left seven survivors (11 and 22 of the draw over all logic, 94, 98, 99, 102 and
+103 of the control draw), and set aside mutant 13, a RAM's chip enable held at 1, by the
+sign-off command's rule for a RAM's idle pins. Before release 1.3's SRAM clock gates the
+partition's draw had two more survivors: mutant 10 held engine 0's clock gate open, and
+13 was the same chip enable, not then set aside. Mutant 10 is now another change, which
+the bench catches.
 
 Mutants the bench now catches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -42,20 +48,17 @@ No formal proof was run for any of them.
 =============  ================================================  ====================================================
 Mutant         Change                                            Why the ports do not change
 =============  ================================================  ====================================================
-partition 10   engine 0's clock gate enable held at 1            The engine clocks while idle as well. Its pipeline
-                                                                 then carries only invalid entries and its other
+partition 99   engine 1's gate enable ``busy || !rst_n`` held    The engine clocks while idle as well. Its pipeline
+               at 1                                              then carries only invalid entries and its other
                                                                  registers reload the values they hold, so the gate
                                                                  saves power only.
-partition 99   engine 1's gate enable ``busy || !rst_n`` held    The same as partition 10, for engine 1.
-               at 1
-partition 13   LTF bank 1's chip enable held at 1                Each read that the accumulator or stage 0 uses is
+partition 102  the LTF banks' tone read ignores ``tone1_valid``  Each read that the accumulator or stage 0 uses is
                                                                  enabled by the design in the cycle before, so an
-                                                                 extra read only replaces data that nobody takes.
-partition 102  the LTF banks' tone read ignores ``tone1_valid``  The same as partition 13, for all four banks while
-                                                                 no tone is valid.
-top 26         an engine bank's read enable held at 1            The same as partition 13. Stages 1 to 4 and the tap
-                                                                 read-out take each word one cycle after a read that
-                                                                 the design enables.
+                                                                 extra read while no tone is valid only replaces
+                                                                 data that nobody takes.
+top 26         an engine bank's read enable held at 1            The same as partition 102. Stages 1 to 4 and the
+                                                                 tap read-out take each word one cycle after a read
+                                                                 that the design enables.
 partition 11   stage 0 shift of stream 1 is 2 where it           The tone ports carry 12 bits a chain, so a tone
                should be 3                                       with its sign is at most 2,048 in size and a sum
                                                                  over four LTFs at most 8,192. Bit 14 of the
@@ -98,19 +101,22 @@ Deadline budget and Shortest NDP gap.
 
 Simulation agrees for the runs the bench has. A copy of the bench that writes every
 output port (``desc_``, ``rpt_``, ``rxbus_out`` and ``ring_out``) to a file in each cycle
-it changes ran all twelve runs on each mutant and on the unmutated netlist. For the nine
-partition mutants and top mutants 8, 26 and 94 every trace equalled the unmutated one.
-The same comparison tells top mutant 98 apart in ten of the twelve runs, although only
-``config`` fails on it. These runs show no difference for this stimulus and prove nothing
-beyond it.
+it changes ran all twelve runs on each mutant and on the unmutated netlist, on the
+netlists from before release 1.3's SRAM clock gates. For the nine partition survivors of
+that draw (the seven above and the old 10 and 13) and top mutants 8, 26 and 94 every
+trace equalled the unmutated one. The same comparison tells top mutant 98 apart in ten
+of the twelve runs, although only ``config`` fails on it. These runs show no difference
+for this stimulus and prove nothing beyond it. The comparison was not run again on the
+repaired design.
 
 A check on a clock gate's enable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An assertion that each engine's gate is open exactly while the chain control is busy
-would catch partition mutants 10 and 99. The bench cannot hold it, because neither side
-of the check has a name that every level shares. In the partition's mutated netlist the
-gate's enable is the unnamed net ``_1198_`` and the busy register has no net of its own.
+would catch partition mutant 99 and the old mutant 10. The bench cannot hold it, because
+neither side of the check has a name that every level shares. In the partition's mutated
+netlist of the old draw the gate's enable is the unnamed net ``_1198_`` and the busy
+register has no net of its own.
 In the synthesized netlist the busy register is a flip-flop with an inverted output, and
 in the final netlist a scan flip-flop, each under a name built from the register's. A
 reference below the top's ports would need a different form at each level, and no port
