@@ -58,3 +58,6 @@ scan-enable-1,2026-12-24T01:56Z,84d0f51,kithara_sme,route,51.3,0,0.7,0,0,8948,58
 top-route-13,2026-12-24T03:00Z,66a46de,ksme_chain,final,5.8,0,1.1,0,0,,,partition laid out again by the flow change alone (parasitics before constraints; scan_en timed in shift); final DEF d6b36181; flow hold at FF on scan_in[14] into an SI pin
 top-route-13,2026-12-24T03:00Z,66a46de,kithara_sme,route,51.5,0,8.5,0,0,8585,53878,repaired reception (start at (0,0); gap time-outs 256 and 12288); report slot carried with each beat; window opens the cycle after the transfer; final DEF 0ad81c4b; sign-off slack run setup +49.3 ps at SS and hold +5.0 ps at FF; cells without taps
 eco1-3,2026-12-24T05:58Z,74c864b,kithara_sme_eco1,eco,29.0,0,8.5,,0,,,read patch fed by its own decode registers; violations left by the route rerouted (one M4 short); final DEF 6a1e28f5; changed registers two clock buffers behind their leaf; flat setup +5.8 ps at SS and hold +6.2 ps at FF (own check); sign-off slack and frozen run before the reroute setup +21.6 ps and hold +5.1 ps with 215 cells added and 776 nets rerouted
+release-1-4,2026-12-24T12:06Z,6927eb8,ksme_chain,route,11.1,0,5.1,0,0,6982.3,45186,whole sign-off run with --record on final DEF d6b36181: SIGNOFF PASS (28); 42.55 mW; drop 0.17%/0.32%; mutants 93.3% and 75%; release run at 166531b had passed 11 checks and not ended
+release-1-4,2026-12-24T13:35Z,6927eb8,kithara_sme,route,49.3,0,5.0,0,0,9056.6,59234,recorded checks (11 passed) on final DEF 0ad81c4b; 211.66 mW; release run at 166531b had passed 25 checks (drop 0.68%/0.68%) and not ended; not signed off
+release-1-4,2026-12-24T13:35Z,6927eb8,kithara_sme_eco1,eco,20.2,0,5.1,,0,9090.2,59449,recorded checks (11 passed) on final DEF 6a1e28f5; 211.86 mW; 215 cells added and 777 nets rerouted; release run at 166531b had passed 16 checks and not ended; not signed off

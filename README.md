@@ -17,37 +17,29 @@ edge), the spine's eight CSI banks (green) and the 10 um channels between the pa
 columns. The SRAMs have no layout in the kit, so they are drawn from their LEF outlines;
 the routing layers are left out.
 
-Chip integration takes the ECO level `kithara_sme_eco1` of release 1.2 (`make handoff` at
-`2de18d8`, folder `build/handoff/kithara_sme_eco1`): the frozen top of release 1.1 with
-the counter-read ECO, which makes byte reads of the four event counters coherent
-(interface specification, section Counter reads). Release 1.2 stays the signed-off
-release. Releases 1.1 and 1.2 build from their own commits (`13e31b8`, `2de18d8`), whose
-RTL and scripts are those of their layouts.
+Release 1.2 stays the signed-off release, and chip integration takes its ECO level
+`kithara_sme_eco1` (`make handoff` at `2de18d8`, folder `build/handoff/kithara_sme_eco1`):
+the frozen top of release 1.1 with the counter-read ECO, which makes byte reads of the
+four event counters coherent (interface specification, section Counter reads). The
+repaired design, release 1.4 at `166531b`, is signed off at the partition, and its top
+and ECO level have passed every sign-off check that has ended and none has failed, but
+their whole runs had not ended at this commit (`runs/release-1-4.rst`). Releases 1.1 to
+1.4 build from their own commits (`13e31b8`, `2de18d8`, `5b76807`, `166531b`), whose RTL
+and scripts are those of their layouts.
 
-Releases 1.2 and 1.3 share five defects of the top, which simulation of the ECO level at
-its ports showed: a report's last beat held by the MAC frees the next report's CSI slot,
-an NDP paced as the standard's symbol timing allows is reported with every chain missing,
-a truncated NDP is reported long after its last tone and takes the next NDP's tones, an
-NDP that lost its first tones uses up later descriptors, and a descriptor's window opens
-one cycle early. The RTL from `7aec036` on repairs them (specification, sections
-Reception, Reports and Schedule and descriptor pairing), and five bench runs that fail on
-the old RTL check them (`paced`, `truncated`, `late_start`, `held_last`, `window_edge`).
-The flow reads the parasitics before the port constraints in every timed stage
-(`runs/port-references-1.rst`), and the shift mode times `scan_en`
-(`runs/scan-enable-1.rst`). The ECO's read patch now takes its select from registers of
-its own, which clears the flat timing miss of release 1.3 (`runs/eco1-3.rst`).
-
-All three levels were laid out again from these sources (`runs/top-route-13.rst`,
-`runs/eco1-3.rst`). No level of the repaired design is signed off yet. Whole sign-off
-runs of the partition and the top at `3213041` had passed every check that had ended
-when this commit was made, and had not ended: the partition 15, among them equivalence,
-LVS, crossings, routing and power, and the top 11, among them equivalence, LVS and
-crossings. The top's and the ECO
-level's slack runs passed (setup +49.3 and +21.6 ps at SS, hold +5.0 and +5.1 ps at
-FF). The ECO level's whole run was stopped when its route was found to leave one short,
-which `74c864b` mends; on the mended layout the frozen table (11 of 11) and slack (36 of
-36) passed, and the project's flat timing check gives +5.8 ps setup at SS. No
-`make release` has been run on the repaired design, so no release names it.
+Release 1.4 repairs five defects that releases 1.2 and 1.3 share, which simulation of the
+ECO level at its ports showed: a report's last beat held by the MAC freed the next
+report's CSI slot, an NDP paced as the standard's symbol timing allows was reported with
+every chain missing, a truncated NDP was reported long after its last tone and took the
+next NDP's tones, an NDP that lost its first tones used up later descriptors, and a
+descriptor's window opened one cycle early (specification, sections Reception, Reports
+and Schedule and descriptor pairing). Five bench runs that fail on the old RTL check them
+(`paced`, `truncated`, `late_start`, `held_last`, `window_edge`). The flow reads the
+parasitics before the port constraints in every timed stage
+(`runs/port-references-1.rst`), the shift mode times `scan_en`
+(`runs/scan-enable-1.rst`), and the ECO's read patch takes its select from registers of
+its own, which clears the flat timing miss of release 1.3 (`runs/eco1-3.rst`). The sign-off
+of all three levels is in `runs/release-1-4.rst`.
 
 ## Releases
 
@@ -57,46 +49,46 @@ which `74c864b` mends; on the mended layout the frozen table (11 of 11) and slac
 | 1.1 | `13e31b8` | release 1.0's design with input delays on the raw resets, builds that repeat exactly (`runs/top-repeat-1.rst`), CI inside 30 minutes, new bench checks for two mutant survivors (`runs/release-1-1.rst`) |
 | 1.2 | `2de18d8` | the counter-read ECO level `kithara_sme_eco1` on release 1.1's routed top, its routes kept off the clock tree's tracks and its port budgets counted from the frozen top's registers; SIGNOFF PASS under the release bars at all three levels (`runs/eco1.rst`, `runs/release-1-2.rst`) |
 | 1.3 (not signed off) | `5b76807` | SRAM clock gates, power 212.3 mW against release 1.2's 510.8 mW; the top laid out again (`runs/top-route-12.rst`) and the ECO stage made to hold on it (`runs/eco1-2.rst`); the ECO level misses the project's flat timing check (`runs/release-1-3.rst`) |
+| 1.4 (partition signed off; top and ECO level not yet) | `166531b` (sources of `6927eb8`) | the five defects of reception, report slots and window repaired, the port budgets' reference registers picked with parasitics, `scan_en` timed in shift, the ECO's read patch fed by its own decode registers; all three levels laid out again (`runs/top-route-13.rst`, `runs/eco1-3.rst`); the partition SIGNOFF PASS in its whole run (28 passed); the top's and the ECO level's release runs had passed 25 and 16 checks, none failed, and had not ended at this commit, so the top and the ECO level are not signed off (`runs/release-1-4.rst`) |
 
 No tag is in the repository. A release is named by its commit here, and a tag exists
 only where the repository holds one.
 
 ## Targets and results
 
-Figures come from the release run at `2de18d8` (release-1-2), whose layouts are those of
-`13e31b8` (release-1-1) for the partition and the top, unless the last column names
-another run. The first rows give release 1.3 (release-1-3, at `5b76807`) and the
-repaired design (top-route-13 and eco1-3, at `66a46de` to `74c864b`). Every figure that
-rests on an SRAM path or SRAM power is an estimate, because the kit's SRAM views are
-typical only.
+Figures come from the sign-off runs of release 1.4 (release-1-4: the partition's whole
+run, the upper levels' recorded checks and the release runs, all on the layouts of
+`6927eb8`: partition final DEF `d6b36181`, top `0ad81c4b`, ECO `6a1e28f5`) and from the
+own checks at `6927eb8` (`runs/checks.csv`), unless the last column names another run.
+Every figure that rests on an SRAM path or SRAM power is an estimate, because the kit's
+SRAM views are typical only.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Power, bench workload at TT (estimate) | release 1.3: at most 459.8 mW at the top and the ECO level, 10% under release 1.2 | release 1.2: partition 110.11 mW, top 510.84 mW; release 1.3: partition 42.55 mW, top 212.26 mW, ECO level 212.41 mW | release-1-2, release-1-3 |
-| Core clock, release 1.3 | as below | partition: setup +4.8 ps, hold +9.2 ps; top: setup +41.7 ps, hold +7.0 ps; ECO level: setup +1.7 ps, hold +4.7 ps (sign-off); ECO level flat: setup -15.5 ps (own check) | release-1-3 |
-| Core clock, repaired design | as below | partition: setup +5.8 ps, hold +1.1 ps (flow); top: setup +49.3 ps, hold +5.0 ps (sign-off, slack only); ECO level: setup +21.6 ps, hold +5.1 ps (sign-off, slack only); ECO level flat: setup +5.8 ps, hold +6.2 ps (own check) | top-route-13, eco1-3 |
+| Power, bench workload at TT (estimate) | at most 459.8 mW at the top and the ECO level, 10% under release 1.2's 510.84 mW | partition 42.55 mW; top 211.66 mW; ECO level 211.86 mW | release-1-4 |
+| Core clock | 740.7 ps at SS, 5% OCV, 22 ps setup uncertainty | partition: setup +11.1 ps at SS, hold +5.1 ps at FF; top: setup +49.3 ps, hold +5.0 ps; ECO level: setup +20.2 ps, hold +5.1 ps (sign-off) | release-1-4 |
+| ECO level's own goals | as derived in `runs/eco1-3.rst` | 215 cells added (210 to 270), none removed, moved or resized, 777 nets rerouted (at most 812), setup +20.2 ps (at least +19.2), hold +5.1 ps (at least +4.1) | release-1-4 |
+| Flat timing across both levels, extracted | no negative slack | top: setup +12.9 ps at SS, hold +6.1 ps at FF; ECO level: setup +5.8 ps, hold +6.2 ps, in `func` (own check); by class in `runs/checks.csv` | checks at `6927eb8` |
 | Scan enable settling in shift, top | within the shift period, 5 ns | 1,694.1 ps at SS and 952.6 ps at FF to a partition's `scan_en` (sign-off, on the flow change's own layout) | scan-enable-1 |
-| Core clock | 740.7 ps at SS, 5% OCV, 22 ps setup uncertainty | partition: setup +7.1 ps, hold +8.7 ps; top: setup +43.8 ps at SS, hold +4.9 ps at FF; ECO level: setup +43.6 ps, hold +4.4 ps (sign-off) | release-1-2 |
 | NDP latency, last tone to report header | at most 6,144 cycles | 2,790 cycles | bench `workload` |
 | NDP period at the shortest gap | at most 22,528 cycles | 18,108 cycles (gap 1,728) | bench `workload`, `gap` |
-| Whole design, placed | about 292,000 cells and 60 SRAMs, with the H-tree | 242,192 placed cells (4 x 45,859 + 58,756) and 60 SRAMs | release-1 |
-| Partition size | about 65,000 cells (`ENGINES` = 2) | 39,285 synthesized, 45,859 placed | release-1 |
-| Top's own logic | about 32,000 cells | 43,508 synthesized, 58,756 placed | release-1 |
-| Partition outline | 63% utilization of a 179.28 x 146.34 um core; die 25,974 to 27,213 um2 | 62.5% (own check, final layout); die 181.44 x 148.50 um, 26,944 um2 | release-1 |
-| Top outline | die 136,066 to 142,070 um2 | 372.924 x 377.19 um, 140,663 um2 | release-1 |
-| Clock insertion delay, SS and FF | 650 ps | 423.4 ps and 282.7 ps (flat, own check) | release-1-1 |
-| Clock skew, SS and FF | 120 ps | 45.2 ps and 38.5 ps (flat, own check) | release-1-1 |
-| Tap-to-tap spread, SS and FF | 25 ps | 0.8 ps and 0.8 ps | release-1-1 |
-| Hold buffers | under 7% of cell area | partition 4.01%, top 5.72% | release-1-1 |
-| SLVT cells | at most 28% | partition 8.64%, top 6.84% | release-1-1 |
-| Plain channels | at most 12 um | 10.044 um | release-1 |
-| Flat timing across both levels, extracted | no negative slack | setup +2.6 ps at SS and hold +3.0 ps at FF in `func`; by class in `runs/checks.csv` | release-1-1 |
-| Scan chains | every chain shifts, about 1,000 flops at most | partition 16 of 16 (longest 502); top 78 of 78 (longest 949); ECO level 78 of 78 (longest 989) | release-1-1 |
-| Static IR drop, partition | 1.0% | 0.45% (estimate) | release-1 |
-| Static IR drop, top | 2.0% | 1.75% on VDD and 1.77% on VSS (estimate), with each partition at its own run's 110.1 mW | release-1-1 |
-| Routing, both levels | no router violation | 0 violations, 0 overflow | release-1 |
-| Bench coverage, lines and branches | 90% | partition 99.6% and 99.4% (release-1); top 99.7% and 99.3% | release-1-1 |
-| Mutants caught, all and control | 85% and 70% | partition 86.7% and 75%; top 93.3% and 95% | release-1-1 |
+| Whole design, placed | about 292,000 cells and 60 SRAMs, with the H-tree | 239,978 placed cells (4 x 45,186 + 59,234) and 60 SRAMs | release-1-4 |
+| Partition size | about 65,000 cells (`ENGINES` = 2) | 39,657 synthesized, 45,186 placed | release-1-4 |
+| Top's own logic | about 32,000 cells | 42,365 synthesized, 59,234 placed | release-1-4 |
+| Partition outline | 63% utilization of a 179.28 x 146.34 um core; die 25,974 to 27,213 um2 | 62.2% (own check, final layout); die 181.44 x 148.50 um, 26,944 um2 | release-1-4 |
+| Top outline | die 136,066 to 142,070 um2 | 372.924 x 377.19 um, 140,663 um2 | release-1-4 |
+| Clock insertion delay, SS and FF | 650 ps | top 423.8 ps and 285.8 ps, ECO level 426.2 and 287.2 ps (flat, own check) | checks at `6927eb8` |
+| Clock skew, SS and FF | 120 ps | top 64.3 ps and 55.3 ps, ECO level 65.6 and 55.9 ps (flat, own check) | checks at `6927eb8` |
+| Tap-to-tap spread, SS and FF | 25 ps | 1.4 ps and 1.0 ps | checks at `6927eb8` |
+| Hold buffers | under 7% of cell area | partition 2.57%, top 6.71%, ECO level 6.69% | checks at `6927eb8` |
+| SLVT cells | at most 28% | partition 9.97%, top 9.02%, ECO level 9.05% | checks at `6927eb8` |
+| Plain channels | at most 12 um | 10.044 um | checks at `6927eb8` |
+| Scan chains | every chain shifts, about 1,000 flops at most | partition 16 of 16 (longest 502); top 78 of 78 (longest 953); ECO level 78 of 78 (longest 997) | checks at `6927eb8` |
+| Static IR drop, partition | 1.0% | 0.17% on VDD and 0.32% on VSS (estimate) | release-1-4 |
+| Static IR drop, top | 2.0% | 0.68% on VDD and 0.68% on VSS (estimate), with each partition at its own run's 42.55 mW | release-1-4 |
+| Routing, every level | no router violation | 0 violations, 0 shorts, 0 opens | release-1-4 |
+| Bench coverage, lines and branches | 90% | partition 99.6% and 99.4%; top passed (at least 90%; the figure is written when the run ends) | release-1-4 |
+| Mutants caught, all and control | 85% and 70% | partition 93.3% and 75%; top not ended in release-1-4 (release-1-3: 93.3% and 95%); ECO level not ended in release-1-4 | release-1-4 |
 
 
 ## What is closed and what is open
@@ -107,6 +99,7 @@ Closed:
   that fails on the old RTL and passes on the repaired one, with the specification's
   rules and the reference model brought to the repaired design; the pacing of tones that
   the reception rules rely on is derived in the specification (Tone rate and NDP length);
+* the sign-off of the repaired design: the partition's whole run ends in SIGNOFF PASS (28 passed) with its figures recorded, and the top's and the ECO level's recorded checks passed (11 of 11 each), their slack 36 of 36 among them (`runs/release-1-4.rst`);
 * the specifications' false or missing statements on the peak chain's close, the
   registers' reset values and fields, the descriptor limit, resets, report headers,
   the ring's first frame, pending entries, time-outs, `CHAIN_EN` of skipped NDPs, the
@@ -115,39 +108,37 @@ Closed:
   project's own check (`runs/eco1-3.rst`), where release 1.3 missed by 15.5 ps;
 * the port budgets' reference registers, picked with parasitics in every timed stage, as
   sign-off picks them, and `scan_en` timed in the shift mode;
-* release 1.3's power: 212.3 mW at the top and 212.4 mW at the ECO level against at most
-  459.8 mW, the partition 42.55 mW, from the breakdown of release 1.2 (`runs/power-1.rst`),
-  the plan and its review (specification, Power; design review G1 to G13), with the bench
-  locked and passing all twelve runs unchanged;
+* the power of release 1.3's plan: 211.7 mW at the top and 211.9 mW at the ECO level
+  against at most 459.8 mW, the partition 42.55 mW, from the breakdown of release 1.2
+  (`runs/power-1.rst`), the plan and its review (specification, Power; design review G1
+  to G13);
 * the specification, interface specification, timing budgets, integration notes and
   design review (R1 to R11 of the first review, five cases of a second one, three
   findings of a reading of the landed work, V1 to V8 of a reading of release 1.0 and E1
   to E7 of the ECO's review), and the verification guide;
-* the full RTL of both levels with `ENGINES` = 2, frozen from commit `824382e` without
-  dead logic, and the bit-exact reference model, checked against a double-precision
-  inverse DFT;
+* the full RTL of both levels with `ENGINES` = 2 and the bit-exact reference model,
+  checked against a double-precision inverse DFT;
 * the top-level bench of seventeen runs (the design's twelve and five more that sign-off
   runs as its extra bench), which passes in Verilator, as sign-off runs it, and in the
   four-state simulator, and covers every review finding;
-* both levels at the frozen outline from synthesis to GDS, with the scripted H-tree,
-  full scan in 78 chains, repair and routing without violations;
-* the sign-off of the partition and the top: SIGNOFF PASS under the release bars at
-  `13e31b8`, `7878cbb` and `2de18d8` (and the partition's whole run);
-* the ECO level's sign-off: SIGNOFF PASS under the release bars in `make release` at
-  `2de18d8` (31 passed), with the frozen table, the rule deck and the mutants among
-  its checks;
-* the ECO level's goals: setup +43.6 ps at SS against +42.8 ps, once its port budgets
-  count from the frozen top's reference registers as its hand-off constraints do
-  (`runs/eco1.rst`, Port budgets), with 216 cells added and 823 nets rerouted;
-* the static IR drop of the top, from 3.43% to 1.75% (runs `top-route-11.rst`);
-* the hand-off views of all three levels, the ECO level's included (`make handoff`),
-  read back in a layout session with no unconstrained endpoint;
+* all three levels at the frozen outline from synthesis to GDS, with the scripted H-tree,
+  full scan in 78 chains, repair and routing without violations; the ECO stage, run
+  again at `6927eb8`, gave its DEF byte for byte;
+* the hand-off views of all three levels, the ECO level's included (`make handoff` at
+  `311edda`, 0 failed at every level), read back in a layout session with no
+  unconstrained endpoint;
+* the static IR drop of the top (runs `top-route-11.rst`);
 * the project's own checks, each also seen to fail on a bad input (`make checks-bad`).
 
 Open:
 
-* the sign-off of the repaired design at every level: whole runs that end in SIGNOFF
-  PASS, then `make release`;
+* the whole sign-off of release 1.4's top and ECO level, and the partition's release run:
+  at this commit the top's release run had passed 25 checks (equivalence, LVS, slack,
+  IR drop, power, routing, bench, coverage and gate-level simulation among them), the ECO
+  level's 16 (its frozen table among them) and the partition's 11, none had failed, and
+  none had ended; the top's rule deck had checked 61 of its 289 windows, and its mutants,
+  levels, goals and record checks were still to come (`runs/release-1-4.rst`). `make
+  release` from an empty build folder has not been run on release 1.4;
 * an NDP whose every chain stops after the last tone of LTF 0, 1 or 2 waits for the
   12,288-cycle gap time-out and is reported up to about 15,200 cycles after its last
   tone, beyond the 6,144-cycle deadline (specification, Known risks);
@@ -155,36 +146,42 @@ Open:
   18 levels (1,694 ps at SS to a partition), not a tree like the partition's; it meets
   the shift mode, and the top's hand-off timing view is still written with `scan_en` at
   0, so it has no `scan_en` arcs (`runs/scan-enable-1.rst`);
-* the verification guide's mutant survivors were read on the RTL before the repairs;
-* the ECO level's rule-deck windows were counted on release 1.3's layout only, where the
-  draws reached 8 of the 12 windows that hold its new cells or refilled sites
-  (`runs/release-1-3.rst`);
-* the register clock gates of plan P2 (about 12 mW), not taken in release 1.3;
+* a reading of the repaired RTL found that the acceptance condition "a CSI slot is free"
+  can no longer be false when an NDP starts, so a mutant of that condition would survive
+  every run; no proof was run;
+* the `held_last` run relies on the packer's present timing to put the next report's
+  header into the skid register while the MAC holds a last beat; a packer with other
+  timing could pass it without the repair;
+* the rule-deck draw of the ECO level's release run reaches 8 of the 11 windows that hold
+  the ECO's new cells or refilled sites (`scripts/eco_windows.py` on the final layout);
+  columns 15 and 17 of rows 19 and 20, in the middle of the spine, are not in it, as in
+  release 1.3's draws;
+* the register clock gates of plan P2 (about 12 mW), not taken;
 * the rule deck runs, as the sign-off command draws them, on a fifth of each level's
-  windows. Further seeds took the partition to at least 157 of its 285 windows (8
-  draws) and the top to at least 781 of its 1,444 (9 draws), over half of each, with no
-  violation outside the stock blocks' rules (`runs/release-1-1.rst`); the other windows
-  were not checked;
+  windows. Further seeds took release 1.1's partition to at least 157 of its 285 windows
+  (8 draws) and its top to at least 781 of its 1,444 (9 draws), with no violation outside
+  the stock blocks' rules (`runs/release-1-1.rst`); on release 1.4's layouts only the
+  runs' own draws were checked;
 * every timing figure on an SRAM path and every power and drop figure rests on the
   kit's typical-only SRAM views, and is an estimate;
 * the top's drop analysis feeds each partition's current into the middle of each of its
   supply-pin shapes; the top's M7 pairs stand over that line, and no analysis that
   spreads the current over the straps was run (`runs/top-route-11.rst`);
-* the whole design holds 242,192 placed cells against the requirement's 292,000, the
-  partition 40% under its estimate and the top's own logic 36% over it; nothing was
-  padded or cut;
-* mutant survivors that the top's ports cannot see (partition 4 of 30 and 5 of 20 in
-  control logic, top 2 of 30 and 1 of 20), such as a clock gate's enable held at 1. The
-  verification guide gives the reason for each from the RTL and from port traces, and
-  no formal proof of their equivalence was run;
+* the whole design holds 239,978 placed cells against the requirement's 292,000, the
+  partition 39% under its estimate and the top's own logic 32% over it (synthesized
+  cells); nothing was padded or cut;
+* mutant survivors that the top's ports cannot see (partition 2 of 30 and 5 of 20 in
+  control logic in the repaired design's partition run; the top's as release 1.3 left them, 2 of 30 and 1 of 20), such as a clock gate's enable held at 1. The verification
+  guide gives the reason for each from the RTL, and no formal proof of their
+  equivalence was run;
+* a clean-clone `.ci/run` was not run at the commits of this release; the last landing
+  before them passed CI.
 
 Closed at 1.1: every build of one commit, from empty or restarted, gives the same DEF and
 GDS (`runs/top-repeat-1.rst`), the ECO's included; the raw resets have input delays, so
 the hand-off read-back counts no unconstrained endpoint at any level; the bench drives
-the ring as it drives the core reset; two more of the top's mutants are caught; the
-top's power figure, 510.8 mW once the partition's run is complete; a clean-clone
-`.ci/run` of `c342c02` passed all 44 steps in 1,098 s (18 minutes). At release 1.2's records
-(`7fb4a7a`), a clean-clone `.ci/run` alone on the machine passed all 44 in 915 s.
+the ring as it drives the core reset; two more of the top's mutants are caught; a
+clean-clone `.ci/run` of `c342c02` passed all 44 steps in 1,098 s (18 minutes).
 
 
 ## Layout of the repository
