@@ -71,10 +71,11 @@ from the last tone of LTF 0, 1 or 2         12,288      a whole symbol period an
 ==========================================  ==========  ======================================
 
 A chain that stops inside an LTF is therefore declared missing at most 256 cycles after
-its last tone, and a truncated NDP is still reported within the deadline. An NDP whose
-every chain stops after the last tone of LTF 0, 1 or 2 waits for the 12,288-cycle
-time-out and is reported up to about 12,288 + 2,900 cycles after its last tone, beyond
-the 6,144-cycle deadline.
+its last tone. Once any chain finishes, every chain still receiving is declared missing
+at most 256 cycles after that chain's last tone. An NDP in which no chain finishes waits
+for the 12,288-cycle time-out of any chain that stops after the last tone of LTF 0, 1 or
+2, and is then reported up to about 12,288 + 2,900 cycles after its last tone, beyond
+the 6,144-cycle deadline. Any other truncated NDP is reported within the deadline.
 
 Deadline budget
 ~~~~~~~~~~~~~~~
@@ -909,6 +910,6 @@ Known risks
   which needs pins on both M4 and M6.
 * Bench run time at full size. An NDP is at least 16,384 cycles of tones, so each bench
   run carries only a few NDPs.
-* Latency of an NDP whose every chain stops after the last tone of LTF 0, 1 or 2. Its
-  report waits for the 12,288-cycle gap time-out and misses the deadline (see Tone rate
-  and NDP length).
+* Latency of an NDP in which no chain finishes and a chain stops after the last tone of
+  LTF 0, 1 or 2. Its report waits for that chain's 12,288-cycle gap time-out and misses
+  the deadline (see Tone rate and NDP length).

@@ -139,9 +139,10 @@ Open:
   none had ended; the top's rule deck had checked 61 of its 289 windows, and its mutants,
   levels, goals and record checks were still to come (`runs/release-1-4.rst`). `make
   release` from an empty build folder has not been run on release 1.4;
-* an NDP whose every chain stops after the last tone of LTF 0, 1 or 2 waits for the
-  12,288-cycle gap time-out and is reported up to about 15,200 cycles after its last
-  tone, beyond the 6,144-cycle deadline (specification, Known risks);
+* an NDP in which no chain finishes waits for the 12,288-cycle gap time-out of any chain
+  that stops after the last tone of LTF 0, 1 or 2, and is then reported up to about
+  15,200 cycles after its last tone, beyond the 6,144-cycle deadline; any other
+  truncated NDP is reported within it (specification, Known risks);
 * the top buffers `scan_en` as the slew repair left it, a chain of about 700 buffers in
   18 levels (1,694 ps at SS to a partition), not a tree like the partition's; it meets
   the shift mode, and the top's hand-off timing view is still written with `scan_en` at
