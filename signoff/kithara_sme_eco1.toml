@@ -159,17 +159,19 @@ sources.VSS = [["M9", 32.813, 31.500], ["M9", 32.813, 37.500], ["M9", 32.813, 43
 start = "build/kithara_sme/final.def"
 keep = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
-except = ["u_regs.held_*", "u_regs.count_read*", "u_regs.count_addr*", "clkbuf_eco1", "clkbuf_eco1_late*", "u_regs.resp_rdata*", "u_rxbus.exit_q[501]*"]
-reason = "the counter-read ECO adds the capture registers (u_regs.held_*) and the counter-read decode registers (u_regs.count_read, u_regs.count_addr) on a clock leaf of their own (clkbuf_eco1), with their logic, feeds resp_rdata through a read patch and clocks those registers two buffers later (clkbuf_eco1_late*), and puts the new registers into scan chain 68 ahead of u_rxbus.exit_q[501]"
+except = ["u_regs.held_*", "u_regs.count_read*", "u_regs.count_addr*", "clkbuf_eco1", "clkbuf_eco1_leaf*", "clkbuf_eco1_late*", "u_regs.resp_rdata*", "u_rxbus.exit_q[501]*"]
+reason = "the counter-read ECO adds the capture registers (u_regs.held_*) and the counter-read decode registers (u_regs.count_read, u_regs.count_addr) on clock leaves of their own (clkbuf_eco1, clkbuf_eco1_leaf*), with their logic, feeds resp_rdata through a read patch and clocks those registers two buffers later (clkbuf_eco1_late*), and puts the new registers into scan chain 68 ahead of u_rxbus.exit_q[501]"
 
 # The ECO's own targets on the frozen top, derived in its run record (eco1-3): the
 # patch's cells with an allowance for repair and hold buffers, no frozen cell removed,
-# moved or resized, at most the nets that the stage touches rerouted, timing as sign-off
-# gave the stage's final layout (after its reroute rounds) less 1 ps, and the frozen die.
+# moved or resized, at most the nets that the stage touches rerouted, setup as sign-off
+# gave the stage's final layout (after its reroute rounds) less 1 ps, hold as it gave the
+# layout before the new registers' leaf was split less 1 ps (the split layout has 0.2 ps
+# less and meets it), and the frozen die.
 [[goal]]
 figure = "cells_added"
-min = 210
-max = 270
+min = 211
+max = 271
 
 [[goal]]
 figure = "cells_removed"
@@ -185,11 +187,11 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 812
+max = 813
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0192
+min = 0.0482
 
 [[goal]]
 figure = "hold_slack_ns"

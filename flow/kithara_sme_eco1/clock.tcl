@@ -15,13 +15,15 @@ set counter_leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_co
 set leaf_net [$block findNet $counter_leaf]
 set leaf_driver [[net_driver $leaf_net] getInst]
 set above [[$leaf_driver findITerm A] getNet]
+set leaf_sinks [llength [lsearch -all -exact [lmap iterm [$leaf_net getITerms] {[$iterm getMTerm] getName}] CLK]]
 puts "counters' leaf $counter_leaf ([dict get $leaf_counts $counter_leaf] of\
-  [tcl::mathop::+ {*}[dict values $leaf_counts]] counter registers), driven by\
+  [tcl::mathop::+ {*}[dict values $leaf_counts]] counter registers, $leaf_sinks registers in all), driven by\
   [$leaf_driver getName] ([[$leaf_driver getMaster] getName]) from [$above getName]"
 
 # Hang the new registers on a buffer of the leaf driver's size, fed from the net above
 # that leaf, so that the leaf keeps its load and the new registers are clocked with the
-# counters they capture.
+# counters they capture. The placement step splits this leaf where it would carry more
+# registers than the counters' leaf.
 set clock_buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_$eco_prefix]
 set clock_net [odb::dbNet_create $block clknet_$eco_prefix]
 $clock_net setSigType CLOCK

@@ -38,28 +38,40 @@ foreach inst [$block getInsts] {
   }
 }
 set counter_leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_counts] 0]
-set new_leaf clknet_$eco_prefix
-if {[$block findNet $new_leaf] eq "NULL"} {
-  error "no net $new_leaf"
+set new_leaves [list clknet_$eco_prefix]
+foreach net [$block getNets] {
+  if {[string match clknet_${eco_prefix}_leaf* [$net getName]]} {
+    lappend new_leaves [$net getName]
+  }
+}
+foreach new_leaf $new_leaves {
+  if {[$block findNet $new_leaf] eq "NULL"} {
+    error "no net $new_leaf"
+  }
 }
 
 set file [file join $::env(FLOW_DIR) reports clock_leaf_$corner.txt]
 set channel [open $file w]
 puts $channel [format "%-6s %-28s %5s %9s %9s %9s %9s" corner leaf sinks earliest latest mean max_slew]
-set means {}
 set all {}
-foreach name [list $counter_leaf $new_leaf] {
+set new_arrivals {}
+foreach name [concat [list $counter_leaf] $new_leaves] {
   lassign [leaf_figures [$block findNet $name]] arrivals slews
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  lappend means $mean
+  if {$name eq $counter_leaf} {
+    set counter_mean $mean
+  } else {
+    lappend new_arrivals {*}$arrivals
+  }
   lappend all {*}$arrivals
   set line [format "%-6s %-28s %5d %9.1f %9.1f %9.1f %9.1f" $corner $name [llength $arrivals] \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean [tcl::mathfunc::max {*}$slews]]
   puts $channel $line
   puts "clock leaf: $line"
 }
-set line [format "%-6s new leaf's mean after the counters' leaf %.1f ps, skew over both leaves %.1f ps" $corner \
-  [expr {[lindex $means 1] - [lindex $means 0]}] [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+set line [format "%-6s new leaves' mean after the counters' leaf %.1f ps, skew over all these leaves %.1f ps" $corner \
+  [expr {[tcl::mathop::+ {*}$new_arrivals] / [llength $new_arrivals] - $counter_mean}] \
+  [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
 puts $channel $line
 puts "clock leaf: $line"
 close $channel

@@ -43,10 +43,47 @@ for {set round 0} {$round < 30} {incr round} {
     }
   }
 }
-set register_xs [lmap name $new_registers {lindex [dict get $target $name] 0}]
-set register_ys [lmap name $new_registers {lindex [dict get $target $name] 1}]
-dict set target [$clock_buffer getName] [list [expr {[tcl::mathop::+ {*}$register_xs] / [llength $register_xs]}] \
-  [expr {[tcl::mathop::+ {*}$register_ys] / [llength $register_ys]}]]
+# No new leaf carries more registers than the counters' leaf, whose driver's size the
+# new leaf's buffer has: more would slow its clock edge and its arrival. Where there are
+# more, sort the new registers along the axis on which their targets spread most and cut
+# them into runs of equal size. The first run stays on the new leaf, and each other run
+# hangs on a buffer of its own, of the same size and fed from the same net. Each buffer's
+# target is the mean of its registers'.
+set leaf_count [expr {int(ceil(double([llength $new_registers]) / $leaf_sinks))}]
+set run_length [expr {int(ceil(double([llength $new_registers]) / $leaf_count))}]
+set spread {}
+foreach axis {0 1} {
+  set values [lmap name $new_registers {lindex [dict get $target $name] $axis}]
+  lappend spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+set axis [expr {[lindex $spread 1] > [lindex $spread 0] ? 1 : 0}]
+set sorted [lsort -real -index $axis [lmap name $new_registers {concat [dict get $target $name] [list $name]}]]
+set clock_leaves {}
+for {set run 0} {$run < $leaf_count} {incr run} {
+  set names [lmap item [lrange $sorted [expr {$run * $run_length}] [expr {($run + 1) * $run_length - 1}]] {lindex $item 2}]
+  if {$run == 0} {
+    set buffer $clock_buffer
+  } else {
+    set buffer [odb::dbInst_create $block [$clock_buffer getMaster] clkbuf_${eco_prefix}_leaf$run]
+    set net [odb::dbNet_create $block clknet_${eco_prefix}_leaf$run]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $above
+    [$buffer findITerm Y] connect $net
+    foreach name $names {
+      set iterm [[$block findInst $name] findITerm CLK]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    touch $net
+    lappend new_cells $buffer
+  }
+  set xs [lmap name $names {lindex [dict get $target $name] 0}]
+  set ys [lmap name $names {lindex [dict get $target $name] 1}]
+  dict set target [$buffer getName] [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  lappend clock_leaves [list $buffer $names]
+  puts "clock leaf [[[$buffer findITerm Y] getNet] getName]: [llength $names] new registers, driven by [$buffer getName]"
+}
 foreach late $late_buffers {
   lassign $late buffer registers
   set xs [lmap inst $registers {lindex [inst_centre $inst] 0}]
