@@ -16,19 +16,19 @@ kithara_sme,timed_endpoints,66304
 kithara_sme,wire_length_um,730764
 kithara_sme_eco1,bench_ndp_latency_cycles,2790
 kithara_sme_eco1,bench_ndp_period_cycles,18108
-kithara_sme_eco1,cell_area_um2,9090.19
+kithara_sme_eco1,cell_area_um2,9090.47
 kithara_sme_eco1,core_area_um2,29099.3
 kithara_sme_eco1,die_area_um2,140663
 kithara_sme_eco1,excepted_endpoints,302
 kithara_sme_eco1,exceptions,7
-kithara_sme_eco1,hold_slack_ns,0.005085
+kithara_sme_eco1,hold_slack_ns,0.00491
 kithara_sme_eco1,max_delays_ns,5.7407
 kithara_sme_eco1,period_ns,0.7407
-kithara_sme_eco1,power_mw,211.86
-kithara_sme_eco1,setup_slack_ns,0.020199
+kithara_sme_eco1,power_mw,211.869
+kithara_sme_eco1,setup_slack_ns,0.049171
 kithara_sme_eco1,synth_cells,43172
 kithara_sme_eco1,timed_endpoints,66524
-kithara_sme_eco1,wire_length_um,734776
+kithara_sme_eco1,wire_length_um,734826
 ksme_chain,bench_ndp_latency_cycles,2790
 ksme_chain,bench_ndp_period_cycles,18108
 ksme_chain,cell_area_um2,6982.26
