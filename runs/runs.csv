@@ -35,7 +35,7 @@ chain-final-4,2026-12-21T20:50Z,ff5506e,ksme_chain,final,0.2,0,8.9,0,0,7036,4585
 top-route-11,2026-12-21T20:55Z,ff5506e,kithara_sme,route,23.7,0,8.8,0,0,8870,58296,die 372.924 x 377.19 um; M7 as VDD/VSS pairs over the partitions' feed line at 5.471 um and bump columns fitted to it; whole sign-off passed all but record and levels (the partition's run had failed record) and the two pending rows that no longer failed; drop 1.75% VDD and 1.76% VSS; sign-off setup +43.8 ps and hold +4.9 ps
 release-1,2026-12-21T22:30Z,105d198,ksme_chain,final,0.2,0,8.9,0,0,7036,45859,make release in a clean clone from an empty build folder; the layout repeats chain-final-4 exactly; whole run SIGNOFF PASS (28) and release run SIGNOFF PASS (29)
 release-1,2026-12-21T22:45Z,105d198,kithara_sme,route,23.7,0,8.8,0,0,8899,58756,make release in a clean clone from an empty build folder; same netlist and placement as top-route-11 but a final DEF of 532920 against 533231 components; sign-off setup +31.7 ps and hold +8.8 ps; release run SIGNOFF PASS (30) at d7e6af0
-eco1-1,2026-12-22T06:39Z,e129ebd,kithara_sme_eco1,eco,32.2,0,7.9,,0,,,counter-read ECO on the release layouts of release-1; 40 capture registers on their own clock leaf in chain 70 (989 flops); 224 cells added and 1147 fillers removed; 512 nets rerouted and no other net changed; own extraction and timing; sign-off frozen and placement passed, routing and slack without a verdict (out of memory)
+eco1-1,2026-12-22T06:39Z,e129ebd,kithara_sme_eco1,eco,32.2,0,7.9,,0,,,"counter-read ECO on the release layouts of release-1; 40 capture registers on their own clock leaf in chain 70 (989 flops); 224 cells added and 1147 fillers removed; 512 nets rerouted and no other net changed; own extraction and timing; sign-off frozen and placement passed, routing and slack without a verdict (out of memory)"
 eco1-2,2026-12-22T20:30Z,a65dc92,kithara_sme_eco1,eco,46.7,0,20.6,,0,8901,,counter-read ECO on the release 1.1 top with its routes kept off the tracks beside the clock tree on M4 to M7 in a first routing pass; 607 nets rerouted and no other net changed; own timing; sign-off setup +41.6 ps at SS (+40.6 before the fix) and hold +6.7 ps; mean clock arrival at SS within 0.1 ps of the frozen top's (+4.5 ps before)
 release-1-1,2026-12-22T23:00Z,13e31b8,ksme_chain,final,0.2,0,8.9,0,0,7036,45859,make release in a clean clone from an empty build folder; final DEF 66fbd9a8 as top-repeat-1; whole run with record SIGNOFF PASS (28) and release run SIGNOFF PASS (29)
 release-1-1,2026-12-23T00:00Z,13e31b8,kithara_sme,route,23.7,0,8.8,0,0,8870,58296,make release in a clean clone; final DEF 20f0b072 as top-repeat-1; release run SIGNOFF PASS (30); sign-off setup +43.8 ps and hold +4.9 ps; 510.8 mW; drop 1.75% VDD and 1.77% VSS
@@ -56,8 +56,9 @@ port-references-1,2026-12-24T01:13Z,849eef5,ksme_chain,final,5.8,0,1.1,0,0,6982,
 port-references-1,2026-12-24T01:30Z,849eef5,kithara_sme,route,48.0,0,6.9,0,0,8985,58711,parasitics read before the constraints in every timed stage; on release 1.3's layouts the old order picked registers up to 3.1 ps off the mean (11.1 ps with one corner loaded) and with sign-off's SPEF the new order gives sign-off's hold at FF; no sign-off of this layout
 scan-enable-1,2026-12-24T01:56Z,84d0f51,kithara_sme,route,51.3,0,0.7,0,0,8948,58234,scan_en free in shift and with arcs in the partition's views; sign-off slack 36 of 36 with setup +43.2 ps at SS and hold +3.1 ps at FF; scan_en settling at sign-off 1694.1 ps at SS and 952.6 ps at FF through a partition's view
 top-route-13,2026-12-24T03:00Z,66a46de,ksme_chain,final,5.8,0,1.1,0,0,,,partition laid out again by the flow change alone (parasitics before constraints; scan_en timed in shift); final DEF d6b36181; flow hold at FF on scan_in[14] into an SI pin
-top-route-13,2026-12-24T03:00Z,66a46de,kithara_sme,route,51.5,0,8.5,0,0,8585,53878,repaired reception (start at (0,0); gap time-outs 256 and 12288); report slot carried with each beat; window opens the cycle after the transfer; final DEF 0ad81c4b; sign-off slack run setup +49.3 ps at SS and hold +5.0 ps at FF; cells without taps
+top-route-13,2026-12-24T03:00Z,66a46de,kithara_sme,route,51.5,0,8.5,0,0,8585,53878,"repaired reception (start at (0,0); gap time-outs 256 and 12288); report slot carried with each beat; window opens the cycle after the transfer; final DEF 0ad81c4b; sign-off slack run setup +49.3 ps at SS and hold +5.0 ps at FF; cells without taps"
 eco1-3,2026-12-24T05:58Z,74c864b,kithara_sme_eco1,eco,29.0,0,8.5,,0,,,read patch fed by its own decode registers; violations left by the route rerouted (one M4 short); final DEF 6a1e28f5; changed registers two clock buffers behind their leaf; flat setup +5.8 ps at SS and hold +6.2 ps at FF (own check); sign-off slack and frozen run before the reroute setup +21.6 ps and hold +5.1 ps with 215 cells added and 776 nets rerouted
 release-1-4,2026-12-24T12:06Z,6927eb8,ksme_chain,route,11.1,0,5.1,0,0,6982.3,45186,whole sign-off run with --record on final DEF d6b36181: SIGNOFF PASS (28); 42.55 mW; drop 0.17%/0.32%; mutants 93.3% and 75%; release run at 166531b had passed 11 checks and not ended
 release-1-4,2026-12-24T13:35Z,6927eb8,kithara_sme,route,49.3,0,5.0,0,0,9056.6,59234,recorded checks (11 passed) on final DEF 0ad81c4b; 211.66 mW; release run at 166531b had passed 25 checks (drop 0.68%/0.68%) and not ended; not signed off
 release-1-4,2026-12-24T13:35Z,6927eb8,kithara_sme_eco1,eco,20.2,0,5.1,,0,9090.2,59449,recorded checks (11 passed) on final DEF 6a1e28f5; 211.86 mW; 215 cells added and 777 nets rerouted; release run at 166531b had passed 16 checks and not ended; not signed off
+eco1-3,2026-12-24T21:13Z,688643a,kithara_sme_eco1,eco,51.0,0,6.7,,0,9090.5,,new registers clock leaf split in two of 22 (one leaf of 44 on one BUFx6f gave 60.2 ps clock slew at TT in the release run at cb0f0dc); final DEF d44bf4f8; sign-off setup +49.2 ps and hold +4.9 ps and clock slew 33.9 ps; flat setup +12.9 ps at SS and hold +4.9 ps at FF (own check); 218 cells added and 770 nets rerouted
