@@ -33,7 +33,8 @@ $(HANDOFF_CHAIN_COPIES) &: $(CHAIN)/final.gds $(CHAIN_FINAL_VIEWS)
 	cp $(CHAIN)/abstract/ksme_chain.lef $(HANDOFF_CHAIN)/
 	cp $(foreach corner,$(HANDOFF_CORNERS),$(CHAIN)/abstract/ksme_chain_$(corner).lib $(CHAIN)/abstract/ksme_chain_$(corner).spef) $(HANDOFF_CHAIN)/
 
-$(HANDOFF_CHAIN_WRITTEN) &: $(CHAIN)/final.odb $(CHAIN)/final_ss.spef flow/handoff/views.tcl flow/handoff/sdc.tcl $(wildcard constraints/ksme_chain.*.sdc)
+$(eval $(call content_stamp,handoff-chain,flow/handoff/views.tcl flow/handoff/sdc.tcl $(wildcard constraints/ksme_chain.*.sdc)))
+$(HANDOFF_CHAIN_WRITTEN) &: $(CHAIN)/final.odb $(CHAIN)/final_ss.spef $(STAMPS)/handoff-chain.md5
 	$(call handoff_session,views,ksme_chain,$(HANDOFF_CHAIN),netlists,FLOW_CORNER=ss)
 	$(call handoff_session,sdc,ksme_chain,$(HANDOFF_CHAIN),func,FLOW_MODE=func FLOW_CORNER=ss FLOW_CORNERS="$(HANDOFF_CORNERS)")
 	$(call handoff_session,sdc,ksme_chain,$(HANDOFF_CHAIN),shift,FLOW_MODE=shift FLOW_CORNER=ss FLOW_CORNERS="$(HANDOFF_CORNERS)")
@@ -50,8 +51,8 @@ $(HANDOFF_TOP_COPIES) &: $(TOP)/final.gds $(TOP)/final.spef
 	cp $(TOP)/final.gds $(HANDOFF_TOP)/kithara_sme.gds
 	for corner in $(HANDOFF_CORNERS); do cp $(TOP)/final.spef $(HANDOFF_TOP)/kithara_sme_$$corner.spef; done
 
-$(HANDOFF_TOP_WRITTEN) &: $(TOP)/final.odb $(TOP)/final.spef $(CHAIN_FINAL_VIEWS) flow/handoff/views.tcl flow/handoff/sdc.tcl \
-    $(wildcard constraints/kithara_sme.*.sdc) tools/hooks/abstract_lef.tcl
+$(eval $(call content_stamp,handoff-top,flow/handoff/views.tcl flow/handoff/sdc.tcl $(wildcard constraints/kithara_sme.*.sdc) tools/hooks/abstract_lef.tcl))
+$(HANDOFF_TOP_WRITTEN) &: $(TOP)/final.odb $(TOP)/final.spef $(CHAIN_FINAL_VIEWS) $(STAMPS)/handoff-top.md5
 	$(call handoff_session,views,kithara_sme,$(HANDOFF_TOP),views_ss,FLOW_CORNER=ss)
 	$(call handoff_session,views,kithara_sme,$(HANDOFF_TOP),views_tt,FLOW_CORNER=tt)
 	$(call handoff_session,views,kithara_sme,$(HANDOFF_TOP),views_ff,FLOW_CORNER=ff)
@@ -69,8 +70,8 @@ $(HANDOFF_ECO1_COPIES) &: $(ECO1)/final.gds $(ECO1)/final.spef
 	cp $(ECO1)/final.gds $(HANDOFF_ECO1)/kithara_sme.gds
 	for corner in $(HANDOFF_CORNERS); do cp $(ECO1)/final.spef $(HANDOFF_ECO1)/kithara_sme_$$corner.spef; done
 
-$(HANDOFF_ECO1_WRITTEN) &: $(ECO1)/final.odb $(ECO1)/final.spef $(CHAIN_FINAL_VIEWS) flow/handoff/views.tcl flow/handoff/sdc.tcl \
-    $(wildcard constraints/kithara_sme.*.sdc) tools/hooks/abstract_lef.tcl $(ECO1_REFERENCES)
+$(eval $(call content_stamp,handoff-eco1,flow/handoff/views.tcl flow/handoff/sdc.tcl $(wildcard constraints/kithara_sme.*.sdc) tools/hooks/abstract_lef.tcl $(ECO1_REFERENCES)))
+$(HANDOFF_ECO1_WRITTEN) &: $(ECO1)/final.odb $(ECO1)/final.spef $(CHAIN_FINAL_VIEWS) $(STAMPS)/handoff-eco1.md5
 	$(call handoff_session,views,kithara_sme,$(HANDOFF_ECO1),views_ss,FLOW_CORNER=ss $(ECO1_PORTS),$(ECO1))
 	$(call handoff_session,views,kithara_sme,$(HANDOFF_ECO1),views_tt,FLOW_CORNER=tt $(ECO1_PORTS),$(ECO1))
 	$(call handoff_session,views,kithara_sme,$(HANDOFF_ECO1),views_ff,FLOW_CORNER=ff $(ECO1_PORTS),$(ECO1))
@@ -86,15 +87,16 @@ HANDOFF_TOP_FILES := $(HANDOFF_TOP_COPIES) $(HANDOFF_TOP_WRITTEN)
 # or a constraint file that names a file outside the folder.
 handoff_readback = $(call handoff_session,readback,$(1),$(2),readback,HANDOFF_PARTITION_DIR=$(3))
 
-$(HANDOFF_CHAIN)/readback.txt: $(HANDOFF_CHAIN_FILES) flow/handoff/readback.tcl flow/handoff/gds_check.py
+$(eval $(call content_stamp,handoff-readback,flow/handoff/readback.tcl flow/handoff/gds_check.py))
+$(HANDOFF_CHAIN)/readback.txt: $(HANDOFF_CHAIN_FILES) $(STAMPS)/handoff-readback.md5
 	$(call handoff_readback,ksme_chain,$(HANDOFF_CHAIN),)
 	@tail -n 1 $@
 
-$(HANDOFF_TOP)/readback.txt: $(HANDOFF_TOP_FILES) $(HANDOFF_CHAIN_FILES) flow/handoff/readback.tcl flow/handoff/gds_check.py
+$(HANDOFF_TOP)/readback.txt: $(HANDOFF_TOP_FILES) $(HANDOFF_CHAIN_FILES) $(STAMPS)/handoff-readback.md5
 	$(call handoff_readback,kithara_sme,$(HANDOFF_TOP),$(HANDOFF_CHAIN))
 	@tail -n 1 $@
 
-$(HANDOFF_ECO1)/readback.txt: $(HANDOFF_ECO1_FILES) $(HANDOFF_CHAIN_FILES) flow/handoff/readback.tcl flow/handoff/gds_check.py
+$(HANDOFF_ECO1)/readback.txt: $(HANDOFF_ECO1_FILES) $(HANDOFF_CHAIN_FILES) $(STAMPS)/handoff-readback.md5
 	$(call handoff_session,readback,kithara_sme,$(HANDOFF_ECO1),readback,HANDOFF_PARTITION_DIR=$(HANDOFF_CHAIN) $(ECO1_PORTS),$(ECO1))
 	@tail -n 1 $@
 

@@ -57,7 +57,8 @@ $(TOP)/placed.odb: $(TOP)/power.odb $(STAMPS)/top-place.md5
 	$(call pnr_stage,place,kithara_sme)
 
 # picture of the placed floorplan, drawn by OpenROAD from the DEF
-$(TOP)/floorplan.png: $(TOP)/placed.odb flow/kithara_sme/image.tcl
+$(eval $(call content_stamp,top-image,flow/kithara_sme/image.tcl))
+$(TOP)/floorplan.png: $(TOP)/placed.odb $(STAMPS)/top-image.md5
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP)/placed.def IMAGE_FILE=$@ \
 	  openroad -gui -no_init -no_splash -threads $(FLOW_THREADS) flow/kithara_sme/image.tcl > $(TOP)/logs/image.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/image.log; exit 1; }

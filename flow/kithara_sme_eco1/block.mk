@@ -31,7 +31,8 @@ $(ECO1)/synth.v: $(ECO1_SRC)/patched $(CHAIN_LIB_SS) $(STAMPS)/eco1-synth.md5
 
 # The read patch in front of resp_rdata, synthesized alone with the frozen settings
 ECO1_READ := $(ECO1)/read_patch
-$(ECO1_READ)/synth.v: flow/kithara_sme_eco1/read_patch.sv constraints/ksme_regs_read_patch.sdc tools/synth.tcl tools/flow_tools.mk
+$(eval $(call content_stamp,eco1-read,flow/kithara_sme_eco1/read_patch.sv constraints/ksme_regs_read_patch.sdc tools/synth.tcl tools/flow_tools.mk))
+$(ECO1_READ)/synth.v: $(STAMPS)/eco1-read.md5
 	@mkdir -p $(ECO1_READ)
 	@echo "synthesis of the read patch"
 	@SYNTH_TOP=ksme_regs_read_patch SYNTH_OUT_DIR=$(ECO1_READ) SYNTH_THREADS=$(FLOW_THREADS) \
@@ -47,8 +48,8 @@ $(ECO1_READ)/synth.v: flow/kithara_sme_eco1/read_patch.sv constraints/ksme_regs_
 # new registers' cones from the patched synthesis, and the read patch in front of the
 # changed registers' frozen next state.
 logic-kithara_sme_eco1: $(ECO1)/patch.tcl
-$(ECO1)/patch.tcl: $(ECO1)/synth.v $(ECO1_READ)/synth.v $(TOP)/final.odb flow/kithara_sme_eco1/logic_patch.py \
-    flow/kithara_sme_eco1/read_patch.json scripts/scan_chains.py
+$(eval $(call content_stamp,eco1-logic,flow/kithara_sme_eco1/logic_patch.py flow/kithara_sme_eco1/read_patch.json scripts/scan_chains.py))
+$(ECO1)/patch.tcl: $(ECO1)/synth.v $(ECO1_READ)/synth.v $(TOP)/final.odb $(STAMPS)/eco1-logic.md5
 	@mkdir -p $(ECO1)/reports $(ECO1)/logs
 	@echo "logic patch of kithara_sme_eco1"
 	@start=$$(date +%s); \
@@ -108,7 +109,8 @@ $(ECO1)/final.odb: $(ECO1)/patch.tcl $(TOP)/final.odb $(STAMPS)/eco1-eco.md5
 ECO1_WIRES = python3 flow/kithara_sme_eco1/compare_wires.py --touched $(ECO1)/touched_nets.txt \
   --held-rule htree_rule --held-master ksme_chain
 wires-kithara_sme_eco1: $(ECO1)/reports/wires.txt
-$(ECO1)/reports/wires.txt: $(ECO1)/final.odb flow/kithara_sme_eco1/compare_wires.py
+$(eval $(call content_stamp,eco1-wires,flow/kithara_sme_eco1/compare_wires.py))
+$(ECO1)/reports/wires.txt: $(ECO1)/final.odb $(STAMPS)/eco1-wires.md5
 	@start=$$(date +%s); \
 	$(ECO1_WIRES) --crossing $(ECO1)/crossing_nets.txt --before $(TOP)/final.def --after $(ECO1)/final.def --report $@.new > $(ECO1)/logs/wires.log 2>&1 \
 	  || { tail -20 $(ECO1)/logs/wires.log; exit 1; }; \
@@ -128,7 +130,8 @@ wires-bad-kithara_sme_eco1: $(ECO1)/final.odb
 	else grep "held net changed" $(ECO1)/logs/wires_bad.log; echo "the wire comparison failed on the changed H-tree net, as it must"; fi
 
 # Extract the ECO layout as the top's is extracted, then time both modes at SS and FF.
-$(ECO1)/final.spef: $(ECO1)/final.odb flow/kithara_sme/extract.tcl
+$(eval $(call content_stamp,eco1-extract,flow/kithara_sme/extract.tcl))
+$(ECO1)/final.spef: $(ECO1)/final.odb $(STAMPS)/eco1-extract.md5
 	@echo "extraction of kithara_sme_eco1"
 	@start=$$(date +%s); \
 	FLOW_DIR=$(ECO1) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/kithara_sme/extract.tcl \
@@ -137,7 +140,8 @@ $(ECO1)/final.spef: $(ECO1)/final.odb flow/kithara_sme/extract.tcl
 
 ECO1_TIMING := $(foreach mode,func shift,$(ECO1)/reports/timing_eco1_$(mode).txt)
 timing-kithara_sme_eco1: $(ECO1_TIMING)
-$(ECO1_TIMING) &: $(ECO1)/final.spef flow/kithara_sme_eco1/timing.tcl $(ECO1_REFERENCES)
+$(eval $(call content_stamp,eco1-timing,flow/kithara_sme_eco1/timing.tcl $(ECO1_REFERENCES)))
+$(ECO1_TIMING) &: $(ECO1)/final.spef $(STAMPS)/eco1-timing.md5
 	$(call pnr_stage,timing,kithara_sme_eco1,,$(TOP_CORNERS),func,FLOW_MODE=func TIMING_DIR=$(ECO1) TIMING_TAG=eco1 $(ECO1_PORTS) ECO_FROZEN_DIR=$(TOP))
 	$(call pnr_stage,timing,kithara_sme_eco1,,$(TOP_CORNERS),shift,FLOW_MODE=shift TIMING_DIR=$(ECO1) TIMING_TAG=eco1 $(ECO1_PORTS) ECO_FROZEN_DIR=$(TOP))
 
@@ -153,7 +157,8 @@ clock-report-kithara_sme_eco1: $(ECO1)/final.spef flow/kithara_sme_eco1/clock_re
 	@cat $(ECO1)/reports/clock_leaf_ss.txt $(ECO1)/reports/clock_leaf_ff.txt
 
 # GDS of the ECO layout, merged as the top's
-$(ECO1)/final.gds: $(ECO1)/final.odb $(CHAIN_LAYOUT)/final.gds flow/kithara_sme/gds.py
+$(eval $(call content_stamp,eco1-gds,flow/kithara_sme/gds.py))
+$(ECO1)/final.gds: $(ECO1)/final.odb $(CHAIN_LAYOUT)/final.gds $(STAMPS)/eco1-gds.md5
 	@echo "gds of kithara_sme_eco1"
 	@start=$$(date +%s); \
 	python3 flow/kithara_sme/gds.py --def $(ECO1)/final.def --top kithara_sme \
