@@ -15,10 +15,12 @@ The mutant check of sign-off changes one netlist level at a time and runs all be
 on each mutant, and a mutant survives when every run passes. Mutants are numbered as in
 each level's mutant report. The partition's mutants sit in ``u_chain0`` and are judged
 at the top's ports, since the top is what the bench drives. The lists below are those of
-the sign-off runs of the repaired design (commit ``166531b``, runs/release-1-4.rst): the
-partition left seven survivors (11 and 22 of the draw over all logic, 94, 98, 99, 102 and
-103 of the control draw), and set aside mutant 13, a RAM's chip enable held at 1, by the
-sign-off command's rule for a RAM's idle pins. Before release 1.3's SRAM clock gates the
+the release runs of release 1.4 (runs/release-1-4.rst): the partition left seven
+survivors (11 and 22 of the draw over all logic, 94, 98, 99, 102 and 103 of the control
+draw), and set aside mutant 13, a RAM's chip enable held at 1, by the sign-off command's
+rule for a RAM's idle pins; the top left three (8 and 26 of the draw over all logic, 94
+of the control draw), and its mutant 98 is now caught. The ECO level's run, on the
+patched copy of the RTL, drew the top's mutants and left the same three. Before release 1.3's SRAM clock gates the
 partition's draw had two more survivors: mutant 10 held engine 0's clock gate open, and
 13 was the same chip enable, not then set aside. Mutant 10 is now another change, which
 the bench catches.

@@ -62,3 +62,6 @@ release-1-4,2026-12-24T12:06Z,6927eb8,ksme_chain,route,11.1,0,5.1,0,0,6982.3,451
 release-1-4,2026-12-24T13:35Z,6927eb8,kithara_sme,route,49.3,0,5.0,0,0,9056.6,59234,recorded checks (11 passed) on final DEF 0ad81c4b; 211.66 mW; release run at 166531b had passed 25 checks (drop 0.68%/0.68%) and not ended; not signed off
 release-1-4,2026-12-24T13:35Z,6927eb8,kithara_sme_eco1,eco,20.2,0,5.1,,0,9090.2,59449,recorded checks (11 passed) on final DEF 6a1e28f5; 211.86 mW; 215 cells added and 777 nets rerouted; release run at 166531b had passed 16 checks and not ended; not signed off
 eco1-3,2026-12-24T21:13Z,688643a,kithara_sme_eco1,eco,51.0,0,6.7,,0,9090.5,,new registers clock leaf split in two of 22 (one leaf of 44 on one BUFx6f gave 60.2 ps clock slew at TT in the release run at cb0f0dc); final DEF d44bf4f8; sign-off setup +49.2 ps and hold +4.9 ps and clock slew 33.9 ps; flat setup +12.9 ps at SS and hold +4.9 ps at FF (own check); 218 cells added and 770 nets rerouted
+release-1-4,2026-12-24T20:40Z,cb0f0dc,ksme_chain,route,11.1,0,5.1,0,0,6982.3,45186,release run on final DEF d6b36181: SIGNOFF PASS (29); 42.55 mW; drop 0.17%/0.32%; coverage 99.6%/99.4%; mutants 93.3% and 75%; 57 of 285 rule-deck windows
+release-1-4,2026-12-24T22:16Z,cb0f0dc,kithara_sme,route,49.3,0,5.0,0,0,9056.6,59234,release run on final DEF 0ad81c4b: SIGNOFF PASS (30); 211.66 mW; drop 0.68%/0.68%; coverage 99.7%/99.3%; mutants 93.3% and 95%; 289 of 1444 rule-deck windows
+release-1-4,2026-12-25T00:23Z,13ce0cc,kithara_sme_eco1,eco,49.2,0,4.9,,0,9090.5,59452,release run on final DEF d44bf4f8 (split clock leaf): SIGNOFF PASS (31); 211.87 mW; 218 cells added and 770 nets rerouted; clock slew 33.9 ps; drop 0.68%/0.68%; coverage 99.7%/99.4%; mutants 93.3% and 95%; the release run of DEF 6a1e28f5 at cb0f0dc failed clocks (60.2 ps at TT) and was stopped

@@ -17,15 +17,13 @@ edge), the spine's eight CSI banks (green) and the 10 um channels between the pa
 columns. The SRAMs have no layout in the kit, so they are drawn from their LEF outlines;
 the routing layers are left out.
 
-Release 1.2 stays the signed-off release, and chip integration takes its ECO level
-`kithara_sme_eco1` (`make handoff` at `2de18d8`, folder `build/handoff/kithara_sme_eco1`):
-the frozen top of release 1.1 with the counter-read ECO, which makes byte reads of the
-four event counters coherent (interface specification, section Counter reads). The
-repaired design, release 1.4 at `166531b`, is signed off at the partition, and its top
-and ECO level have passed every sign-off check that has ended and none has failed, but
-their whole runs had not ended at this commit (`runs/release-1-4.rst`). Releases 1.1 to
-1.4 build from their own commits (`13e31b8`, `2de18d8`, `5b76807`, `166531b`), whose RTL
-and scripts are those of their layouts.
+Release 1.4 at `13ce0cc` is the signed-off release: SIGNOFF PASS under the release bars
+at all three levels (`runs/release-1-4.rst`). Chip integration takes its ECO level
+`kithara_sme_eco1` (`make handoff`, folder `build/handoff/kithara_sme_eco1`): the top of
+release 1.4 with the counter-read ECO, which makes byte reads of the four event counters
+coherent (interface specification, section Counter reads). Releases 1.1 to 1.4 build
+from their own commits (`13e31b8`, `2de18d8`, `5b76807`, `13ce0cc`), whose RTL and
+scripts are those of their layouts.
 
 Release 1.4 repairs five defects that releases 1.2 and 1.3 share, which simulation of the
 ECO level at its ports showed: a report's last beat held by the MAC freed the next
@@ -49,26 +47,26 @@ of all three levels is in `runs/release-1-4.rst`.
 | 1.1 | `13e31b8` | release 1.0's design with input delays on the raw resets, builds that repeat exactly (`runs/top-repeat-1.rst`), CI inside 30 minutes, new bench checks for two mutant survivors (`runs/release-1-1.rst`) |
 | 1.2 | `2de18d8` | the counter-read ECO level `kithara_sme_eco1` on release 1.1's routed top, its routes kept off the clock tree's tracks and its port budgets counted from the frozen top's registers; SIGNOFF PASS under the release bars at all three levels (`runs/eco1.rst`, `runs/release-1-2.rst`) |
 | 1.3 (not signed off) | `5b76807` | SRAM clock gates, power 212.3 mW against release 1.2's 510.8 mW; the top laid out again (`runs/top-route-12.rst`) and the ECO stage made to hold on it (`runs/eco1-2.rst`); the ECO level misses the project's flat timing check (`runs/release-1-3.rst`) |
-| 1.4 (partition signed off; top and ECO level not yet) | `166531b` (sources of `6927eb8`) | the five defects of reception, report slots and window repaired, the port budgets' reference registers picked with parasitics, `scan_en` timed in shift, the ECO's read patch fed by its own decode registers; all three levels laid out again (`runs/top-route-13.rst`, `runs/eco1-3.rst`); the partition SIGNOFF PASS in its whole run (28 passed); the top's and the ECO level's release runs had passed 25 and 16 checks, none failed, and had not ended at this commit, so the top and the ECO level are not signed off (`runs/release-1-4.rst`) |
+| 1.4 | `13ce0cc` (partition and top sources of `6927eb8`) | the five defects of reception, report slots and window repaired, the port budgets' reference registers picked with parasitics, `scan_en` timed in shift, the ECO's read patch fed by its own decode registers and its new registers on two clock leaves; all three levels laid out again (`runs/top-route-13.rst`, `runs/eco1-3.rst`); SIGNOFF PASS under the release bars at all three levels (`runs/release-1-4.rst`) |
 
 No tag is in the repository. A release is named by its commit here, and a tag exists
 only where the repository holds one.
 
 ## Targets and results
 
-Figures come from the sign-off runs of release 1.4 (release-1-4: the partition's whole
-run, the upper levels' recorded checks and the release runs, all on the layouts of
-`6927eb8`: partition final DEF `d6b36181`, top `0ad81c4b`, ECO `6a1e28f5`) and from the
-own checks at `6927eb8` (`runs/checks.csv`), unless the last column names another run.
+Figures come from the release runs of release 1.4 (release-1-4: the partition and the
+top at `cb0f0dc`, the ECO level at `13ce0cc`, on partition final DEF `d6b36181`, top
+`0ad81c4b` and ECO `d44bf4f8`) and from the own checks at `688643a` on the same layouts
+(`runs/checks.csv`), unless the last column names another run.
 Every figure that rests on an SRAM path or SRAM power is an estimate, because the kit's
 SRAM views are typical only.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Power, bench workload at TT (estimate) | at most 459.8 mW at the top and the ECO level, 10% under release 1.2's 510.84 mW | partition 42.55 mW; top 211.66 mW; ECO level 211.86 mW | release-1-4 |
-| Core clock | 740.7 ps at SS, 5% OCV, 22 ps setup uncertainty | partition: setup +11.1 ps at SS, hold +5.1 ps at FF; top: setup +49.3 ps, hold +5.0 ps; ECO level: setup +20.2 ps, hold +5.1 ps (sign-off) | release-1-4 |
-| ECO level's own goals | as derived in `runs/eco1-3.rst` | 215 cells added (210 to 270), none removed, moved or resized, 777 nets rerouted (at most 812), setup +20.2 ps (at least +19.2), hold +5.1 ps (at least +4.1) | release-1-4 |
-| Flat timing across both levels, extracted | no negative slack | top: setup +12.9 ps at SS, hold +6.1 ps at FF; ECO level: setup +5.8 ps, hold +6.2 ps, in `func` (own check); by class in `runs/checks.csv` | checks at `6927eb8` |
+| Power, bench workload at TT (estimate) | at most 459.8 mW at the top and the ECO level, 10% under release 1.2's 510.84 mW | partition 42.55 mW; top 211.66 mW; ECO level 211.87 mW | release-1-4 |
+| Core clock | 740.7 ps at SS, 5% OCV, 22 ps setup uncertainty | partition: setup +11.1 ps at SS, hold +5.1 ps at FF; top: setup +49.3 ps, hold +5.0 ps; ECO level: setup +49.2 ps, hold +4.9 ps (sign-off) | release-1-4 |
+| ECO level's own goals | as derived in `runs/eco1-3.rst` | 218 cells added (211 to 271), none removed, moved or resized, 770 nets rerouted (at most 813), setup +49.2 ps (at least +48.2), hold +4.9 ps (at least +4.1) | release-1-4 |
+| Flat timing across both levels, extracted | no negative slack | top: setup +12.9 ps at SS, hold +6.1 ps at FF; ECO level: setup +12.9 ps, hold +4.9 ps, in `func` (own check); by class in `runs/checks.csv` | checks at `688643a` |
 | Scan enable settling in shift, top | within the shift period, 5 ns | 1,694.1 ps at SS and 952.6 ps at FF to a partition's `scan_en` (sign-off, on the flow change's own layout) | scan-enable-1 |
 | NDP latency, last tone to report header | at most 6,144 cycles | 2,790 cycles | bench `workload` |
 | NDP period at the shortest gap | at most 22,528 cycles | 18,108 cycles (gap 1,728) | bench `workload`, `gap` |
@@ -77,18 +75,18 @@ SRAM views are typical only.
 | Top's own logic | about 32,000 cells | 42,365 synthesized, 59,234 placed | release-1-4 |
 | Partition outline | 63% utilization of a 179.28 x 146.34 um core; die 25,974 to 27,213 um2 | 62.2% (own check, final layout); die 181.44 x 148.50 um, 26,944 um2 | release-1-4 |
 | Top outline | die 136,066 to 142,070 um2 | 372.924 x 377.19 um, 140,663 um2 | release-1-4 |
-| Clock insertion delay, SS and FF | 650 ps | top 423.8 ps and 285.8 ps, ECO level 426.2 and 287.2 ps (flat, own check) | checks at `6927eb8` |
-| Clock skew, SS and FF | 120 ps | top 64.3 ps and 55.3 ps, ECO level 65.6 and 55.9 ps (flat, own check) | checks at `6927eb8` |
-| Tap-to-tap spread, SS and FF | 25 ps | 1.4 ps and 1.0 ps | checks at `6927eb8` |
-| Hold buffers | under 7% of cell area | partition 2.57%, top 6.71%, ECO level 6.69% | checks at `6927eb8` |
-| SLVT cells | at most 28% | partition 9.97%, top 9.02%, ECO level 9.05% | checks at `6927eb8` |
-| Plain channels | at most 12 um | 10.044 um | checks at `6927eb8` |
-| Scan chains | every chain shifts, about 1,000 flops at most | partition 16 of 16 (longest 502); top 78 of 78 (longest 953); ECO level 78 of 78 (longest 997) | checks at `6927eb8` |
+| Clock insertion delay, SS and FF | 650 ps | top 423.8 ps and 285.8 ps, ECO level 429.8 and 287.1 ps (flat, own check) | checks at `688643a` |
+| Clock skew, SS and FF | 120 ps | top 64.3 ps and 55.3 ps, ECO level 69.1 and 55.7 ps (flat, own check) | checks at `688643a` |
+| Tap-to-tap spread, SS and FF | 25 ps | 1.4 ps and 1.0 ps | checks at `688643a` |
+| Hold buffers | under 7% of cell area | partition 2.57%, top 6.71%, ECO level 6.69% | checks at `688643a` |
+| SLVT cells | at most 28% | partition 9.97%, top 9.02%, ECO level 9.05% | checks at `688643a` |
+| Plain channels | at most 12 um | 10.044 um | checks at `688643a` |
+| Scan chains | every chain shifts, about 1,000 flops at most | partition 16 of 16 (longest 502); top 78 of 78 (longest 953); ECO level 78 of 78 (longest 997) | checks at `688643a` |
 | Static IR drop, partition | 1.0% | 0.17% on VDD and 0.32% on VSS (estimate) | release-1-4 |
-| Static IR drop, top | 2.0% | 0.68% on VDD and 0.68% on VSS (estimate), with each partition at its own run's 42.55 mW | release-1-4 |
+| Static IR drop, top | 2.0% | top 0.68% on VDD and 0.68% on VSS, ECO level 0.68% and 0.68% (estimates), with each partition at its own run's 42.55 mW | release-1-4 |
 | Routing, every level | no router violation | 0 violations, 0 shorts, 0 opens | release-1-4 |
-| Bench coverage, lines and branches | 90% | partition 99.6% and 99.4%; top passed (at least 90%; the figure is written when the run ends) | release-1-4 |
-| Mutants caught, all and control | 85% and 70% | partition 93.3% and 75%; top not ended in release-1-4 (release-1-3: 93.3% and 95%); ECO level not ended in release-1-4 | release-1-4 |
+| Bench coverage, lines and branches | 90% | partition 99.6% and 99.4%; top 99.7% and 99.3%; ECO level 99.7% and 99.4% | release-1-4 |
+| Mutants caught, all and control | 85% and 70% | partition 93.3% and 75%; top 93.3% and 95%; ECO level 93.3% and 95% | release-1-4 |
 
 
 ## What is closed and what is open
@@ -99,12 +97,17 @@ Closed:
   that fails on the old RTL and passes on the repaired one, with the specification's
   rules and the reference model brought to the repaired design; the pacing of tones that
   the reception rules rely on is derived in the specification (Tone rate and NDP length);
-* the sign-off of the repaired design: the partition's whole run ends in SIGNOFF PASS (28 passed) with its figures recorded, and the top's and the ECO level's recorded checks passed (11 of 11 each), their slack 36 of 36 among them (`runs/release-1-4.rst`);
+* the sign-off of release 1.4: SIGNOFF PASS under the release bars at all three levels
+  (partition 29 passed, top 30, ECO level 31), each with its figures within the
+  record (`runs/release-1-4.rst`);
+* the ECO level's clock slew: its 44 new registers on one clock leaf gave 60.2 ps at TT
+  against the 60 ps bar; the stage now splits them over two leaves of 22, at 33.9 ps
+  (`runs/eco1-3.rst`, Clock leaf split);
 * the specifications' false or missing statements on the peak chain's close, the
   registers' reset values and fields, the descriptor limit, resets, report headers,
   the ring's first frame, pending entries, time-outs, `CHAIN_EN` of skipped NDPs, the
   LTF store's release and the two new cases where requests meet;
-* the ECO level's flat timing: +5.8 ps setup at SS and +6.2 ps hold at FF in the
+* the ECO level's flat timing: +12.9 ps setup at SS and +4.9 ps hold at FF in the
   project's own check (`runs/eco1-3.rst`), where release 1.3 missed by 15.5 ps;
 * the port budgets' reference registers, picked with parasitics in every timed stage, as
   sign-off picks them, and `scan_en` timed in the shift mode;
@@ -122,23 +125,23 @@ Closed:
   runs as its extra bench), which passes in Verilator, as sign-off runs it, and in the
   four-state simulator, and covers every review finding;
 * all three levels at the frozen outline from synthesis to GDS, with the scripted H-tree,
-  full scan in 78 chains, repair and routing without violations; the ECO stage, run
-  again at `6927eb8`, gave its DEF byte for byte;
+  full scan in 78 chains, repair and routing without violations; built twice from an
+  empty build folder on a new machine (at `73e43a3`, and at `eb13a55` with the split
+  leaf), each level gave its DEF byte for byte, and every stage, the ECO level's and the
+  hand-off's included, is redone on its scripts' content, not their dates (`eb13a55`);
 * the hand-off views of all three levels, the ECO level's included (`make handoff` at
-  `311edda`, 0 failed at every level), read back in a layout session with no
-  unconstrained endpoint;
+  `daf1be2`, whose sources are those of `13ce0cc`; 0 failed at every level), read back
+  in a layout session with no unconstrained endpoint;
 * the static IR drop of the top (runs `top-route-11.rst`);
 * the project's own checks, each also seen to fail on a bad input (`make checks-bad`).
+* a clean-clone `.ci/run` of `eb13a55`, with an empty home: 44 of 44 steps passed in
+  3,556 s.
 
 Open:
 
-* the whole sign-off of release 1.4's top and ECO level, and the partition's release run:
-  at this commit the top's release run had passed 25 checks (equivalence, LVS, slack,
-  IR drop, power, routing, bench, coverage and gate-level simulation among them), the ECO
-  level's 16 (its frozen table among them) and the partition's 11, none had failed, and
-  none had ended; the top's rule deck had checked 61 of its 289 windows, and its mutants,
-  levels, goals and record checks were still to come (`runs/release-1-4.rst`). `make
-  release` from an empty build folder has not been run on release 1.4;
+* `make release` was not run as one command from an empty build folder on release 1.4;
+  its steps were run by hand, in clean clones, on layouts that two builds from an empty
+  folder gave byte for byte (`runs/release-1-4.rst`);
 * an NDP in which no chain finishes waits for the 12,288-cycle gap time-out of any chain
   that stops after the last tone of LTF 0, 1 or 2, and is then reported up to about
   15,200 cycles after its last tone, beyond the 6,144-cycle deadline; any other
@@ -171,12 +174,11 @@ Open:
 * the whole design holds 239,978 placed cells against the requirement's 292,000, the
   partition 39% under its estimate and the top's own logic 32% over it (synthesized
   cells); nothing was padded or cut;
-* mutant survivors that the top's ports cannot see (partition 2 of 30 and 5 of 20 in
-  control logic in the repaired design's partition run; the top's as release 1.3 left them, 2 of 30 and 1 of 20), such as a clock gate's enable held at 1. The verification
+* mutant survivors that the top's ports cannot see (in release 1.4's runs the partition
+  2 of 30 and 5 of 20 in control logic, the top and the ECO level each 2 of 30 and 1 of 20), such as
+  a clock gate's enable held at 1. The verification
   guide gives the reason for each from the RTL, and no formal proof of their
   equivalence was run;
-* a clean-clone `.ci/run` was not run at the commits of this release; the last landing
-  before them passed CI.
 
 Closed at 1.1: every build of one commit, from empty or restarted, gives the same DEF and
 GDS (`runs/top-repeat-1.rst`), the ECO's included; the raw resets have input delays, so
