@@ -133,7 +133,7 @@ Closed:
   `daf1be2`, whose sources are those of `13ce0cc`; 0 failed at every level), read back
   in a layout session with no unconstrained endpoint;
 * the static IR drop of the top (runs `top-route-11.rst`);
-* the project's own checks, each also seen to fail on a bad input (`make checks-bad`).
+* the project's own checks, each also seen to fail on a bad input (`make checks-bad`);
 * a clean-clone `.ci/run` of `eb13a55`, with an empty home: 44 of 44 steps passed in
   3,556 s.
 
@@ -175,10 +175,11 @@ Open:
   partition 39% under its estimate and the top's own logic 32% over it (synthesized
   cells); nothing was padded or cut;
 * mutant survivors that the top's ports cannot see (in release 1.4's runs the partition
-  2 of 30 and 5 of 20 in control logic, the top and the ECO level each 2 of 30 and 1 of 20), such as
-  a clock gate's enable held at 1. The verification
-  guide gives the reason for each from the RTL, and no formal proof of their
-  equivalence was run;
+  2 of 30 and 5 of 20 in control logic, the top and the ECO level each 2 of 30 and 1 of
+  20), such as a clock gate's enable held at 1. The verification guide gives the reason
+  for each from the RTL, and no formal proof of their equivalence was run;
+* the flow's own check reads no clock slew, so the ECO level's 60.2 ps at TT on one leaf
+  was first seen by sign-off's clock check (`runs/eco1-3.rst`).
 
 Closed at 1.1: every build of one commit, from empty or restarted, gives the same DEF and
 GDS (`runs/top-repeat-1.rst`), the ECO's included; the raw resets have input delays, so
